@@ -6,8 +6,10 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include flow/common/stage.mk
+include flow/common/gds.mk
 include flow/dof_tile/dof_tile.mk
 include $(wildcard flow/boxfish_dof/boxfish_dof.mk)
+include $(wildcard flow/common/*_checks.mk)
 
 CI_OUT = build/ci
 TOP_BUILD = $(or $(BOXFISH_DOF_BUILD),build/boxfish_dof)
@@ -43,6 +45,15 @@ dof_tile-check: $(TILE_BUILD)/7_global_place.odb
 # List the main targets
 help:
 	@awk '/^# / {text = substr($$0, 3)} /^[a-z][a-z_-]*:/ && text {sub(/:.*/, ""); printf "make %-22s %s\n", $$0, text} !/^# / {text = ""}' \
-		Makefile flow/dof_tile/dof_tile.mk
+		Makefile flow/dof_tile/dof_tile.mk flow/boxfish_dof/boxfish_dof.mk
 
 .PHONY: help ci ci-model ci-bench-tile ci-bench-top ci-early-tile ci-early-top dof_tile-check
+
+# Whole sign-off of the tile, then of the top, each into build/signoff/NAME
+signoff: signoff-dof_tile signoff-boxfish_dof
+signoff-dof_tile: $(TILE_BUILD)/12_final.odb $(TILE_BUILD)/dof_tile.gds
+	signoff run signoff/dof_tile.toml -j $(THREADS)
+signoff-boxfish_dof: signoff-dof_tile $(TOP_BUILD)/12_final.odb $(TOP_BUILD)/boxfish_dof.gds $(TILE_VIEWS)
+	signoff run signoff/boxfish_dof.toml -j $(THREADS)
+
+.PHONY: signoff signoff-dof_tile signoff-boxfish_dof

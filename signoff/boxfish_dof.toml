@@ -3,7 +3,8 @@ design = "designs/boxfish_dof.json"
 
 [files]
 synth = "build/boxfish_dof/1_synth.v"
-odb = "build/boxfish_dof/8_detail_place.odb"
+odb = "build/boxfish_dof/12_final.odb"
+gds = "build/boxfish_dof/boxfish_dof.gds"
 
 [[mode]]
 name = "func"

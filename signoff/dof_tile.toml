@@ -3,7 +3,8 @@ design = "designs/dof_tile.json"
 
 [files]
 synth = "build/dof_tile/1_synth.v"
-odb = "build/dof_tile/8_detail_place.odb"
+odb = "build/dof_tile/12_final.odb"
+gds = "build/dof_tile/dof_tile.gds"
 
 [[mode]]
 name = "func"

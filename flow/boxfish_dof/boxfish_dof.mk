@@ -21,7 +21,9 @@ BOXFISH_DOF_SHIFT_SDC := flow/sdc/boxfish_dof_shift.sdc
 # Environment of every OpenROAD stage
 BOXFISH_DOF_ENV = PLATFORM_DIR=$(BOXFISH_DOF_PLATFORM) BUILD=$(BOXFISH_DOF_BUILD) SDC=$(BOXFISH_DOF_FUNC_SDC) \
     TILE_LEF=$(BOXFISH_DOF_TILE_LEF) TILE_LIB_SLOW=$(BOXFISH_DOF_TILE_LIB_SLOW) \
-    TILE_LIB_TYP=$(BOXFISH_DOF_TILE_LIB_TYP) TILE_LIB_FAST=$(BOXFISH_DOF_TILE_LIB_FAST) TMPDIR=/tmp
+    TILE_LIB_TYP=$(BOXFISH_DOF_TILE_LIB_TYP) TILE_LIB_FAST=$(BOXFISH_DOF_TILE_LIB_FAST) TMPDIR=/tmp \
+    DESIGN=boxfish_dof FLOW_LEVEL=$(BOXFISH_DOF_FLOW) REPORTS=$(BOXFISH_DOF_BUILD)/reports \
+    SCAN_CHAINS=4 SCAN_SPLIT=y SCAN_STRIPE_PITCH=60
 BOXFISH_DOF_OPENROAD = openroad -no_init -no_splash -threads $(BOXFISH_DOF_THREADS) -exit
 
 # Key a stage by the content of its inputs, so that the key file changes only when they do
@@ -92,15 +94,57 @@ $(BOXFISH_DOF_BUILD)/7_global_place.key: $(BOXFISH_DOF_FLOW)/global_place.tcl $(
 $(BOXFISH_DOF_BUILD)/7_global_place.odb: $(BOXFISH_DOF_BUILD)/7_global_place.key
 	$(call boxfish_dof_stage,$(BOXFISH_DOF_FLOW)/global_place.tcl)
 
-$(BOXFISH_DOF_BUILD)/8_detail_place.key: $(BOXFISH_DOF_FLOW)/detail_place.tcl $(BOXFISH_DOF_BUILD)/7_global_place.odb boxfish-dof-force
+$(BOXFISH_DOF_BUILD)/8_detail_place.key: $(BOXFISH_DOF_FLOW)/detail_place.tcl $(BOXFISH_DOF_FLOW)/tile_antennas.tcl flow/common/scan_stitch.tcl $(BOXFISH_DOF_BUILD)/7_global_place.odb boxfish-dof-force
 	$(boxfish_dof_key)
 $(BOXFISH_DOF_BUILD)/8_detail_place.odb: $(BOXFISH_DOF_BUILD)/8_detail_place.key
 	$(call boxfish_dof_stage,$(BOXFISH_DOF_FLOW)/detail_place.tcl)
 
-$(BOXFISH_DOF_BUILD)/9_groute.key: $(BOXFISH_DOF_FLOW)/groute.tcl $(BOXFISH_DOF_BUILD)/8_detail_place.odb boxfish-dof-force
-	$(boxfish_dof_key)
-$(BOXFISH_DOF_BUILD)/9_groute.odb: $(BOXFISH_DOF_BUILD)/9_groute.key
-	$(call boxfish_dof_stage,$(BOXFISH_DOF_FLOW)/groute.tcl)
+# Clock tree, routing and the final database, on BACK_THREADS, with the stage scripts shared with the tile
+BOXFISH_DOF_BACK = $(BOXFISH_DOF_FLOW)/session.tcl flow/common/test_free.tcl $(BOXFISH_DOF_TILE_VIEWS) $(BOXFISH_DOF_FUNC_SDC)
+BOXFISH_DOF_STAGE_ENV = $(BOXFISH_DOF_ENV) PDK_ROOT=$(PDK_ROOT)
+$(BOXFISH_DOF_BUILD)/keys/cts: $(BOXFISH_DOF_BUILD)/8_detail_place.odb flow/common/cts.tcl flow/common/clock_figures.tcl \
+    $(BOXFISH_DOF_FLOW)/clock_macros.tcl $(BOXFISH_DOF_BACK) stage-key-force
+	$(call stage_key,$(BACK_THREADS))
+$(BOXFISH_DOF_BUILD)/9_cts.odb: $(BOXFISH_DOF_BUILD)/keys/cts
+	$(call run_stage,flow/common/cts.tcl,$(BOXFISH_DOF_BUILD)/8_detail_place.odb,$@,$(BOXFISH_DOF_STAGE_ENV),$(BACK_THREADS))
+
+$(BOXFISH_DOF_BUILD)/keys/global_route: $(BOXFISH_DOF_BUILD)/9_cts.odb flow/common/global_route.tcl $(BOXFISH_DOF_BACK) stage-key-force
+	$(call stage_key,$(BACK_THREADS))
+$(BOXFISH_DOF_BUILD)/10_global_route.odb: $(BOXFISH_DOF_BUILD)/keys/global_route
+	$(call run_stage,flow/common/global_route.tcl,$(BOXFISH_DOF_BUILD)/9_cts.odb,$@,$(BOXFISH_DOF_STAGE_ENV),$(BACK_THREADS))
+
+$(BOXFISH_DOF_BUILD)/keys/detail_route: $(BOXFISH_DOF_BUILD)/10_global_route.odb flow/common/detail_route.tcl $(BOXFISH_DOF_BACK) stage-key-force
+	$(call stage_key,$(BACK_THREADS))
+$(BOXFISH_DOF_BUILD)/11_detail_route.odb: $(BOXFISH_DOF_BUILD)/keys/detail_route
+	$(call run_stage,flow/common/detail_route.tcl,$(BOXFISH_DOF_BUILD)/10_global_route.odb,$@,$(BOXFISH_DOF_STAGE_ENV),$(BACK_THREADS))
+
+$(BOXFISH_DOF_BUILD)/keys/final: $(BOXFISH_DOF_BUILD)/11_detail_route.odb flow/common/final.tcl $(BOXFISH_DOF_BACK) stage-key-force
+	$(call stage_key,$(BACK_THREADS))
+$(BOXFISH_DOF_BUILD)/12_final.odb: $(BOXFISH_DOF_BUILD)/keys/final
+	$(call run_stage,flow/common/final.tcl,$(BOXFISH_DOF_BUILD)/11_detail_route.odb,$@,$(BOXFISH_DOF_STAGE_ENV),$(BACK_THREADS))
+$(BOXFISH_DOF_BUILD)/boxfish_dof.v $(BOXFISH_DOF_BUILD)/boxfish_dof.spef $(BOXFISH_DOF_BUILD)/boxfish_dof.def: $(BOXFISH_DOF_BUILD)/12_final.odb
+
+# GDS with the kit's cells and line buffers and the tile's own layout
+BOXFISH_DOF_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+$(BOXFISH_DOF_BUILD)/boxfish_dof.gds: $(BOXFISH_DOF_BUILD)/boxfish_dof.def $(TILE_BUILD)/dof_tile.gds flow/common/gds.mk
+	$(call stream_gds,boxfish_dof,$(BOXFISH_DOF_BUILD),$(KIT)/gds/sg13g2_stdcell.gds $(BOXFISH_DOF_SRAM)/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds $(TILE_BUILD)/dof_tile.gds,$(BOXFISH_DOF_SRAM)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $(BOXFISH_DOF_TILE_LEF))
+
+# Views of the routed top, one corner a session
+$(BOXFISH_DOF_BUILD)/keys/views: $(BOXFISH_DOF_BUILD)/12_final.odb $(BOXFISH_DOF_BUILD)/boxfish_dof.spef $(BOXFISH_DOF_FLOW)/views.tcl \
+    $(BOXFISH_DOF_SHIFT_SDC) stage-key-force
+	$(call stage_key,$(THREADS))
+BOXFISH_DOF_VIEWS = $(BOXFISH_DOF_BUILD)/boxfish_dof.lef $(foreach corner,slow fast,$(BOXFISH_DOF_BUILD)/boxfish_dof_$(corner).lib) \
+    $(foreach mode,func shift,$(BOXFISH_DOF_BUILD)/boxfish_dof_$(mode).sdc)
+$(BOXFISH_DOF_BUILD)/boxfish_dof.lef: $(BOXFISH_DOF_BUILD)/keys/views
+	$(call run_stage,$(BOXFISH_DOF_FLOW)/views.tcl,$(BOXFISH_DOF_BUILD)/12_final.odb,$@,$(BOXFISH_DOF_STAGE_ENV) CORNER=slow)
+$(BOXFISH_DOF_BUILD)/boxfish_dof_%.lib: $(BOXFISH_DOF_BUILD)/keys/views
+	$(call run_stage,$(BOXFISH_DOF_FLOW)/views.tcl,$(BOXFISH_DOF_BUILD)/12_final.odb,$@,$(BOXFISH_DOF_STAGE_ENV) CORNER=$*)
+$(BOXFISH_DOF_BUILD)/boxfish_dof_%.sdc: $(BOXFISH_DOF_BUILD)/keys/views
+	$(call run_stage,$(BOXFISH_DOF_FLOW)/views.tcl,$(BOXFISH_DOF_BUILD)/12_final.odb,$@,$(BOXFISH_DOF_STAGE_ENV) CORNER=slow SDC=flow/sdc/boxfish_dof_$*.sdc)
+
+# Layout picture of the routed top
+$(BOXFISH_DOF_BUILD)/routed.png: $(BOXFISH_DOF_BUILD)/boxfish_dof.gds flow/common/routed_picture.py
+	GDS=$< PICTURE=$@ $(or $(PYTHON_EXE),python3) flow/common/routed_picture.py
 
 # Placed timing: setup at the slow corner, hold at the fast corner, each corner and mode in a session of its own
 $(BOXFISH_DOF_BUILD)/timing.key: $(BOXFISH_DOF_FLOW)/report.tcl $(BOXFISH_DOF_FUNC_SDC) $(BOXFISH_DOF_SHIFT_SDC) \
@@ -148,9 +192,15 @@ boxfish_dof-floorplan: $(BOXFISH_DOF_BUILD)/4_pins.odb
 boxfish_dof-place: $(BOXFISH_DOF_BUILD)/8_detail_place.odb
 # Top placed timing in both modes at the slow and fast corners, and its layout picture
 boxfish_dof-report: $(BOXFISH_DOF_BUILD)/timing.txt $(BOXFISH_DOF_BUILD)/placed.png
-# Top global route of the placed design, for congestion
-boxfish_dof-groute: $(BOXFISH_DOF_BUILD)/9_groute.odb
+# Top clock tree and global route
+boxfish_dof-groute: $(BOXFISH_DOF_BUILD)/10_global_route.odb
+# Routed and extracted top with its netlist
+boxfish_dof-route: $(BOXFISH_DOF_BUILD)/12_final.odb
+# Hand-off views of the top: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC
+boxfish_dof-views: $(BOXFISH_DOF_VIEWS) $(BOXFISH_DOF_BUILD)/boxfish_dof.gds $(BOXFISH_DOF_BUILD)/boxfish_dof.v $(BOXFISH_DOF_BUILD)/boxfish_dof.spef
+# Layout picture of the routed top
+boxfish_dof-routed-picture: $(BOXFISH_DOF_BUILD)/routed.png
 # Top placed design held to the shared placement checks
 boxfish_dof-check: $(BOXFISH_DOF_BUILD)/reports/checks.figures
 
-.PHONY: boxfish_dof-synth boxfish_dof-floorplan boxfish_dof-place boxfish_dof-report boxfish_dof-groute boxfish_dof-check
+.PHONY: boxfish_dof-synth boxfish_dof-floorplan boxfish_dof-place boxfish_dof-report boxfish_dof-groute boxfish_dof-route boxfish_dof-views boxfish_dof-routed-picture boxfish_dof-check

@@ -5,6 +5,11 @@ read_db $::env(BUILD)/7_global_place.odb
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set block [ord::get_db_block]
+
+# Stitch the top's own scan chains on the global placement
+# The tiles' chains pass from their scan ports straight to the tile pins.
+source $::env(FLOW_COMMON)/scan_stitch.tcl
 
 detailed_placement
 estimate_parasitics -placement
@@ -13,6 +18,7 @@ estimate_parasitics -placement
 # Repair setup to a margin of 0.3 ns, because the reset tree reaches the far banks with 0.12 ns to spare and the clock tree and routing will take more.
 repair_design
 repair_timing -setup -setup_margin 0.3 -verbose
+source $::env(FLOW_LEVEL)/tile_antennas.tcl
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,6 +1,10 @@
 # Placed design checks
 
-estimate_parasitics -placement
+# Estimate wires from placement unless the stage has routes
+if {![info exists parasitics]} {
+    set parasitics -placement
+}
+estimate_parasitics $parasitics
 file mkdir $::env(REPORTS)
 set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
 set report $::env(REPORTS)/$stage

@@ -2,6 +2,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
+# Clock tree and routing stages run on more threads; a stage repeats exactly only at its own count
+BACK_THREADS ?= 8
 export TMPDIR = /tmp
 export FLOW_HOME
 export FLOW_COMMON = flow/common
@@ -20,8 +22,8 @@ stage_key = @flow/common/stage_key.sh $@ $(1) -- $(filter-out stage-key-force,$^
 .PHONY: stage-key-force
 stage-key-force:
 
-# Run one OpenROAD stage (script, input, output, environment) and show its progress lines
+# Run one OpenROAD stage (script, input, output, environment, threads) and show its progress lines
 stage_log = $(dir $(3))logs/$(notdir $(3)).log
 run_stage = @echo "== $(3)"; mkdir -p $(dir $(3))logs; \
-	$(4) STAGE_INPUT=$(2) STAGE_OUTPUT=$(3) openroad -no_init -no_splash -threads $(THREADS) -exit $(1) 2>&1 \
+	$(4) STAGE_INPUT=$(2) STAGE_OUTPUT=$(3) openroad -no_init -no_splash -threads $(or $(5),$(THREADS)) -exit $(1) 2>&1 \
 	| tee $(stage_log) | { grep --line-buffered -E '^[a-z_]+: |ERROR|^Error' || true; }

@@ -3,7 +3,8 @@
 TILE_BUILD ?= build/dof_tile
 GATHER_REACH ?=
 TILE_RTL := rtl/dof_pkg.sv $(sort $(wildcard rtl/tile_*.sv)) rtl/dof_tile.sv rtl/clock_gate.sv
-TILE_ENV = DESIGN=dof_tile SDC=flow/sdc/dof_tile_func.sdc FLOW_LEVEL=flow/dof_tile REPORTS=$(TILE_BUILD)/reports
+TILE_ENV = DESIGN=dof_tile SDC=flow/sdc/dof_tile_func.sdc FLOW_LEVEL=flow/dof_tile REPORTS=$(TILE_BUILD)/reports \
+	SCAN_CHAINS=2 SCAN_SPLIT=x SCAN_STRIPE_PITCH=30
 TILE_KEYS = $(TILE_BUILD)/keys
 
 # Synthesis by ORFS
@@ -56,19 +57,54 @@ $(TILE_KEYS)/global_place: $(TILE_BUILD)/6_slices.odb flow/dof_tile/layers.tcl f
 $(TILE_BUILD)/7_global_place.odb: $(TILE_KEYS)/global_place
 	$(call run_stage,flow/dof_tile/global_place.tcl,$(TILE_BUILD)/6_slices.odb,$@,$(TILE_ENV))
 
-$(TILE_KEYS)/detail_place: $(TILE_BUILD)/7_global_place.odb flow/dof_tile/detail_place.tcl stage-key-force
+$(TILE_KEYS)/detail_place: $(TILE_BUILD)/7_global_place.odb flow/dof_tile/detail_place.tcl flow/common/scan_stitch.tcl \
+		flow/common/test_free.tcl stage-key-force
 	$(call stage_key,$(THREADS))
 $(TILE_BUILD)/8_detail_place.odb: $(TILE_KEYS)/detail_place
 	$(call run_stage,flow/dof_tile/detail_place.tcl,$(TILE_BUILD)/7_global_place.odb,$@,$(TILE_ENV))
 
-# Views of the placed tile for the top, one corner a session
-$(TILE_KEYS)/views: $(TILE_BUILD)/8_detail_place.odb flow/dof_tile/views.tcl stage-key-force
+# Clock tree, routing and the final database, on BACK_THREADS
+TILE_BACK = flow/dof_tile/session.tcl flow/common/test_free.tcl flow/dof_tile/layers.tcl
+$(TILE_KEYS)/cts: $(TILE_BUILD)/8_detail_place.odb flow/common/cts.tcl flow/common/clock_figures.tcl $(TILE_BACK) stage-key-force
+	$(call stage_key,$(BACK_THREADS))
+$(TILE_BUILD)/9_cts.odb: $(TILE_KEYS)/cts
+	$(call run_stage,flow/common/cts.tcl,$(TILE_BUILD)/8_detail_place.odb,$@,$(TILE_ENV),$(BACK_THREADS))
+
+$(TILE_KEYS)/global_route: $(TILE_BUILD)/9_cts.odb flow/common/global_route.tcl $(TILE_BACK) stage-key-force
+	$(call stage_key,$(BACK_THREADS))
+$(TILE_BUILD)/10_global_route.odb: $(TILE_KEYS)/global_route
+	$(call run_stage,flow/common/global_route.tcl,$(TILE_BUILD)/9_cts.odb,$@,$(TILE_ENV),$(BACK_THREADS))
+
+$(TILE_KEYS)/detail_route: $(TILE_BUILD)/10_global_route.odb flow/common/detail_route.tcl $(TILE_BACK) stage-key-force
+	$(call stage_key,$(BACK_THREADS))
+$(TILE_BUILD)/11_detail_route.odb: $(TILE_KEYS)/detail_route
+	$(call run_stage,flow/common/detail_route.tcl,$(TILE_BUILD)/10_global_route.odb,$@,$(TILE_ENV),$(BACK_THREADS))
+
+$(TILE_KEYS)/final: $(TILE_BUILD)/11_detail_route.odb flow/common/final.tcl $(TILE_BACK) stage-key-force
+	$(call stage_key,$(BACK_THREADS))
+$(TILE_BUILD)/12_final.odb: $(TILE_KEYS)/final
+	$(call run_stage,flow/common/final.tcl,$(TILE_BUILD)/11_detail_route.odb,$@,$(TILE_ENV),$(BACK_THREADS))
+$(TILE_BUILD)/dof_tile.v $(TILE_BUILD)/dof_tile.spef $(TILE_BUILD)/dof_tile.def: $(TILE_BUILD)/12_final.odb
+
+# GDS, streamed by KLayout with the kit's cell layouts
+$(TILE_BUILD)/dof_tile.gds: $(TILE_BUILD)/dof_tile.def flow/common/gds.mk
+	$(call stream_gds,dof_tile,$(TILE_BUILD),$(KIT)/gds/sg13g2_stdcell.gds,)
+
+# Views of the routed tile for the top, one corner a session
+$(TILE_KEYS)/views: $(TILE_BUILD)/12_final.odb $(TILE_BUILD)/dof_tile.spef flow/dof_tile/views.tcl flow/sdc/dof_tile_shift.sdc stage-key-force
 	$(call stage_key,$(THREADS))
 TILE_VIEWS = $(TILE_BUILD)/dof_tile.lef $(foreach corner,slow typ fast,$(TILE_BUILD)/dof_tile_$(corner).lib)
+TILE_SDC = $(foreach mode,func shift,$(TILE_BUILD)/dof_tile_$(mode).sdc)
 $(TILE_BUILD)/dof_tile.lef: $(TILE_KEYS)/views
-	$(call run_stage,flow/dof_tile/views.tcl,$(TILE_BUILD)/8_detail_place.odb,$@,$(TILE_ENV) CORNER=slow)
+	$(call run_stage,flow/dof_tile/views.tcl,$(TILE_BUILD)/12_final.odb,$@,$(TILE_ENV) CORNER=slow)
 $(TILE_BUILD)/dof_tile_%.lib: $(TILE_KEYS)/views
-	$(call run_stage,flow/dof_tile/views.tcl,$(TILE_BUILD)/8_detail_place.odb,$@,$(TILE_ENV) CORNER=$*)
+	$(call run_stage,flow/dof_tile/views.tcl,$(TILE_BUILD)/12_final.odb,$@,$(TILE_ENV) CORNER=$*)
+$(TILE_BUILD)/dof_tile_%.sdc: $(TILE_KEYS)/views
+	$(call run_stage,flow/dof_tile/views.tcl,$(TILE_BUILD)/12_final.odb,$@,$(TILE_ENV) CORNER=slow SDC=flow/sdc/dof_tile_$*.sdc)
+
+# Layout picture of the routed tile
+$(TILE_BUILD)/routed.png: $(TILE_BUILD)/dof_tile.gds flow/common/routed_picture.py
+	GDS=$< PICTURE=$@ $(or $(PYTHON_EXE),python3) flow/common/routed_picture.py
 
 # Layout picture of the placed tile
 $(TILE_KEYS)/picture: $(TILE_BUILD)/8_detail_place.odb flow/common/picture_boxes.tcl flow/common/picture.py stage-key-force
@@ -83,9 +119,15 @@ dof_tile-synth: $(TILE_BUILD)/1_synth.v
 dof_tile-global-place: $(TILE_BUILD)/7_global_place.odb
 # Tile through detailed placement with its reports
 dof_tile-place: $(TILE_BUILD)/8_detail_place.odb
-# Abstract and timing views of the placed tile for the top
-dof_tile-views: $(TILE_VIEWS)
+# Clock tree and global route of the tile
+dof_tile-groute: $(TILE_BUILD)/10_global_route.odb
+# Routed and extracted tile with its netlist
+dof_tile-route: $(TILE_BUILD)/12_final.odb
+# Hand-off views of the tile: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
+dof_tile-views: $(TILE_VIEWS) $(TILE_SDC) $(TILE_BUILD)/dof_tile.gds $(TILE_BUILD)/dof_tile.v $(TILE_BUILD)/dof_tile.spef
+# Layout picture of the routed tile
+dof_tile-routed-picture: $(TILE_BUILD)/routed.png
 # Layout picture of the placed tile
 dof_tile-picture: $(TILE_BUILD)/placed.png
 
-.PHONY: dof_tile-synth dof_tile-global-place dof_tile-place dof_tile-views dof_tile-picture
+.PHONY: dof_tile-synth dof_tile-global-place dof_tile-place dof_tile-groute dof_tile-route dof_tile-views dof_tile-picture dof_tile-routed-picture

@@ -59,6 +59,8 @@ foreach row [$block getRows] {
 set flop_width [[[ord::get_db] findMaster sg13g2_sdfrbpq_1] getWidth]
 set site [ord::microns_to_dbu 0.48]
 set placed 0
+file mkdir $::env(REPORTS)
+set slice_file [open $::env(REPORTS)/slices.txt w]
 set previous_east [$core xMin]
 foreach stage [dict keys $centres] {
     if {![dict exists $registers $stage]} continue
@@ -82,9 +84,11 @@ foreach stage [dict keys $centres] {
         $inst setOrient [dict get $orient $y]
         $inst setLocation $x $y
         $inst setPlacementStatus LOCKED
+        puts $slice_file "[$inst getName] $x $y [$inst getOrient]"
         incr placed
     }
 }
+close $slice_file
 puts "slices: $placed registers placed and locked in bands of $span rows from row $first_row"
 
 write_db $::env(STAGE_OUTPUT)

@@ -2,12 +2,19 @@
 
 set writing_views 1
 source $::env(FLOW_COMMON)/open.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef [file rootname [file dirname $::env(STAGE_OUTPUT)]/dof_tile].spef
 
-# Abstract or timing view of the one loaded corner
-if {[file extension $::env(STAGE_OUTPUT)] eq ".lef"} {
-    write_abstract_lef -bloat_occupied_layers $::env(STAGE_OUTPUT)
-} else {
-    write_timing_model -library_name dof_tile_$::env(CORNER) -cell_name dof_tile $::env(STAGE_OUTPUT)
+# Abstract, timing view of the one loaded corner, or constraints of one mode
+switch [file extension $::env(STAGE_OUTPUT)] {
+    .lef {
+        write_abstract_lef -bloat_occupied_layers $::env(STAGE_OUTPUT)
+    }
+    .lib {
+        write_timing_model -library_name dof_tile_$::env(CORNER) -cell_name dof_tile $::env(STAGE_OUTPUT)
+    }
+    .sdc {
+        write_sdc -no_timestamp $::env(STAGE_OUTPUT)
+    }
 }
 puts "views: $::env(STAGE_OUTPUT) written"

@@ -1,0 +1,33 @@
+# boxfish_dof back-end session
+
+# Read the slow and fast corners
+# The line buffer views come from the kit's reference libraries, as in the front-end stages.
+set platform $::env(PLATFORM_DIR)
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+define_corners slow fast
+foreach {corner cells sram tile} [list \
+        slow slow_1p08V_125C slow_1p08V_125C $::env(TILE_LIB_SLOW) \
+        fast fast_1p32V_m40C fast_1p32V_m55C $::env(TILE_LIB_FAST)] {
+    read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cells.lib
+    read_liberty -corner $corner $sram_views/RM_IHPSG13_1P_1024x64_c2_bm_bist_$sram.lib
+    read_liberty -corner $corner $tile
+}
+
+# Read the design and the functional constraints
+read_db $::env(STAGE_INPUT)
+utl::teeStringBegin
+read_sdc $::env(SDC)
+set sdc_messages [utl::teeStringEnd]
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+source $::env(FLOW_COMMON)/test_free.tcl
+
+# Signals on Metal2 to Metal5, with the grid on TopMetal1 and TopMetal2
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# Keep the weakest buffer out of repair, since chains of it cost the tile 3.5 ns at placement
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
+set top_signal_layer Metal5
+set clock_sinks_per_buffer 8
+
+# Metal3 keeps 70% of its tracks because every bank channel turns about 200 signals into its strip on Metal3 and Metal5
+set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15}

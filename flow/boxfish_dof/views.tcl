@@ -1,0 +1,32 @@
+# boxfish_dof views
+
+# Read the one corner of this view
+set writing_views 1
+set platform $::env(PLATFORM_DIR)
+set corner $::env(CORNER)
+set cells [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set sram [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$sram.lib
+read_liberty [dict get [list slow $::env(TILE_LIB_SLOW) fast $::env(TILE_LIB_FAST)] $corner]
+
+# Read the routed top with its wires
+read_db $::env(STAGE_INPUT)
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+read_spef [file dirname $::env(STAGE_OUTPUT)]/boxfish_dof.spef
+
+# Abstract, timing view of the one loaded corner, or constraints of one mode
+switch [file extension $::env(STAGE_OUTPUT)] {
+    .lef {
+        write_abstract_lef -bloat_occupied_layers $::env(STAGE_OUTPUT)
+    }
+    .lib {
+        write_timing_model -library_name boxfish_dof_$corner -cell_name boxfish_dof $::env(STAGE_OUTPUT)
+    }
+    .sdc {
+        write_sdc -no_timestamp $::env(STAGE_OUTPUT)
+    }
+}
+puts "views: $::env(STAGE_OUTPUT) written"

@@ -1,0 +1,39 @@
+# Clock tree
+
+source $::env(FLOW_LEVEL)/session.tcl
+
+# Clock steps of the level around the tree, if it has any
+set clock_steps $::env(FLOW_LEVEL)/clock_macros.tcl
+if {[file exists $clock_steps]} {
+    source $clock_steps
+}
+if {[llength [info procs before_tree]]} {
+    before_tree
+}
+
+# Build the tree
+# The kit's Liberty limits every output to a fanout of 8, so the leaf clusters hold 8 sinks at most.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_enable -sink_clustering_size $clock_sinks_per_buffer -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100 -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+if {[llength [info procs after_tree]]} {
+    after_tree
+}
+detailed_placement
+
+# Repair setup, then hold with a margin for the fast corner
+# The 0.06 ns hold margin covers the difference between the flow's estimate and extracted wires.
+# Keep 0.3 ns of setup margin, because the first global route read 1.4 ns worse than placement.
+repair_timing -setup -setup_margin 0.3 -skip_last_gasp
+repair_timing -hold -hold_margin 0.06
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_db $::env(STAGE_OUTPUT)
+set legal 1
+source $::env(FLOW_COMMON)/placed_checks.tcl
+source $::env(FLOW_COMMON)/clock_figures.tcl

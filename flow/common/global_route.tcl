@@ -1,0 +1,41 @@
+# Global route
+
+source $::env(FLOW_LEVEL)/session.tcl
+set_propagated_clock [all_clocks]
+
+# Reserve part of each layer for the detailed router
+# Metal2 carries the cells' pin access and is the slowest layer to route when crowded.
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS)/10_global_route.congestion.rpt -verbose
+
+# Repair on the routed wires
+# The resizer sees its own new nets as placement estimates until they are routed again, so the
+# repair is repeated on the rerouted wires while it still gains.
+set worst -1e9
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -global_routing
+    set slack [sta::worst_slack_cmd max]
+    puts [format "route: round %d starts at %.3f ns" $round [expr {$slack * 1e9}]]
+    if {$slack >= 0 || $slack <= $worst + 20e-12} break
+    set worst $slack
+    global_route -start_incremental
+    if {$round == 1} {
+        repair_design
+    }
+    repair_timing -setup -skip_last_gasp
+    repair_timing -hold -hold_margin 0.06
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS)/10_global_route.round$round.rpt
+}
+
+# Repair antennas with diodes
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+global_connect
+
+write_db $::env(STAGE_OUTPUT)
+set legal 1
+set parasitics -global_routing
+source $::env(FLOW_COMMON)/placed_checks.tcl
