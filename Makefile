@@ -14,8 +14,8 @@ include $(wildcard flow/common/*_checks.mk)
 CI_OUT = build/ci
 TOP_BUILD = $(or $(BOXFISH_DOF_BUILD),build/boxfish_dof)
 
-# Every landing: the model's self-checks, lock, design, bench, coverage and mutants at both levels, the tile through global placement, early sign-off, floorplan check
-ci: ci-model ci-bench-tile ci-bench-top ci-early-tile ci-early-top dof_tile-check
+# Every landing: the model's self-checks, lock, design, bench, coverage and mutants at both levels, the tile through global placement, early sign-off, floorplan check, self-tests of the own checks
+ci: ci-model ci-bench-tile ci-bench-top ci-early-tile ci-early-top dof_tile-check layout-checks-selftest
 	@echo "ci: every check passed"
 
 # Self-checks of the reference model and the golden cases it wrote
@@ -45,7 +45,7 @@ dof_tile-check: $(TILE_BUILD)/7_global_place.odb
 # List the main targets
 help:
 	@awk '/^# / {text = substr($$0, 3)} /^[a-z][a-z_-]*:/ && text {sub(/:.*/, ""); printf "make %-22s %s\n", $$0, text} !/^# / {text = ""}' \
-		Makefile flow/dof_tile/dof_tile.mk flow/boxfish_dof/boxfish_dof.mk
+		Makefile flow/dof_tile/dof_tile.mk flow/boxfish_dof/boxfish_dof.mk $(wildcard flow/common/*_checks.mk)
 
 .PHONY: help ci ci-model ci-bench-tile ci-bench-top ci-early-tile ci-early-top dof_tile-check
 

@@ -54,3 +54,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in the scan flops and stitches the chains; the RTL declares the scan ports and ties the scan outputs low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile keeps the test_mode pin of the common test port list; it has no reset synchronizer or clock mux of its own, so nothing inside reads it"

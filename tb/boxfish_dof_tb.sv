@@ -737,6 +737,7 @@ module boxfish_dof_tb;
   localparam int STYLE_KEY_EDGE = 3;
   localparam int STYLE_EXTREMES = 4;
   localparam int STYLE_RAMP = 5;
+  localparam int STYLE_PRODUCTS = 6;
 
   // Clock and ports
 
@@ -820,6 +821,7 @@ module boxfish_dof_tb;
   int     head_wait [4];
   int     idle [4];
   int     watch_wait_max = 0;
+  int     watch_wait_layer [4];
   int     cfg_wait_max = 0;
   bit     watch_beats = 1'b0;
   longint transfers = 0;
@@ -854,6 +856,8 @@ module boxfish_dof_tb;
   fault_t faults [$];
   int     style = STYLE_RANDOM;
   int     content_seed = 1;
+  int     product_chroma [$];
+  int     product_key [$];
 
   // Reporting
 
@@ -969,6 +973,7 @@ module boxfish_dof_tb;
         transfers++;
         activity = cycle;
         if (head.watch && head_wait[l] > watch_wait_max) watch_wait_max = head_wait[l];
+        if (head.watch && head_wait[l] > watch_wait_layer[l]) watch_wait_layer[l] = head_wait[l];
         if (head.cfg && head_wait[l] > cfg_wait_max) cfg_wait_max = head_wait[l];
         head_wait[l] = 0;
         idle[l] = 0;
@@ -1078,9 +1083,9 @@ module boxfish_dof_tb;
   // Stimulus
 
   function automatic void queue_beat(int l, bit cfg, bit sof, bit eol, bit [29:0] data, longint not_before,
-                                     int gap = 0);
+                                     int gap = 0, bit watch = 1'b0);
     send_q[l].push_back('{cfg: cfg, sof: sof, eol: eol, data: data, not_before: not_before, gap: gap,
-                          watch: watch_beats});
+                          watch: watch_beats | watch});
   endfunction
 
   function automatic bit [29:0] cfg_word(int index, bit last, longint payload);
@@ -1106,6 +1111,24 @@ module boxfish_dof_tb;
     for (int l = 1; l < 4; l++) queue_packet(l, coef[l], 0, 0, not_before);
   endfunction
 
+  // Collect the chroma codes and keys whose product (C - 512) x key is -393216 - 1023 l. The two ten-bit
+  // halves of such a product add up to -384, which is a threshold of a divide by 1023 split at bit 10.
+  function automatic void find_products();
+    int product;
+    product_chroma.delete();
+    product_key.delete();
+    for (int chroma = 0; chroma < 512; chroma++) begin
+      for (int key = 1; key < 1024; key++) begin
+        product = (512 - chroma) * key - 393216;
+        if (product >= 0 && product % 1023 == 0) begin
+          product_chroma.push_back(chroma);
+          product_key.push_back(key);
+        end
+      end
+    end
+    $display("[%0d] %0d chroma and key pairs on the divider threshold", cycle, product_chroma.size());
+  endfunction
+
   // Pixel content by style
   function automatic bit [29:0] content(int l, int x, int y);
     int unsigned h;
@@ -1114,6 +1137,8 @@ module boxfish_dof_tb;
     int chroma;
     int key;
     int boundary;
+    int unsigned pairs;
+    int unsigned pick;
     h = mix(content_seed, l, x, y);
     g = mix(h, 7, 11, 13);
     case (style)
@@ -1166,6 +1191,19 @@ module boxfish_dof_tb;
         chroma = (x * 37 + l * 101) % 1024;
         key = (l == 0) ? 1023 : ((x + y + l) % 3 == 0 ? 0 : (x % 2 == 0 ? 1023 : 512));
       end
+      STYLE_PRODUCTS: begin
+        luma = int'(h % 1024);
+        chroma = int'(g % 1024);
+        key = 0;
+        if ((x / 8) % 4 == l && x % 2 == 0) begin
+          pairs = product_chroma.size();
+          pick = h % pairs;
+          chroma = product_chroma[pick];
+          key = product_key[pick];
+        end else if ((x / 8) % 4 == l) begin
+          key = int'((g >> 12) % 1024);
+        end
+      end
       default: begin
         luma = int'(h % 1024);
         chroma = int'(g % 1024);
@@ -1215,7 +1253,7 @@ module boxfish_dof_tb;
           when = 0;
           if (x == 0 && start > 0) when = start + longint'(y) * period;
           queue_beat(l, 0, x == 0 && y == 0 && !has_fault(l, 0, NO_SOF, amount), eol_flag && x == count - 1,
-                     content(l, x, y % lines), when, x == 0 ? gap + skew[l] : 0);
+                     content(l, x, y % lines), when, x == 0 ? gap + skew[l] : 0, y >= lines);
         end
       end
     end
@@ -1312,6 +1350,7 @@ module boxfish_dof_tb;
     phase_pulses = err_pulses;
     phase_compared = compared;
     watch_wait_max = 0;
+    for (int l = 0; l < 4; l++) watch_wait_layer[l] = 0;
     cfg_wait_max = 0;
     $display("[%0d] %s", cycle, name);
   endtask
@@ -1321,8 +1360,9 @@ module boxfish_dof_tb;
     return 1;
   endfunction
 
-  // wait for the output to drain, then judge o_err (want_error 1, 0, or -1 for either)
-  task automatic phase_end(int want_error);
+  // Wait for the output to drain, then judge o_err (want_error 1, 0, or -1 for either). Set exact where no
+  // two format errors of the phase can meet in one cycle, so that each must give its own pulse.
+  task automatic phase_end(int want_error, bit exact = 1'b0);
     int events;
     int pulses;
     while (!(sources_empty() && !sb.in_field && sb.expected.size() == 0 && observed.size() == 0)) begin
@@ -1342,6 +1382,7 @@ module boxfish_dof_tb;
     if (events > 0 && pulses == 0) fail($sformatf("o_err never pulsed for %0d format errors", events));
     if (events > 0 && pulses > events + sb.error_allowance - phase_allowance)
       fail($sformatf("o_err pulsed %0d times for %0d format errors", pulses, events));
+    if (exact && pulses != events) fail($sformatf("o_err pulsed %0d times for %0d separate format errors", pulses, events));
     if (want_error == 1 && events == 0) fail("the stimulus made no format error");
     if (want_error == 0 && events > 0) fail($sformatf("the stimulus made %0d format errors", events));
     $display("[%0d] %s: %0d pixels checked, %0d errors, %0d o_err pulses", cycle, phase_name,
@@ -1549,7 +1590,7 @@ module boxfish_dof_tb;
     faults.push_back('{layer: 2, line: 3, kind: SHORT_LINE, amount: 1});
     faults.push_back('{layer: 2, line: 5, kind: LONG_LINE, amount: 1});
     queue_field(32, 8);
-    phase_end(1);
+    phase_end(1, 1'b1);
 
     phase_begin("back in step");
     content_seed = 22;
@@ -1564,14 +1605,14 @@ module boxfish_dof_tb;
     faults.push_back('{layer: 2, line: 5, kind: SHORT_LINE, amount: 3});
     faults.push_back('{layer: 3, line: 7, kind: SHORT_LINE, amount: 3});
     queue_field(32, 8);
-    phase_end(1);
+    phase_end(1, 1'b1);
 
     phase_begin("lines 15 and 16 beats too long");
     content_seed = 29;
     faults.push_back('{layer: 1, line: 1, kind: LONG_LINE, amount: 15});
     faults.push_back('{layer: 2, line: 4, kind: LONG_LINE, amount: 16});
     queue_field(32, 8);
-    phase_end(1);
+    phase_end(1, 1'b1);
 
     phase_begin("short line and long line");
     set_stalls(10, 0, 30, 0);
@@ -1580,7 +1621,7 @@ module boxfish_dof_tb;
     faults.push_back('{layer: 0, line: 6, kind: LONG_LINE, amount: 9});
     faults.push_back('{layer: 3, line: 4, kind: SHORT_LINE, amount: 31});
     queue_field(32, 8);
-    phase_end(1);
+    phase_end(1, 1'b1);
     set_stalls(0, 0, 0, 0);
 
     // pace the lines so that a stretched line period would hold the next field
@@ -1594,7 +1635,7 @@ module boxfish_dof_tb;
     watch_beats = 1'b1;
     queue_field(32, 8, start + 10 * period, period);
     watch_beats = 1'b0;
-    phase_end(1);
+    phase_end(1, 1'b1);
     if (watch_wait_max > 2) fail($sformatf("the field after a lost line end was held %0d cycles", watch_wait_max));
 
     phase_begin("early field start");
@@ -1602,14 +1643,18 @@ module boxfish_dof_tb;
     queue_field(32, 8);
     content_seed = 24;
     queue_field(32, 8);
-    phase_end(1);
+    phase_end(1, 1'b1);
 
+    // send the stray lines at once, so that they meet the flush lines and must wait for them
     phase_begin("stray line after a field");
-    faults.push_back('{layer: 1, line: 0, kind: EXTRA_LINES, amount: 1});
+    for (int l = 0; l < 4; l++) faults.push_back('{layer: l, line: 0, kind: EXTRA_LINES, amount: 1});
     queue_field(32, 8);
     content_seed = 25;
     queue_field(32, 8);
-    phase_end(1);
+    phase_end(1, 1'b1);
+    for (int l = 0; l < 4; l++)
+      if (watch_wait_layer[l] < 32)
+        fail($sformatf("a stray beat of layer %0d after the last line was held only %0d cycles", l, watch_wait_layer[l]));
 
     // pace the lines so that the layers waiting at the lost field start catch up
     phase_begin("lost field start");
@@ -1619,7 +1664,7 @@ module boxfish_dof_tb;
     queue_field(32, 8, start, period);
     content_seed = 27;
     queue_field(32, 8, start + 11 * period, period);
-    phase_end(1);
+    phase_end(1, 1'b1);
     if (sb.fields_lost == 0) fail("the lost field start lost no field");
 
     phase_begin("in step again");
@@ -1955,6 +2000,18 @@ module boxfish_dof_tb;
     queue_packets(coef, 16, 4);
     content_seed = 68;
     queue_field(16, 4);
+    phase_end(0);
+
+    // blur every layer fully, so that the newest line weighs in, and show each in its own band
+    phase_begin("chroma products on the divider threshold");
+    style = STYLE_PRODUCTS;
+    find_products();
+    for (int l = 0; l < 4; l++) coef[l] = make_coef(0, 0, 0, 4000, 1 << 20);
+    queue_packets(coef, 64, 8);
+    content_seed = 70;
+    queue_field(64, 8);
+    content_seed = 71;
+    queue_field(64, 8);
     phase_end(0);
 
     phase_begin("fractional radius across the picture");

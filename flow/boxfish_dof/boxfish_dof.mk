@@ -94,13 +94,13 @@ $(BOXFISH_DOF_BUILD)/7_global_place.key: $(BOXFISH_DOF_FLOW)/global_place.tcl $(
 $(BOXFISH_DOF_BUILD)/7_global_place.odb: $(BOXFISH_DOF_BUILD)/7_global_place.key
 	$(call boxfish_dof_stage,$(BOXFISH_DOF_FLOW)/global_place.tcl)
 
-$(BOXFISH_DOF_BUILD)/8_detail_place.key: $(BOXFISH_DOF_FLOW)/detail_place.tcl $(BOXFISH_DOF_FLOW)/tile_antennas.tcl flow/common/scan_stitch.tcl $(BOXFISH_DOF_BUILD)/7_global_place.odb boxfish-dof-force
+$(BOXFISH_DOF_BUILD)/8_detail_place.key: $(BOXFISH_DOF_FLOW)/detail_place.tcl $(BOXFISH_DOF_FLOW)/tile_antennas.tcl flow/common/scan_stitch.tcl flow/common/test_free.tcl $(BOXFISH_DOF_BUILD)/7_global_place.odb boxfish-dof-force
 	$(boxfish_dof_key)
 $(BOXFISH_DOF_BUILD)/8_detail_place.odb: $(BOXFISH_DOF_BUILD)/8_detail_place.key
 	$(call boxfish_dof_stage,$(BOXFISH_DOF_FLOW)/detail_place.tcl)
 
 # Clock tree, routing and the final database, on BACK_THREADS, with the stage scripts shared with the tile
-BOXFISH_DOF_BACK = $(BOXFISH_DOF_FLOW)/session.tcl flow/common/test_free.tcl $(BOXFISH_DOF_TILE_VIEWS) $(BOXFISH_DOF_FUNC_SDC)
+BOXFISH_DOF_BACK = $(BOXFISH_DOF_FLOW)/session.tcl $(BOXFISH_DOF_FLOW)/layers.tcl flow/common/test_free.tcl $(BOXFISH_DOF_TILE_VIEWS) $(BOXFISH_DOF_FUNC_SDC)
 BOXFISH_DOF_STAGE_ENV = $(BOXFISH_DOF_ENV) PDK_ROOT=$(PDK_ROOT)
 $(BOXFISH_DOF_BUILD)/keys/cts: $(BOXFISH_DOF_BUILD)/8_detail_place.odb flow/common/cts.tcl flow/common/clock_figures.tcl \
     $(BOXFISH_DOF_FLOW)/clock_macros.tcl $(BOXFISH_DOF_BACK) stage-key-force
@@ -118,10 +118,15 @@ $(BOXFISH_DOF_BUILD)/keys/detail_route: $(BOXFISH_DOF_BUILD)/10_global_route.odb
 $(BOXFISH_DOF_BUILD)/11_detail_route.odb: $(BOXFISH_DOF_BUILD)/keys/detail_route
 	$(call run_stage,flow/common/detail_route.tcl,$(BOXFISH_DOF_BUILD)/10_global_route.odb,$@,$(BOXFISH_DOF_STAGE_ENV),$(BACK_THREADS))
 
-$(BOXFISH_DOF_BUILD)/keys/final: $(BOXFISH_DOF_BUILD)/11_detail_route.odb flow/common/final.tcl $(BOXFISH_DOF_BACK) stage-key-force
+$(BOXFISH_DOF_BUILD)/keys/antenna: $(BOXFISH_DOF_BUILD)/11_detail_route.odb flow/common/antenna_eco.tcl $(BOXFISH_DOF_BACK) stage-key-force
+	$(call stage_key,$(BACK_THREADS))
+$(BOXFISH_DOF_BUILD)/11_antenna.odb: $(BOXFISH_DOF_BUILD)/keys/antenna
+	$(call run_stage,flow/common/antenna_eco.tcl,$(BOXFISH_DOF_BUILD)/11_detail_route.odb,$@,$(BOXFISH_DOF_STAGE_ENV),$(BACK_THREADS))
+
+$(BOXFISH_DOF_BUILD)/keys/final: $(BOXFISH_DOF_BUILD)/11_antenna.odb flow/common/final.tcl $(BOXFISH_DOF_BACK) stage-key-force
 	$(call stage_key,$(BACK_THREADS))
 $(BOXFISH_DOF_BUILD)/12_final.odb: $(BOXFISH_DOF_BUILD)/keys/final
-	$(call run_stage,flow/common/final.tcl,$(BOXFISH_DOF_BUILD)/11_detail_route.odb,$@,$(BOXFISH_DOF_STAGE_ENV),$(BACK_THREADS))
+	$(call run_stage,flow/common/final.tcl,$(BOXFISH_DOF_BUILD)/11_antenna.odb,$@,$(BOXFISH_DOF_STAGE_ENV),$(BACK_THREADS))
 $(BOXFISH_DOF_BUILD)/boxfish_dof.v $(BOXFISH_DOF_BUILD)/boxfish_dof.spef $(BOXFISH_DOF_BUILD)/boxfish_dof.def: $(BOXFISH_DOF_BUILD)/12_final.odb
 
 # GDS with the kit's cells and line buffers and the tile's own layout
@@ -141,6 +146,12 @@ $(BOXFISH_DOF_BUILD)/boxfish_dof_%.lib: $(BOXFISH_DOF_BUILD)/keys/views
 	$(call run_stage,$(BOXFISH_DOF_FLOW)/views.tcl,$(BOXFISH_DOF_BUILD)/12_final.odb,$@,$(BOXFISH_DOF_STAGE_ENV) CORNER=$*)
 $(BOXFISH_DOF_BUILD)/boxfish_dof_%.sdc: $(BOXFISH_DOF_BUILD)/keys/views
 	$(call run_stage,$(BOXFISH_DOF_FLOW)/views.tcl,$(BOXFISH_DOF_BUILD)/12_final.odb,$@,$(BOXFISH_DOF_STAGE_ENV) CORNER=slow SDC=flow/sdc/boxfish_dof_$*.sdc)
+
+# Routing congestion map of the top at global route
+$(BOXFISH_DOF_BUILD)/congestion.png: $(BOXFISH_DOF_BUILD)/10_global_route.odb flow/common/congestion.tcl flow/common/congestion_picture.py $(BOXFISH_DOF_FLOW)/layers.tcl
+	STAGE_INPUT=$< FLOW_LEVEL=$(BOXFISH_DOF_FLOW) CONGESTION=$(BOXFISH_DOF_BUILD)/reports/congestion.csv QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_init -no_splash -threads $(THREADS) flow/common/congestion.tcl > $(BOXFISH_DOF_BUILD)/logs/congestion.log 2>&1
+	SCALE=1 python3 flow/common/congestion_picture.py $(BOXFISH_DOF_BUILD)/reports/congestion.csv $@
 
 # Layout picture of the routed top
 $(BOXFISH_DOF_BUILD)/routed.png: $(BOXFISH_DOF_BUILD)/boxfish_dof.gds flow/common/routed_picture.py
@@ -198,8 +209,8 @@ boxfish_dof-groute: $(BOXFISH_DOF_BUILD)/10_global_route.odb
 boxfish_dof-route: $(BOXFISH_DOF_BUILD)/12_final.odb
 # Hand-off views of the top: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC
 boxfish_dof-views: $(BOXFISH_DOF_VIEWS) $(BOXFISH_DOF_BUILD)/boxfish_dof.gds $(BOXFISH_DOF_BUILD)/boxfish_dof.v $(BOXFISH_DOF_BUILD)/boxfish_dof.spef
-# Layout picture of the routed top
-boxfish_dof-routed-picture: $(BOXFISH_DOF_BUILD)/routed.png
+# Layout picture of the routed top and its congestion map at global route
+boxfish_dof-routed-picture: $(BOXFISH_DOF_BUILD)/routed.png $(BOXFISH_DOF_BUILD)/congestion.png
 # Top placed design held to the shared placement checks
 boxfish_dof-check: $(BOXFISH_DOF_BUILD)/reports/checks.figures
 

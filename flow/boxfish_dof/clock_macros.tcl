@@ -3,8 +3,11 @@
 # Latest rising clock arrival at a pin
 proc clock_arrival {pin} {
     sta::redirect_string_begin
-    report_arrival [get_pins $pin]
+    set failed [catch {report_arrival -scene slow [get_pins $pin]} message]
     set text [sta::redirect_string_end]
+    if {$failed} {
+        error "clocks: $message $text"
+    }
     if {![regexp {\(clk_core \^\) r [-0-9.]+:([-0-9.]+)} $text -> arrival]} {
         error "clocks: no clock arrival at $pin"
     }
@@ -37,12 +40,34 @@ proc before_tree {} {
     puts "clocks: [llength $::line_buffers] line buffer clock pins taken off the net"
 }
 
+# Add one clock buffer in front of a line buffer's clock pin
+proc add_clock_buffer {macro source_net} {
+    global block
+    set pin [$macro findITerm A_CLK]
+    set name [string map {\\ {} [ _ ] _ . _} [$macro getName]]_clock_[incr ::clock_stages($macro)]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    $pin disconnect
+    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm X] connect $net
+    $pin connect $net
+    lassign [$pin getAvgXY] found x y
+    $buffer setLocation $x [expr {$y - [[$buffer getMaster] getHeight]}]
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
 # Clock each line buffer from the branch that feeds its capture gate
-# A buffer stands in for the gate's own delay, so the macro and its capture registers are clocked together.
+# Buffers in front of the macro stand in for the gate and the gated branch below it, one at a time,
+# until the macro is clocked within 0.1 ns of its capture registers.
 proc after_tree {} {
     global block
-    set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
-    set differences {}
+
+    # Hold test_mode again after the constraints are read anew, as the session does
+    set_case_analysis 0 [get_ports test_mode]
+
+    set clock_nets {}
     foreach macro $::line_buffers {
         set capture [capture_register $macro]
 
@@ -54,37 +79,33 @@ proc after_tree {} {
                 error "clocks: no clock gate above [$capture getName]"
             }
             set inst [$driver getInst]
-            set master [[$inst getMaster] getName]
-            if {$master eq "sg13g2_slgcp_1"} {
+            if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
                 set net [[$inst findITerm CLK] getNet]
                 break
             }
             set net [[$inst findITerm A] getNet]
         }
-
-        # Hang the macro on that branch behind its own buffer
-        set name [string map {. _ \\ {} [ _ ] _} [$macro getName]]_clock
-        set buffer [odb::dbInst_create $block $buffer_master $name]
-        set clock_net [odb::dbNet_create $block $name]
-        $clock_net setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $clock_net
-        [$macro findITerm A_CLK] connect $clock_net
-        lassign [[$macro findITerm A_CLK] getAvgXY] found x y
-        $buffer setLocation $x [expr {$y - [[$buffer getMaster] getHeight]}]
-        $buffer setPlacementStatus PLACED
+        dict set clock_nets $macro [add_clock_buffer $macro $net]
     }
-    estimate_parasitics -placement
 
-    # Report the balance
-    foreach macro $::line_buffers {
-        set capture [capture_register $macro]
-        set macro_arrival [clock_arrival [$macro getName]/A_CLK]
-        set capture_arrival [clock_arrival [$capture getName]/CLK]
-        lappend differences [expr {$capture_arrival - $macro_arrival}]
-        puts [format "clocks: %s clocked at %.3f ns, its capture registers at %.3f ns" \
-            [$macro getName] $macro_arrival $capture_arrival]
+    # Add buffers while a macro runs early
+    for {set round 1} {$round <= 6} {incr round} {
+        estimate_parasitics -placement
+        set early 0
+        set differences {}
+        foreach macro $::line_buffers {
+            set macro_arrival [clock_arrival [$macro getName]/A_CLK]
+            set capture_arrival [clock_arrival [[capture_register $macro] getName]/CLK]
+            set difference [expr {$capture_arrival - $macro_arrival}]
+            lappend differences $difference
+            if {$difference > 0.1} {
+                dict set clock_nets $macro [add_clock_buffer $macro [dict get $clock_nets $macro]]
+                incr early
+            }
+        }
+        set differences [lsort -real $differences]
+        puts [format "clocks: round %d, capture registers %.3f to %.3f ns after their line buffer, %d buffers added" \
+            $round [lindex $differences 0] [lindex $differences end] $early]
+        if {!$early} break
     }
-    set differences [lsort -real $differences]
-    puts [format "clocks: capture registers %.3f to %.3f ns after their line buffer" [lindex $differences 0] [lindex $differences end]]
 }

@@ -3,8 +3,11 @@
 source flow/boxfish_dof/liberty.tcl
 read_db $::env(BUILD)/7_global_place.odb
 read_sdc $::env(SDC)
+source $::env(FLOW_COMMON)/test_free.tcl
+# Hold test_mode again at the top, where it selects the reset synchronizer bypass: no sign-off mode times that path at speed.
+set_case_analysis 0 [get_ports test_mode]
 source $platform/setRC.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 set block [ord::get_db_block]
 
 # Stitch the top's own scan chains on the global placement

@@ -21,13 +21,10 @@ set sdc_messages [utl::teeStringEnd]
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 source $::env(FLOW_COMMON)/test_free.tcl
+# Hold test_mode again at the top, where it selects the reset synchronizer bypass: no sign-off mode times that path at speed.
+set_case_analysis 0 [get_ports test_mode]
 
-# Signals on Metal2 to Metal5, with the grid on TopMetal1 and TopMetal2
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+source $::env(FLOW_LEVEL)/layers.tcl
 # Keep the weakest buffer out of repair, since chains of it cost the tile 3.5 ns at placement
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
-set top_signal_layer Metal5
 set clock_sinks_per_buffer 8
-
-# Metal3 keeps 70% of its tracks because every bank channel turns about 200 signals into its strip on Metal3 and Metal5
-set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15}

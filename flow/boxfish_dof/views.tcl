@@ -2,6 +2,7 @@
 
 # Read the one corner of this view
 set writing_views 1
+set ::clock_tree_built 1
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CORNER)
 set cells [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]

@@ -18,6 +18,11 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
     -distance_between_buffers 100 -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Read the constraints again, so that the port budgets count from the built tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(FLOW_COMMON)/test_free.tcl
 if {[llength [info procs after_tree]]} {
     after_tree
 }
@@ -28,6 +33,9 @@ detailed_placement
 # Keep 0.3 ns of setup margin, because the first global route read 1.4 ns worse than placement.
 repair_timing -setup -setup_margin 0.3 -skip_last_gasp
 repair_timing -hold -hold_margin 0.06
+if {[llength [info procs keep_slices]]} {
+    keep_slices
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,5 +1,7 @@
 # Detailed route
 
+# Count port budgets from the built tree's mean arrival
+set ::clock_tree_built 1
 source $::env(FLOW_LEVEL)/session.tcl
 
 # Fill the rows before routing

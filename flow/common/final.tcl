@@ -1,5 +1,7 @@
 # Final database, parasitics and netlist
 
+# Count port budgets from the built tree's mean arrival
+set ::clock_tree_built 1
 source $::env(FLOW_LEVEL)/session.tcl
 set_propagated_clock [all_clocks]
 set level $::env(DESIGN)

@@ -1,5 +1,7 @@
 # Global route
 
+# Count port budgets from the built tree's mean arrival
+set ::clock_tree_built 1
 source $::env(FLOW_LEVEL)/session.tcl
 set_propagated_clock [all_clocks]
 
@@ -26,6 +28,9 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     repair_timing -setup -skip_last_gasp
     repair_timing -hold -hold_margin 0.06
+    if {[llength [info procs keep_slices]]} {
+        keep_slices
+    }
     detailed_placement
     global_route -end_incremental -congestion_report_file $::env(REPORTS)/10_global_route.round$round.rpt
 }

@@ -116,7 +116,10 @@ foreach inst [$block getInsts] {
         lappend illegal "[$inst getName] is off the manufacturing grid"
     }
     foreach other [$block getInsts] {
-        if {$other ne $inst && [[$other getMaster] isBlock] && [[$other getBBox] overlaps $box]} {
+        if {$other ne $inst && [[$other getMaster] isBlock]} {
+            set other_box [$other getBBox]
+            if {[$other_box xMin] >= [$box xMax] || [$box xMin] >= [$other_box xMax] ||
+                [$other_box yMin] >= [$box yMax] || [$box yMin] >= [$other_box yMax]} continue
             lappend illegal "[$inst getName] overlaps [$other getName]"
         }
     }

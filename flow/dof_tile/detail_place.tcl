@@ -14,6 +14,8 @@ estimate_parasitics -placement
 repair_design
 # Keep 0.3 ns of setup margin, because the first global route read 1.4 ns worse than placement.
 repair_timing -setup -setup_margin 0.3 -skip_last_gasp
+source $::env(FLOW_LEVEL)/slices_kept.tcl
+keep_slices
 global_connect
 
 # Legalize

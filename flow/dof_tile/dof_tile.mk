@@ -58,13 +58,13 @@ $(TILE_BUILD)/7_global_place.odb: $(TILE_KEYS)/global_place
 	$(call run_stage,flow/dof_tile/global_place.tcl,$(TILE_BUILD)/6_slices.odb,$@,$(TILE_ENV))
 
 $(TILE_KEYS)/detail_place: $(TILE_BUILD)/7_global_place.odb flow/dof_tile/detail_place.tcl flow/common/scan_stitch.tcl \
-		flow/common/test_free.tcl stage-key-force
+		flow/common/test_free.tcl flow/dof_tile/layers.tcl flow/dof_tile/slices_kept.tcl stage-key-force
 	$(call stage_key,$(THREADS))
 $(TILE_BUILD)/8_detail_place.odb: $(TILE_KEYS)/detail_place
 	$(call run_stage,flow/dof_tile/detail_place.tcl,$(TILE_BUILD)/7_global_place.odb,$@,$(TILE_ENV))
 
 # Clock tree, routing and the final database, on BACK_THREADS
-TILE_BACK = flow/dof_tile/session.tcl flow/common/test_free.tcl flow/dof_tile/layers.tcl
+TILE_BACK = flow/dof_tile/session.tcl flow/common/test_free.tcl flow/dof_tile/layers.tcl flow/dof_tile/slices_kept.tcl
 $(TILE_KEYS)/cts: $(TILE_BUILD)/8_detail_place.odb flow/common/cts.tcl flow/common/clock_figures.tcl $(TILE_BACK) stage-key-force
 	$(call stage_key,$(BACK_THREADS))
 $(TILE_BUILD)/9_cts.odb: $(TILE_KEYS)/cts
@@ -80,10 +80,15 @@ $(TILE_KEYS)/detail_route: $(TILE_BUILD)/10_global_route.odb flow/common/detail_
 $(TILE_BUILD)/11_detail_route.odb: $(TILE_KEYS)/detail_route
 	$(call run_stage,flow/common/detail_route.tcl,$(TILE_BUILD)/10_global_route.odb,$@,$(TILE_ENV),$(BACK_THREADS))
 
-$(TILE_KEYS)/final: $(TILE_BUILD)/11_detail_route.odb flow/common/final.tcl $(TILE_BACK) stage-key-force
+$(TILE_KEYS)/antenna: $(TILE_BUILD)/11_detail_route.odb flow/common/antenna_eco.tcl $(TILE_BACK) stage-key-force
+	$(call stage_key,$(BACK_THREADS))
+$(TILE_BUILD)/11_antenna.odb: $(TILE_KEYS)/antenna
+	$(call run_stage,flow/common/antenna_eco.tcl,$(TILE_BUILD)/11_detail_route.odb,$@,$(TILE_ENV),$(BACK_THREADS))
+
+$(TILE_KEYS)/final: $(TILE_BUILD)/11_antenna.odb flow/common/final.tcl $(TILE_BACK) stage-key-force
 	$(call stage_key,$(BACK_THREADS))
 $(TILE_BUILD)/12_final.odb: $(TILE_KEYS)/final
-	$(call run_stage,flow/common/final.tcl,$(TILE_BUILD)/11_detail_route.odb,$@,$(TILE_ENV),$(BACK_THREADS))
+	$(call run_stage,flow/common/final.tcl,$(TILE_BUILD)/11_antenna.odb,$@,$(TILE_ENV),$(BACK_THREADS))
 $(TILE_BUILD)/dof_tile.v $(TILE_BUILD)/dof_tile.spef $(TILE_BUILD)/dof_tile.def: $(TILE_BUILD)/12_final.odb
 
 # GDS, streamed by KLayout with the kit's cell layouts
@@ -101,6 +106,12 @@ $(TILE_BUILD)/dof_tile_%.lib: $(TILE_KEYS)/views
 	$(call run_stage,flow/dof_tile/views.tcl,$(TILE_BUILD)/12_final.odb,$@,$(TILE_ENV) CORNER=$*)
 $(TILE_BUILD)/dof_tile_%.sdc: $(TILE_KEYS)/views
 	$(call run_stage,flow/dof_tile/views.tcl,$(TILE_BUILD)/12_final.odb,$@,$(TILE_ENV) CORNER=slow SDC=flow/sdc/dof_tile_$*.sdc)
+
+# Routing congestion map of the tile at global route
+$(TILE_BUILD)/congestion.png: $(TILE_BUILD)/10_global_route.odb flow/common/congestion.tcl flow/common/congestion_picture.py flow/dof_tile/layers.tcl
+	STAGE_INPUT=$< FLOW_LEVEL=flow/dof_tile CONGESTION=$(TILE_BUILD)/reports/congestion.csv QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_init -no_splash -threads $(THREADS) flow/common/congestion.tcl > $(TILE_BUILD)/logs/congestion.log 2>&1
+	python3 flow/common/congestion_picture.py $(TILE_BUILD)/reports/congestion.csv $@
 
 # Layout picture of the routed tile
 $(TILE_BUILD)/routed.png: $(TILE_BUILD)/dof_tile.gds flow/common/routed_picture.py
@@ -125,8 +136,8 @@ dof_tile-groute: $(TILE_BUILD)/10_global_route.odb
 dof_tile-route: $(TILE_BUILD)/12_final.odb
 # Hand-off views of the tile: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
 dof_tile-views: $(TILE_VIEWS) $(TILE_SDC) $(TILE_BUILD)/dof_tile.gds $(TILE_BUILD)/dof_tile.v $(TILE_BUILD)/dof_tile.spef
-# Layout picture of the routed tile
-dof_tile-routed-picture: $(TILE_BUILD)/routed.png
+# Layout picture of the routed tile and its congestion map at global route
+dof_tile-routed-picture: $(TILE_BUILD)/routed.png $(TILE_BUILD)/congestion.png
 # Layout picture of the placed tile
 dof_tile-picture: $(TILE_BUILD)/placed.png
 

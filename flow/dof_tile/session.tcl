@@ -5,7 +5,5 @@ source $::env(FLOW_COMMON)/test_free.tcl
 source $::env(FLOW_LEVEL)/layers.tcl
 # Keep the weakest buffer out of repair, because a chain of them cost the reciprocal steps 3.5 ns at placement
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
-set top_signal_layer Metal4
 set clock_sinks_per_buffer 8
-# Metal2 carries pin access, and Metal3 and Metal4 are the tile's only other signal layers
-set layer_adjustments {Metal2 0.5 Metal3 0.15 Metal4 0.15}
+source $::env(FLOW_LEVEL)/slices_kept.tcl

@@ -1,6 +1,7 @@
 # dof_tile views
 
 set writing_views 1
+set ::clock_tree_built 1
 source $::env(FLOW_COMMON)/open.tcl
 set_propagated_clock [all_clocks]
 read_spef [file rootname [file dirname $::env(STAGE_OUTPUT)]/dof_tile].spef

@@ -42,6 +42,11 @@ set_input_delay {*}$outside -min 0.0 [get_ports scan_in[*]]
 set_output_delay {*}$outside -max 4.5 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out[*]]
 
+# Test pins
+# This mode holds them by case analysis. The budget serves the flow, which times them free.
+set_input_delay {*}$outside -max 4.5 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
+
 # Asynchronous reset
 set_input_delay {*}$outside 0.0 [get_ports rst_n]
 # rst_n reaches only the two stages of the reset synchronizer, which release it on the clock. Bound the wire to half a cycle and skip hold, which an asynchronous assertion cannot meet or need.
