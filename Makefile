@@ -14,8 +14,8 @@ include $(wildcard flow/common/*_checks.mk)
 CI_OUT = build/ci
 TOP_BUILD = $(or $(BOXFISH_DOF_BUILD),build/boxfish_dof)
 
-# Every landing: the model's self-checks, lock, design, bench, coverage and mutants at both levels, the tile through global placement, early sign-off, floorplan check, self-tests of the own checks
-ci: ci-model ci-bench-tile ci-bench-top ci-early-tile ci-early-top dof_tile-check layout-checks-selftest
+# Every landing: the model's self-checks, lock, design, bench, coverage and mutants at both levels, the tile through global placement, early sign-off, floorplan check, self-tests of the own checks, reset check on the RTL
+ci: ci-model ci-bench-tile ci-bench-top ci-early-tile ci-early-top dof_tile-check layout-checks-selftest reset-x reset-x-selftest
 	@echo "ci: every check passed"
 
 # Self-checks of the reference model and the golden cases it wrote
