@@ -484,6 +484,22 @@ outputs. The scan ports are declared in the RTL at both levels and the chains
 are stitched by the flow. In the ``shift`` mode ``scan_en`` and ``test_mode``
 are high.
 
+The flow stitches the chains by location after global placement. The tile
+gives the west half of its scan flops to chain 0 and the east half to chain 1.
+The top divides its own flops among its four chains in bands from south to
+north. Each chain snakes across its share in stripes (30 um wide in the tile,
+60 um at the top), in an even number, so that it starts and ends on the side
+of its ports. No chain ends on the first stage of the reset synchronizer.
+
+The tile's timing views carry the tile's insertion delay as the clock tree
+path of ``clk_core``, and the top's tree builder advances the tile pins by it.
+The 16 SRAM clock pins are taken off the net before the top's tree is built.
+Afterwards each is hung on the branch that feeds its capture gate, through
+buffers that are added one at a time until the macro is clocked at most 0.7 ns
+ahead of its capture registers. The lead is kept on purpose. It covers the
+macro's hold time on ``A_DIN`` and ``A_ADDR`` (up to 1.05 ns at the slow
+corner) and adds to the read path from ``A_DOUT``.
+
 Floorplan
 ---------
 

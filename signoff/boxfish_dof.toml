@@ -1,6 +1,9 @@
 include = "signoff/boxfish_dof.limits.toml"
 design = "designs/boxfish_dof.json"
 
+[vars]
+tile = "build/dof_tile"
+
 [files]
 synth = "build/boxfish_dof/1_synth.v"
 odb = "build/boxfish_dof/12_final.odb"
@@ -53,9 +56,9 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 [[macro]]
 name = "dof_tile"
-lef = "build/dof_tile/dof_tile.lef"
-gds = "build/dof_tile/dof_tile.gds"
-lib = { slow = "build/dof_tile/dof_tile_slow.lib", typical = "build/dof_tile/dof_tile_typ.lib", fast = "build/dof_tile/dof_tile_fast.lib" }
+lef = "$tile/dof_tile.lef"
+gds = "$tile/dof_tile.gds"
+lib = { slow = "$tile/dof_tile_slow.lib", typical = "$tile/dof_tile_typ.lib", fast = "$tile/dof_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,10 +1,13 @@
 include = "signoff/dof_tile.limits.toml"
 design = "designs/dof_tile.json"
 
+[vars]
+build = "build/dof_tile"
+
 [files]
-synth = "build/dof_tile/1_synth.v"
-odb = "build/dof_tile/12_final.odb"
-gds = "build/dof_tile/dof_tile.gds"
+synth = "$build/1_synth.v"
+odb = "$build/12_final.odb"
+gds = "$build/dof_tile.gds"
 
 [[mode]]
 name = "func"

@@ -59,13 +59,26 @@ proc add_clock_buffer {macro source_net} {
 }
 
 # Clock each line buffer from the branch that feeds its capture gate
-# Buffers in front of the macro stand in for the gate and the gated branch below it, one at a time,
-# until the macro is clocked within 0.1 ns of its capture registers.
+# The macro is clocked at most 0.7 ns ahead of its capture registers, and buffers are added in front of it
+# one at a time while it runs earlier. The lead covers the macro's hold time on A_DIN and A_ADDR (up to
+# 1.05 ns at the slow corner), which at zero skew took 1,505 hold buffers into the bank channels and
+# overflowed their global route, and it adds to the read path from A_DOUT.
 proc after_tree {} {
     global block
 
     # Hold test_mode again after the constraints are read anew, as the session does
     set_case_analysis 0 [get_ports test_mode]
+
+    # Route the tree at the default width and spacing
+    # With the builder's wide rule on its 1,300 nets the first global route overflowed near the banks.
+    set wide 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr wide
+        }
+    }
+    puts "clocks: default rule on $wide clock nets"
 
     set clock_nets {}
     foreach macro $::line_buffers {
@@ -88,7 +101,7 @@ proc after_tree {} {
         dict set clock_nets $macro [add_clock_buffer $macro $net]
     }
 
-    # Add buffers while a macro runs early
+    # Add buffers while a macro runs more than 0.7 ns early
     for {set round 1} {$round <= 6} {incr round} {
         estimate_parasitics -placement
         set early 0
@@ -98,7 +111,7 @@ proc after_tree {} {
             set capture_arrival [clock_arrival [[capture_register $macro] getName]/CLK]
             set difference [expr {$capture_arrival - $macro_arrival}]
             lappend differences $difference
-            if {$difference > 0.1} {
+            if {$difference > 0.7} {
                 dict set clock_nets $macro [add_clock_buffer $macro [dict get $clock_nets $macro]]
                 incr early
             }

@@ -9,6 +9,8 @@ set_case_analysis 0 [get_ports test_mode]
 source $platform/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 set block [ord::get_db_block]
+# Hold every net to the kit's fanout limit of 8, which the resizer does not take from the Liberty's default
+set_max_fanout 8 [current_design]
 
 # Stitch the top's own scan chains on the global placement
 # The tiles' chains pass from their scan ports straight to the tile pins.

@@ -4,7 +4,8 @@ source flow/boxfish_dof/liberty.tcl
 read_db $::env(BUILD)/6_power.odb
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# Keep the weakest buffer out of repair, since chains of it cost the tile 3.5 ns at placement
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 
 # Signals on Metal2 to Metal5, with Metal1 left to the cells
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5

@@ -4,5 +4,10 @@
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Reserve part of each layer for the detailed router
-# Metal3 keeps 70% of its tracks because every bank channel turns about 200 signals into its strip on Metal3 and Metal5.
-set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+# With the clock tree, the hold buffers and the tile diodes in, reserving 50% of Metal2 and 30% of Metal3 left
+# the spine and the bank channels up to 130% full, so less is held back there.
+set layer_adjustments {Metal2 0.35 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+
+# Let the global route end with overflow
+# The spine and the bank channels still overflow after 50 rounds, and the detailed router is left to settle them.
+set global_route_flags -allow_congestion

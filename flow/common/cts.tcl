@@ -17,6 +17,36 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
     -sink_clustering_enable -sink_clustering_size $clock_sinks_per_buffer -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100 -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# Split the tree's nets that drive more than eight pins
+# The builder limits the leaf clusters, but the root buffer of a gated branch can drive 16 buffers below it.
+# Their loads are split by position among copies of the driving buffer.
+set split 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    if {[llength $loads] <= 8} continue
+    set loads [lsort -integer -index 0 $loads]
+    set master [[$driver getInst] getMaster]
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+        set pins {}
+        foreach load [lrange $loads $first [expr {$first + 7}]] {
+            set iterm [lindex $load 2]
+            lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        insert_buffer -buffer_cell [$master getName] -net [get_nets [$net getName]] -load_pins $pins \
+            -buffer_name [string map {\\ {} [ _ ] _ . _} [$net getName]]_split_$first
+        incr split
+    }
+}
+puts "clocks: $split buffers added to keep the tree within a fanout of 8"
 estimate_parasitics -placement
 
 # Read the constraints again, so that the port budgets count from the built tree's mean arrival

@@ -7,13 +7,13 @@ set_propagated_clock [all_clocks]
 set level $::env(DESIGN)
 set build [file dirname $::env(STAGE_OUTPUT)]
 
-# Extract the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/$level.spef
-read_spef $build/$level.spef
+# Put back any slice register that the antenna repair unlocked
+if {[llength [info procs keep_slices]]} {
+    keep_slices
+}
 
-# Netlist without the physical-only cells
+# Write the database, the DEF and the netlist before extraction
+# Extraction takes the router's minimum-area patches out of the wires, so nothing is written after it.
 set physical {}
 foreach master [[[ord::get_db] findLib sg13g2_stdcell] getMasters] {
     if {[string match sg13g2_fill_* [$master getName]] || [string match sg13g2_decap_* [$master getName]]} {
@@ -22,6 +22,13 @@ foreach master [[[ord::get_db] findLib sg13g2_stdcell] getMasters] {
 }
 write_verilog -remove_cells $physical $build/$level.v
 write_def $build/$level.def
+write_db $::env(STAGE_OUTPUT)
+
+# Extract the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/$level.spef
+read_spef $build/$level.spef
 
 # Timing on the extracted wires
 set report $::env(REPORTS)/12_final
@@ -31,5 +38,3 @@ puts [format "final: setup %.3f ns (TNS %.2f ns) at slow_1p08V_125C, hold %.3f n
     [expr {1e9 * [sta::worst_slack_scene slow max]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd slow max]}] \
     [expr {1e9 * [sta::worst_slack_scene fast min]}]]
 source $::env(FLOW_COMMON)/clock_figures.tcl
-
-write_db $::env(STAGE_OUTPUT)

@@ -10,7 +10,10 @@ set_propagated_clock [all_clocks]
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS)/10_global_route.congestion.rpt -verbose
+if {![info exists global_route_flags]} {
+    set global_route_flags {}
+}
+global_route {*}$global_route_flags -congestion_iterations 50 -congestion_report_file $::env(REPORTS)/10_global_route.congestion.rpt -verbose
 
 # Repair on the routed wires
 # The resizer sees its own new nets as placement estimates until they are routed again, so the
@@ -32,11 +35,15 @@ for {set round 1} {$round <= 3} {incr round} {
         keep_slices
     }
     detailed_placement
-    global_route -end_incremental -congestion_report_file $::env(REPORTS)/10_global_route.round$round.rpt
+    global_route -end_incremental {*}$global_route_flags -congestion_report_file $::env(REPORTS)/10_global_route.round$round.rpt
 }
 
 # Repair antennas with diodes
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# The few nets that the detailed routes still leave over the ratio are repaired on the routed database.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 50 {*}$global_route_flags
+if {[llength [info procs keep_slices]]} {
+    keep_slices
+}
 check_placement -verbose
 global_connect
 

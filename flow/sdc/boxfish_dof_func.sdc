@@ -48,7 +48,8 @@ set_input_delay {*}$outside -max 4.5 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
 
 # Asynchronous reset
-set_input_delay {*}$outside 0.0 [get_ports rst_n]
+# The input delay counts from the clock edge and not from the tree's mean arrival, which would add the tree's latency to a path that ignores it.
+set_input_delay -clock clk_core 0.0 [get_ports rst_n]
 # rst_n reaches only the two stages of the reset synchronizer, which release it on the clock. Bound the wire to half a cycle and skip hold, which an asynchronous assertion cannot meet or need.
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
