@@ -20,3 +20,7 @@ dof_tile-p5,2026-12-24,dof_tile,detailed place,4,42936,645085,59.4,-0.115,-2.57,
 dof_tile-p6,2026-12-24,dof_tile,detailed place,4,42954,649218,59.7,-0.126,-1.06,0.031,,,tile RTL edited after 3f2e137 (39967 cells without buffers); scan enables joined behind the scan_en port buffer; worst path u_reciprocal through 42 cells
 dof_tile-p7,2026-12-24,dof_tile,detailed place,3,40309,607087,59.5,-0.168,-2.58,0.028,,,gather reach 3; one-bit slice registers and stage columns packed west to east; views for the top written from this placement
 boxfish_dof-p9,2026-12-24,boxfish_dof,global route,3,28079,546702,57.3,0.310,0.000,-0.255,0,,gather reach 3; tile views from dof_tile-p7 (1247.52 x 831.60 um); die 6274.56 x 2509.92 um; hold misses on the SRAM inputs left for repair after the clock tree
+dof_tile-r0,2026-12-24,dof_tile,detailed place,3,41112,612968,60.1,-0.632,-30.58,0.028,,,scan chains stitched; ten sg13g2_buf_1 fanout buffers on the worst reciprocal path
+dof_tile-r1,2026-12-24,dof_tile,global route,3,43695,692299,67.9,-1.994,-20.21,0.061,0,,commit c47fcbf with sg13g2_buf_1 kept out; port budgets counted from an ideal clock after the tree; stopped before detailed routing
+dof_tile-r2,2026-12-25,dof_tile,sign-off,3,42805,678188,66.5,0.261,0.000,0.026,0,32398,commit 0ad0cf9; budgets from the built tree; sign-off setup and hold at slow and fast; DRC count is M2.d 30421 + M3.d 1975 + M2.b 2 with the router's patches lost in extraction
+dof_tile-r3,2026-12-25,dof_tile,sign-off,3,42837,679155,66.6,0.147,0.000,0.028,0,0,commit 5111293 scripts; final database written before extraction; clock fanout split; antenna stage 11 nets to 0; every check passes but the record
