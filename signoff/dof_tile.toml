@@ -1,10 +1,13 @@
 include = "signoff/dof_tile.limits.toml"
 design = "designs/dof_tile.json"
 
+[vars]
+build = "build/dof_tile"
+
 [files]
-synth = "build/dof_tile/1_synth.v"
-odb = "build/dof_tile/12_final.odb"
-gds = "build/dof_tile/dof_tile.gds"
+synth = "$build/1_synth.v"
+odb = "$build/12_final.odb"
+gds = "$build/dof_tile.gds"
 
 [[mode]]
 name = "func"
@@ -54,3 +57,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in the scan flops and stitches the chains; the RTL declares the scan ports and ties the scan outputs low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile keeps the test_mode pin of the common test port list; it has no reset synchronizer or clock mux of its own, so nothing inside reads it"

@@ -3,8 +3,11 @@
 # Latest rising clock arrival at a pin
 proc clock_arrival {pin} {
     sta::redirect_string_begin
-    report_arrival [get_pins $pin]
+    set failed [catch {report_arrival -scene slow [get_pins $pin]} message]
     set text [sta::redirect_string_end]
+    if {$failed} {
+        error "clocks: $message $text"
+    }
     if {![regexp {\(clk_core \^\) r [-0-9.]+:([-0-9.]+)} $text -> arrival]} {
         error "clocks: no clock arrival at $pin"
     }
@@ -37,12 +40,47 @@ proc before_tree {} {
     puts "clocks: [llength $::line_buffers] line buffer clock pins taken off the net"
 }
 
+# Add one clock buffer in front of a line buffer's clock pin
+proc add_clock_buffer {macro source_net} {
+    global block
+    set pin [$macro findITerm A_CLK]
+    set name [string map {\\ {} [ _ ] _ . _} [$macro getName]]_clock_[incr ::clock_stages($macro)]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    $pin disconnect
+    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm X] connect $net
+    $pin connect $net
+    lassign [$pin getAvgXY] found x y
+    $buffer setLocation $x [expr {$y - [[$buffer getMaster] getHeight]}]
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
 # Clock each line buffer from the branch that feeds its capture gate
-# A buffer stands in for the gate's own delay, so the macro and its capture registers are clocked together.
+# The macro is clocked at most 0.7 ns ahead of its capture registers, and buffers are added in front of it
+# one at a time while it runs earlier. The lead covers the macro's hold time on A_DIN and A_ADDR (up to
+# 1.05 ns at the slow corner), which at zero skew took 1,505 hold buffers into the bank channels and
+# overflowed their global route, and it adds to the read path from A_DOUT.
 proc after_tree {} {
     global block
-    set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
-    set differences {}
+
+    # Hold test_mode again after the constraints are read anew, as the session does
+    set_case_analysis 0 [get_ports test_mode]
+
+    # Route the tree at the default width and spacing
+    # With the builder's wide rule on its 1,300 nets the first global route overflowed near the banks.
+    set wide 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr wide
+        }
+    }
+    puts "clocks: default rule on $wide clock nets"
+
+    set clock_nets {}
     foreach macro $::line_buffers {
         set capture [capture_register $macro]
 
@@ -54,37 +92,33 @@ proc after_tree {} {
                 error "clocks: no clock gate above [$capture getName]"
             }
             set inst [$driver getInst]
-            set master [[$inst getMaster] getName]
-            if {$master eq "sg13g2_slgcp_1"} {
+            if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
                 set net [[$inst findITerm CLK] getNet]
                 break
             }
             set net [[$inst findITerm A] getNet]
         }
-
-        # Hang the macro on that branch behind its own buffer
-        set name [string map {. _ \\ {} [ _ ] _} [$macro getName]]_clock
-        set buffer [odb::dbInst_create $block $buffer_master $name]
-        set clock_net [odb::dbNet_create $block $name]
-        $clock_net setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $clock_net
-        [$macro findITerm A_CLK] connect $clock_net
-        lassign [[$macro findITerm A_CLK] getAvgXY] found x y
-        $buffer setLocation $x [expr {$y - [[$buffer getMaster] getHeight]}]
-        $buffer setPlacementStatus PLACED
+        dict set clock_nets $macro [add_clock_buffer $macro $net]
     }
-    estimate_parasitics -placement
 
-    # Report the balance
-    foreach macro $::line_buffers {
-        set capture [capture_register $macro]
-        set macro_arrival [clock_arrival [$macro getName]/A_CLK]
-        set capture_arrival [clock_arrival [$capture getName]/CLK]
-        lappend differences [expr {$capture_arrival - $macro_arrival}]
-        puts [format "clocks: %s clocked at %.3f ns, its capture registers at %.3f ns" \
-            [$macro getName] $macro_arrival $capture_arrival]
+    # Add buffers while a macro runs more than 0.7 ns early
+    for {set round 1} {$round <= 6} {incr round} {
+        estimate_parasitics -placement
+        set early 0
+        set differences {}
+        foreach macro $::line_buffers {
+            set macro_arrival [clock_arrival [$macro getName]/A_CLK]
+            set capture_arrival [clock_arrival [[capture_register $macro] getName]/CLK]
+            set difference [expr {$capture_arrival - $macro_arrival}]
+            lappend differences $difference
+            if {$difference > 0.7} {
+                dict set clock_nets $macro [add_clock_buffer $macro [dict get $clock_nets $macro]]
+                incr early
+            }
+        }
+        set differences [lsort -real $differences]
+        puts [format "clocks: round %d, capture registers %.3f to %.3f ns after their line buffer, %d buffers added" \
+            $round [lindex $differences 0] [lindex $differences end] $early]
+        if {!$early} break
     }
-    set differences [lsort -real $differences]
-    puts [format "clocks: capture registers %.3f to %.3f ns after their line buffer" [lindex $differences 0] [lindex $differences end]]
 }
