@@ -49,8 +49,9 @@ help:
 
 .PHONY: help ci ci-model ci-bench-tile ci-bench-top ci-early-tile ci-early-top dof_tile-check
 
-# Whole sign-off of the tile, then of the top, each into build/signoff/NAME
+# Whole sign-off of the tile, then of the top, each into build/signoff/NAME, then the project's own checks
 signoff: signoff-dof_tile signoff-boxfish_dof
+	$(MAKE) --no-print-directory sim-checks layout-checks
 signoff-dof_tile: $(TILE_BUILD)/12_final.odb $(TILE_BUILD)/dof_tile.gds
 	signoff run signoff/dof_tile.toml -j $(THREADS)
 signoff-boxfish_dof: signoff-dof_tile $(TOP_BUILD)/12_final.odb $(TOP_BUILD)/boxfish_dof.gds $(TILE_VIEWS)

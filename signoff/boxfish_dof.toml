@@ -73,12 +73,6 @@ modes = ["func"]
 reason = "outside asynchronous reset, taken only by the two-stage reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in test mode the tester drives the reset through the synchronizer bypass and holds it inactive while it shifts"
-
-[[crossing]]
 scheme = "static"
 from = ["scan_en", "test_mode"]
 reason = "test pins that change only between test patterns; each sign-off mode holds them by case analysis"

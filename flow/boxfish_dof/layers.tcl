@@ -11,3 +11,8 @@ set layer_adjustments {Metal2 0.35 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 # Let the global route end with overflow
 # The spine and the bank channels still overflow after 50 rounds, and the detailed router is left to settle them.
 set global_route_flags -allow_congestion
+
+# Leave the repairs to placement and the clock tree
+# With the overflow left in, every change reroutes incrementally through the congestion rounds, and neither
+# repair_design nor repair_timing finished its first pass at the top within 25 minutes.
+set route_repair_rounds 0

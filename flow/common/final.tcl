@@ -12,6 +12,17 @@ if {[llength [info procs keep_slices]]} {
     keep_slices
 }
 
+# Rename the nets that share a name with an instance
+# Yosys refuses a netlist in which a cell and a wire have one name.
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "final: $renamed nets renamed apart from their instances"
+
 # Write the database, the DEF and the netlist before extraction
 # Extraction takes the router's minimum-area patches out of the wires, so nothing is written after it.
 set physical {}

@@ -18,8 +18,11 @@ global_route {*}$global_route_flags -congestion_iterations 50 -congestion_report
 # Repair on the routed wires
 # The resizer sees its own new nets as placement estimates until they are routed again, so the
 # repair is repeated on the rerouted wires while it still gains.
+if {![info exists route_repair_rounds]} {
+    set route_repair_rounds 3
+}
 set worst -1e9
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     estimate_parasitics -global_routing
     set slack [sta::worst_slack_cmd max]
     puts [format "route: round %d starts at %.3f ns" $round [expr {$slack * 1e9}]]
