@@ -72,4 +72,38 @@ decoder's staging registers (-1.761 ns), and the worst hold paths run inside
 the skid buffers, from ``spare_q`` to ``head_q`` (-0.697 ns at the fast
 corner), where the registers sit on differently gated branches.
 
-TOP_ROUTE_RESULTS
+The detailed route ended with no violation and 64 antenna pin violations. The
+antenna stage then stopped with DRT-1231 (``A_DIN[0]`` of a line buffer had
+no access point once diodes stood beside it), so ``flow/common/final.tcl`` was
+run by hand on the detailed route, with the same environment as its stage.
+Its extracted timing in the flow's own mode read -3.645 ns of setup (TNS
+-22.70 ns) and -0.378 ns of hold. The final stage renamed 16 nets that shared
+their names with the line buffer clock buffers, which Yosys refused in the
+first sign-off attempt.
+
+The whole sign-off run (``signoff run signoff/boxfish_dof.toml -D
+tile=build/dof_tile_r3 -j 8``) gave:
+
+=============================  ==========================================
+figure                         boxfish_dof-r1
+=============================  ==========================================
+setup slack                    -4.748 ns at slow_1p08V_125C, 129 endpoints
+hold slack                     -0.352 ns at fast_1p32V_m40C, 213 endpoints
+placed cells                   34,008 (20,944 logic), 690,377 um2
+utilization                    58.3% of the core with the macros
+die and core                   6274.56 x 2509.92 um, core 6254.40 x 2487.24 um
+clock latency and skew         5.53 ns mean, 1.82 ns between registers
+port skew                      1.11 ns (limit 0.5)
+wire                           4.61 m
+power on the workload          180.6 mW, of it 142.1 mW in the macros
+static drop                    1.28 mV, 0.107%
+DRC, LVS                       0, clean
+antenna                        55 nets over the ratio
+=============================  ==========================================
+
+Open at the top, each in ``signoff/pending``: setup on the skid buffers' paths
+to the decoder's staging clock gates, hold between differently gated
+branches, 881 pins over the slew limit and 276 over the capacitance limit on
+long bank and spine nets, the clock skew, and the antenna nets. All of them
+call for a repair on the routed database, and the skew for a tree that
+balances the gated branches of the top.

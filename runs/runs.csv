@@ -24,3 +24,4 @@ dof_tile-r0,2026-12-24,dof_tile,detailed place,3,41112,612968,60.1,-0.632,-30.58
 dof_tile-r1,2026-12-24,dof_tile,global route,3,43695,692299,67.9,-1.994,-20.21,0.061,0,,commit c47fcbf with sg13g2_buf_1 kept out; port budgets counted from an ideal clock after the tree; stopped before detailed routing
 dof_tile-r2,2026-12-25,dof_tile,sign-off,3,42805,678188,66.5,0.261,0.000,0.026,0,32398,commit 0ad0cf9; budgets from the built tree; sign-off setup and hold at slow and fast; DRC count is M2.d 30421 + M3.d 1975 + M2.b 2 with the router's patches lost in extraction
 dof_tile-r3,2026-12-25,dof_tile,sign-off,3,42837,679155,66.6,0.147,0.000,0.028,0,0,commit 5111293 scripts; final database written before extraction; clock fanout split; antenna stage 11 nets to 0; every check passes but the record
+boxfish_dof-r1,2026-12-25,boxfish_dof,sign-off,3,34008,690377,58.3,-4.748,-88.50,-0.352,13,0,commit 4dff7aa scripts with the tile of dof_tile-r3; global route ended with 13 overflowed edges and skipped its repair rounds; the antenna stage stopped with DRT-1231 and the final database was written from the detailed route with 55 antenna nets; DRC and LVS clean

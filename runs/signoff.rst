@@ -48,4 +48,55 @@ mutants                        93.3% (all), 75.0% (control)
 Top
 ---
 
-Recorded below once its whole run is complete.
+The whole run on boxfish_dof-r1 (``signoff run signoff/boxfish_dof.toml -D
+tile=build/dof_tile_r3 -j 8``, on the views of dof_tile-r3) ended SIGNOFF FAIL.
+Apart from rows of the trial netlist's pending list that no longer failed,
+its failures were:
+
+=============  ================================================================
+check          result
+=============  ================================================================
+slack          setup -4.748 ns (func, slow), hold -0.352 ns (fast), output
+               hold -0.14 ns on ``scan_out[2]``
+electrical     881 pins over the slew limit, 276 over the capacitance limit
+clocks         port register skew 1.105 ns against 0.5 ns
+antenna        55 nets over the ratio
+crossings      the shift-mode entry for ``rst_n`` matched nothing
+record         no row for the top in ``runs/signoff.csv``
+=============  ================================================================
+
+The crossing entry was removed, and ``signoff run signoff/boxfish_dof.toml -D
+tile=build/dof_tile_r3 --only crossings`` then passed it. Equivalence, RTL
+match, gate-level simulation, structure, placement, DRC, LVS, grid, drop,
+power, parasitics, corners, macros and levels failed only on their stale
+pending rows, and every other item of theirs passed. The figures are in the
+record *Top routing*.
+
+Own checks
+----------
+
+============================  ==========================================  ==================
+check                         result                                      self-test
+============================  ==========================================  ==================
+scan shift, tile              PASS, chains 1967 and 1967                  PASS (cut, swap)
+scan shift, top               PASS, 12 chains, 21,058 scan flops          as above
+reset, four-state, RTL        PASS                                        PASS
+reset, four-state, netlist    PASS on both levels' final netlists         as above
+slices after routing          PASS, 908 of 908 in place and locked        PASS
+flat timing                   FAIL, setup -4.748 ns, hold -0.352 ns       PASS
+clock report                  figures only (below)                        PASS
+IR drop per rail, summed      PASS, VDD 2.11 mV, VSS 2.16 mV (0.18%)      PASS
+TopMetal2 spacing (TM2.bR)    PASS, no line wider than 5 um               PASS
+clock-path slew               not applicable: no SDC limits it            none
+============================  ==========================================  ==================
+
+The layout checks ran on the sign-off runs' netlists and parasitics (the
+tile's of dof_tile-r3, the top's of boxfish_dof-r1), the scan shift and the
+netlist reset check on the flow's final netlists. Flat timing read both levels
+at the slow and fast corners in both modes. It found the same worst paths as
+the top's own run, because the tile's paths keep their margin. The clock
+report gave, at the slow corner, register latency 2.08 to 2.41 ns in the tile
+(0.33 ns of skew) and 4.82 to 6.64 ns at the top (1.82 ns), the SRAM clocks at
+4.56 to 5.39 ns and the tile pins at 3.04 to 3.24 ns. The tile's insertion
+delay is 2.29 ns, and each tile's registers land within 0.21 ns of the top's
+mean register arrival.
