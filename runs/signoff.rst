@@ -1,0 +1,102 @@
+Sign-off runs
+=============
+
+Each level is judged by the installed command ``signoff`` in full, every mode
+at every corner, tile first. The figures of the passing runs are recorded in
+``runs/signoff.csv``, which the command wrote with ``--record``.
+
+Tile
+----
+
+The first whole run, on dof_tile-r2 (``signoff run signoff/dof_tile.toml``),
+failed on five things of its own besides the pending rows of the trial
+netlist:
+
+* gatesim: from the third random start, every run reported an output high
+  during reset. From a random start a gated register keeps its value in
+  simulation until its reset takes an edge. The bench now leaves the power-up
+  reset out of its output check and still checks every later reset.
+* routing and drc: 30,421 M2.d and 1,975 M3.d minimum-area errors and two
+  M2.b spacing errors, from the router's patches that extraction had taken out
+  before the final database was written.
+* electrical: nine clock buffers drove 16 pins against the fanout limit of 8.
+* antenna: six nets over the ratio (up to 230 against 200).
+
+The causes and fixes are in the record *Tile routing*. The run on dof_tile-r3
+(``signoff run signoff/dof_tile.toml -D build=build/dof_tile_r3 -j 5 --record``)
+ended ``SIGNOFF PASS dof_tile: 27 passed``, with frozen, macros, rebuilt,
+levels, goals, faults and record not applicable.
+
+=============================  ==========================================
+figure                         dof_tile-r3
+=============================  ==========================================
+setup slack                    +0.147 ns (func, slow_1p08V_125C)
+hold slack                     +0.028 ns (shift, fast_1p32V_m40C)
+placed cells                   42,837, 679,155 um2, 66.6% of the core
+die and core                   1247.52 x 831.60 um, core 1237.92 x 824.04 um
+clock latency and skew         2.29 ns mean, 0.33 ns between registers
+port skew                      0.21 ns
+clock slew                     111 ps
+wire                           1.67 m, 290,062 vias
+power on the workload          22.5 mW, of it 12.5 mW in the clock
+static drop                    0.88 mV, 0.073% (limit 1.5%)
+DRC                            0
+coverage                       99.0% of lines, 97.3% of branches
+mutants                        93.3% (all), 75.0% (control)
+=============================  ==========================================
+
+Top
+---
+
+The whole run on boxfish_dof-r1 (``signoff run signoff/boxfish_dof.toml -D
+tile=build/dof_tile_r3 -j 8``, on the views of dof_tile-r3) ended SIGNOFF FAIL.
+Apart from rows of the trial netlist's pending list that no longer failed,
+its failures were:
+
+=============  ================================================================
+check          result
+=============  ================================================================
+slack          setup -4.748 ns (func, slow), hold -0.352 ns (fast), output
+               hold -0.14 ns on ``scan_out[2]``
+electrical     881 pins over the slew limit, 276 over the capacitance limit
+clocks         port register skew 1.105 ns against 0.5 ns
+antenna        55 nets over the ratio
+crossings      the shift-mode entry for ``rst_n`` matched nothing
+record         no row for the top in ``runs/signoff.csv``
+=============  ================================================================
+
+The crossing entry was removed, and ``signoff run signoff/boxfish_dof.toml -D
+tile=build/dof_tile_r3 --only crossings`` then passed it. Equivalence, RTL
+match, gate-level simulation, structure, placement, DRC, LVS, grid, drop,
+power, parasitics, corners, macros and levels failed only on their stale
+pending rows, and every other item of theirs passed. The figures are in the
+record *Top routing*.
+
+Own checks
+----------
+
+============================  ==========================================  ==================
+check                         result                                      self-test
+============================  ==========================================  ==================
+scan shift, tile              PASS, chains 1967 and 1967                  PASS (cut, swap)
+scan shift, top               PASS, 12 chains, 21,058 scan flops          as above
+reset, four-state, RTL        PASS                                        PASS
+reset, four-state, netlist    PASS on both levels' final netlists         as above
+slices after routing          PASS, 908 of 908 in place and locked        PASS
+flat timing                   FAIL, setup -4.748 ns, hold -0.352 ns       PASS
+clock report                  figures only (below)                        PASS
+IR drop per rail, summed      PASS, VDD 2.11 mV, VSS 2.16 mV (0.18%)      PASS
+TopMetal2 spacing (TM2.bR)    PASS, no line wider than 5 um               PASS
+clock-path slew               not applicable: no SDC limits it            none
+============================  ==========================================  ==================
+
+The layout checks ran on the sign-off runs' netlists and parasitics (the
+tile's of dof_tile-r3, the top's of boxfish_dof-r1), the scan shift and the
+netlist reset check on the flow's final netlists. Flat timing read both levels
+at the slow and fast corners in both modes. It found the same worst paths as
+the top's own run, because the tile's paths keep their margin. The clock
+report gave, at the slow corner, register latency 2.08 to 2.41 ns in the tile
+(0.33 ns of skew) and 4.82 to 6.64 ns at the top (1.82 ns), the SRAM clocks at
+4.56 to 5.39 ns and the tile pins at 3.04 to 3.24 ns. The tile's insertion
+delay is 2.29 ns, and each tile's registers land within 0.21 ns of the top's
+mean register arrival.
