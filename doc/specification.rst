@@ -496,7 +496,7 @@ path of ``clk_core``, and the top's tree builder advances the tile pins by it.
 The 16 SRAM clock pins are taken off the net before the top's tree is built.
 Afterwards each is hung on the branch that feeds its capture gate, through
 buffers that are added one at a time until the macro is clocked at most 0.7 ns
-ahead of its capture registers. The lead is kept on purpose. It covers the
+ahead of its capture registers. The early clock is kept on purpose. It covers the
 macro's hold time on ``A_DIN`` and ``A_ADDR`` (up to 1.05 ns at the slow
 corner) and adds to the read path from ``A_DOUT``.
 

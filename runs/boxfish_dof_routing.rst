@@ -27,7 +27,7 @@ that feeds its capture gate through one buffer. With buffers added until the
 macro was within 0.1 ns of its capture registers (four or five more each),
 the clock tree stage found 1,987 hold violations and inserted 1,505 hold
 buffers, many on ``A_DIN`` and ``A_ADDR``, whose hold time is up to 1.05 ns at
-the slow corner. The macros now keep the lead of
+the slow corner. The macros now keep the early clock of
 the single buffer, 0.59 to 0.64 ns ahead of their capture registers, which
 covers part of that hold time and adds to the read path. The clock tree stage
 of boxfish_dof-r1 then inserted 719 hold buffers.

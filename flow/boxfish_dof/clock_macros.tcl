@@ -60,7 +60,7 @@ proc add_clock_buffer {macro source_net} {
 
 # Clock each line buffer from the branch that feeds its capture gate
 # The macro is clocked at most 0.7 ns ahead of its capture registers, and buffers are added in front of it
-# one at a time while it runs earlier. The lead covers the macro's hold time on A_DIN and A_ADDR (up to
+# one at a time while it runs earlier. The early clock covers the macro's hold time on A_DIN and A_ADDR (up to
 # 1.05 ns at the slow corner), which at zero skew took 1,505 hold buffers into the bank channels and
 # overflowed their global route, and it adds to the read path from A_DOUT.
 proc after_tree {} {
