@@ -124,7 +124,7 @@ $(BOXFISH_DOF_BUILD)/11_antenna.odb: $(BOXFISH_DOF_BUILD)/keys/antenna
 	$(call run_stage,flow/common/antenna_eco.tcl,$(BOXFISH_DOF_BUILD)/11_detail_route.odb,$@,$(BOXFISH_DOF_STAGE_ENV),$(BACK_THREADS))
 
 # Repair on extracted parasitics, then route again
-$(BOXFISH_DOF_BUILD)/keys/eco: $(BOXFISH_DOF_BUILD)/11_antenna.odb flow/common/eco.tcl $(BOXFISH_DOF_BACK) stage-key-force
+$(BOXFISH_DOF_BUILD)/keys/eco: $(BOXFISH_DOF_BUILD)/11_antenna.odb flow/common/eco.tcl flow/common/eco_clocks.tcl $(BOXFISH_DOF_BACK) stage-key-force
 	$(call stage_key,$(BACK_THREADS))
 $(BOXFISH_DOF_BUILD)/11_eco.odb: $(BOXFISH_DOF_BUILD)/keys/eco
 	$(call run_stage,flow/common/eco.tcl,$(BOXFISH_DOF_BUILD)/11_antenna.odb,$@,$(BOXFISH_DOF_STAGE_ENV),$(BACK_THREADS))
@@ -137,7 +137,9 @@ $(BOXFISH_DOF_BUILD)/boxfish_dof.v $(BOXFISH_DOF_BUILD)/boxfish_dof.spef $(BOXFI
 
 # GDS with the kit's cells and line buffers and the tile's own layout
 BOXFISH_DOF_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-$(BOXFISH_DOF_BUILD)/boxfish_dof.gds: $(BOXFISH_DOF_BUILD)/boxfish_dof.def $(TILE_BUILD)/dof_tile.gds flow/common/gds.mk
+$(BOXFISH_DOF_BUILD)/keys/gds: $(BOXFISH_DOF_BUILD)/boxfish_dof.def $(TILE_BUILD)/dof_tile.gds $(BOXFISH_DOF_TILE_LEF) flow/common/gds.mk stage-key-force
+	$(call stage_key,gds)
+$(BOXFISH_DOF_BUILD)/boxfish_dof.gds: $(BOXFISH_DOF_BUILD)/keys/gds
 	$(call stream_gds,boxfish_dof,$(BOXFISH_DOF_BUILD),$(KIT)/gds/sg13g2_stdcell.gds $(BOXFISH_DOF_SRAM)/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds $(TILE_BUILD)/dof_tile.gds,$(BOXFISH_DOF_SRAM)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $(BOXFISH_DOF_TILE_LEF))
 
 # Views of the routed top, one corner a session

@@ -7,7 +7,10 @@ set build [file dirname $::env(STAGE_OUTPUT)]
 set report $::env(REPORTS)/11_eco
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set hold_margin 0.05
-set rounds 3
+set antenna_repairs 6
+set rounds 4
+set clock_rounds 2
+source $::env(FLOW_COMMON)/eco_clocks.tcl
 
 # Time one step and print it
 proc timed {name body} {
@@ -220,6 +223,7 @@ proc add_driver {net loads x y} {
     [$buffer findITerm X] connect $output
     $buffer setLocation [expr {$x - $x % 480}] [expr {$y - $y % 3780}]
     $buffer setPlacementStatus PLACED
+    return $output
 }
 
 proc drive_long_nets {} {
@@ -268,7 +272,10 @@ proc drive_long_nets {} {
             }
         }
 
-        # Buffer each far group at its centre
+        # Buffer each far group at its centre, nearest groups first, each fed from the nearest buffer placed
+        # A net that crosses the die (the test mode select runs 4.5 mm) would otherwise leave every far buffer
+        # on one wire from the driver.
+        set centres {}
         foreach group $groups {
             lassign $group first_x first_y members
             set sum_x 0
@@ -282,10 +289,25 @@ proc drive_long_nets {} {
             }
             set x [expr {$sum_x / [llength $loads]}]
             set y [expr {$sum_y / [llength $loads]}]
-            if {abs($x - $driver_x) + abs($y - $driver_y) > 300000} {
-                add_driver $dbnet $loads $x $y
-                incr driven
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$distance > 300000} {
+                lappend centres [list $distance $x $y $loads]
             }
+        }
+        set sources [list [list $dbnet $driver_x $driver_y]]
+        foreach centre [lsort -integer -index 0 $centres] {
+            lassign $centre distance x y loads
+            set source ""
+            foreach entry $sources {
+                lassign $entry source_net source_x source_y
+                set gap [expr {abs($x - $source_x) + abs($y - $source_y)}]
+                if {$source eq "" || $gap < $nearest} {
+                    set source $source_net
+                    set nearest $gap
+                }
+            }
+            lappend sources [list [add_driver $source $loads $x $y] $x $y]
+            incr driven
         }
 
         # Buffer a weak driver beside it
@@ -393,6 +415,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
         puts "eco: round $round adds [drive_long_nets] buffers beside weak drivers and far loads"
     }
 
+    # Feed late clock branches from earlier nets and buffer far clock sinks, in the first rounds only,
+    # so that a later round repairs the paths they move
+    set clock_edits 0
+    if {$round <= $clock_rounds} {
+        timed clocks {
+            set clock_edits [expr {[feed_late_branches] + [drive_clock_sinks]}]
+        }
+        puts "eco: round $round changes $clock_edits clock branches and removes $clock_cells_removed clock cells in all"
+    }
+
     if {[llength [info procs keep_slices]]} {
         keep_slices
     }
@@ -441,9 +473,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
 
     # Route, then repair the antennas that the new wires break
+    # Each route frees the nets at the macro pins again, and about half of such routes leave one to three new
+    # nets over the ratio elsewhere, so the repair repeats up to six times.
     set violations [route_changes detailed_route]
     set violating [antenna_nets $report.round$round.antenna.rpt]
-    for {set repair 1} {$violating && $repair <= 2} {incr repair} {
+    for {set repair 1} {$violating && $repair <= $antenna_repairs} {incr repair} {
         remove_fillers
         repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
         set violations [route_changes antenna_route]
@@ -462,7 +496,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set figures [eco_figures round$round]
     set gained [expr {[dict get $figures violations] < [dict get $previous violations]
         || [dict get $figures setup] > [dict get $previous setup] + 0.01
-        || [dict get $figures hold] > [dict get $previous hold] + 0.01}]
+        || [dict get $figures hold] > [dict get $previous hold] + 0.01 || $clock_edits > 0}]
     if {!$gained} {
         puts "eco: round $round gained nothing, no further round"
         break
@@ -478,7 +512,7 @@ foreach entry $clock_cells {
         incr moved
     }
 }
-puts "eco: $moved of [llength $clock_cells] clock cells changed"
+puts "eco: $moved of [llength $clock_cells] clock cells changed, $clock_cells_removed of them removed with the late branches they delayed"
 
 # Summarize against the input
 puts [format "eco: before: %d violations, setup %.3f ns, hold %.3f ns; after: %d violations, setup %.3f ns, hold %.3f ns" \
