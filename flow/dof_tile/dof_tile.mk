@@ -92,7 +92,11 @@ $(TILE_BUILD)/12_final.odb: $(TILE_KEYS)/final
 $(TILE_BUILD)/dof_tile.v $(TILE_BUILD)/dof_tile.spef $(TILE_BUILD)/dof_tile.def: $(TILE_BUILD)/12_final.odb
 
 # GDS, streamed by KLayout with the kit's cell layouts
-$(TILE_BUILD)/dof_tile.gds: $(TILE_BUILD)/dof_tile.def flow/common/gds.mk
+# The stream writes its date into the file, so it is keyed by content like the stages and never restreamed in a
+# fresh checkout of an unchanged design.
+$(TILE_KEYS)/gds: $(TILE_BUILD)/dof_tile.def flow/common/gds.mk stage-key-force
+	$(call stage_key,gds)
+$(TILE_BUILD)/dof_tile.gds: $(TILE_KEYS)/gds
 	$(call stream_gds,dof_tile,$(TILE_BUILD),$(KIT)/gds/sg13g2_stdcell.gds,)
 
 # Views of the routed tile for the top, one corner a session

@@ -1,6 +1,9 @@
 # dof_tile views
 
-set writing_views 1
+# Leave out the ports' driving cell in the timing views only, because the timing model would count it into every arc
+if {[file extension $::env(STAGE_OUTPUT)] ne ".sdc"} {
+    set writing_views 1
+}
 set ::clock_tree_built 1
 source $::env(FLOW_COMMON)/open.tcl
 set_propagated_clock [all_clocks]
