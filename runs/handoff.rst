@@ -1,0 +1,110 @@
+Hand-off views
+==============
+
+Both levels are handed off from the routed databases of runs dof_tile-r4 and
+boxfish_dof-r4. ``make handoff`` gathers each level's GDS, LEF, Liberty, routed
+and power-aware netlists, SPEF and the SDC of both modes into
+``build/handoff/dof_tile`` and ``build/handoff/boxfish_dof``, writes a
+``MANIFEST`` beside them, and reads them back as chip integration would. Note
+that the top is not signed off: its run ended SIGNOFF FAIL with the slack item
+failing only on its stale pending row and the clocks and electrical items open
+(record *Sign-off runs*). Its views come from that best routed database.
+
+Each manifest row names the file, what it is, its source, the run, the commit
+of the checkout that gathered it (``-dirty`` when the checkout had changes) and
+its sha256, and says whether a sign-off run read or wrote exactly those bytes.
+The run is the level's last row of ``runs/runs.csv`` unless you set
+``HANDOFF_RUN_dof_tile`` or ``HANDOFF_RUN_boxfish_dof``. The gathering stops
+when sign-off has not run, when it judged another database, or when a file it
+read has changed since. The power-aware netlist is the one that sign-off's
+layout step wrote. The SPEF is the flow's OpenRCX extraction at its one nominal
+corner, on which the Liberty views of every corner were written. Sign-off
+scales its capacitance by 1.12 at the slow corner and by 0.88 at the fast one.
+
+The read-back
+-------------
+
+The run was ``make -o flow/common/gds.mk THREADS=4 handoff`` in a fresh clone
+of commit 3b763a1 on the build of both runs. Every stage key up to the final
+database was unchanged. Only the views were written (the tile's SDC, the top's
+LEF, Liberty and SDC). Once they exist, ``make handoff`` takes about a minute
+and ``make handoff-check-selftest`` about two and a half minutes. The ``-o`` is
+needed in a fresh clone of that commit, because make judged the GDS streams by
+date and the clone dated ``flow/common/gds.mk`` after both GDS files. A
+re-stream writes the time of writing into the GDS header, so the GDS would no
+longer be the one that sign-off judged and the gathering would stop. The streams
+have since been keyed by content like the other stages.
+
+For each corner, one OpenROAD session reads the kit's technology and cell
+LEF, the level's LEF and Liberty, links the block in a wrapper and reads the
+model's figures. A second session times the routed database on the handed-off
+SPEF and func SDC with the derates removed, as the model is written. Both
+netlists are linked on the Liberty views alone, and the GDS is read with
+KLayout through the kit's layer map.
+
+==============================================  ======================  ======================
+check                                           dof_tile-r4             boxfish_dof-r4
+==============================================  ======================  ======================
+outline of the LEF, database and GDS            1247.52 x 831.60 um     6274.56 x 2509.92 um
+pins of the LEF, Liberty, database and GDS      253 signal, 2 supply    202 signal, 2 supply
+LEF pin shapes found in the GDS                 293 of 293              285 of 285
+obstruction layers of the LEF, database, GDS    Metal1 to Metal5        Metal1 to TopMetal2
+GDS metal outside the obstructions and pins     0 um2                   0 um2
+instances in the ``.v`` and ``.pg.v`` netlists  42,837                  36,396
+insertion delay at the slow corner (rise)       1.738 to 2.065 ns       5.435 to 6.875 ns
+insertion delay at the fast corner (rise)       0.803 to 0.963 ns       2.553 to 3.218 ns
+timing figures compared                         186 (slow, typ, fast)   98 (slow, fast)
+largest difference, tolerance 10 ps             2.56 ps                 2.72 ps
+==============================================  ======================  ======================
+
+The insertion delays and the setup and hold of the sample inputs agree to
+the Liberty's last digit. The clock-to-output differs by up to 2.72 ps,
+because the model adds the 10 fF load through its driver's table while the
+database sees it at the end of the routed wire. The tolerance of 10 ps covers
+that and nothing more, since both sides use the same timer and parasitics::
+
+    slow   insertion max rise                     2.06456     2.06456     0.00
+    slow   setup col_pad rise                    -0.90425    -0.90425     0.00
+    slow   setup rst_n rise                      -5.97249    -5.97249     0.00
+    slow   output o_err rise                      7.55551     7.55823    -2.72
+    readback boxfish_dof: 98 figures compared, largest difference 2.72 ps
+
+``make handoff-check-selftest`` reads back ten variants of the tile's views at
+the slow corner. The unchanged views pass. A renamed LEF pin, an insertion delay
+shifted by 0.1 ns, a setup constraint changed by 20 ps, a Metal3 obstruction
+pulled 50 um in from the north edge, a renamed GDS label, a Liberty cut short,
+the fast Liberty under the slow name, a file changed after its manifest and a
+missing power-aware netlist each fail with their own reason.
+
+The slice placement runs alone with ``make dof_tile-slices-place
+SLICES_INPUT=build/dof_tile/5_pdn.odb SLICES_OUTPUT=DIR/6_slices.odb``. It
+writes the slice list to ``DIR/slices.txt``, which the post-route check takes
+as ``make dof_tile-slices-check SLICES_LIST=DIR/slices.txt
+LAYOUT_TILE_DB=ROUTED.odb``. On run dof_tile-r4 it placed and locked 908
+registers in bands of 37 rows from row 53. The database and the list were
+identical to the flow's, and the check of the routed tile passed on that list.
+
+What the read-back leaves out
+-----------------------------
+
+* Only 19 ports of the tile and 16 of the top are timed. The comparison shows
+  that the views match the database at each corner, not that the model
+  matches sign-off's parasitics. The tile's database session was also run
+  once on sign-off's slow SPEF, outside the target. There the insertion
+  delay is 16 to 24 ps later, the clock-to-output of two outputs 23 to 42 ps
+  later and the hold of three inputs 5 to 16 ps longer than the slow Liberty
+  gives.
+* No LVS was run on the handed-off netlists. Sign-off's LVS compared all
+  83,634 instances of the tile and 485,660 of the top, fill cells included,
+  while the ``.pg.v`` netlists leave the fill cells out.
+* The Liberty models the func mode only. ``scan_en`` has no arcs, and no
+  shift-mode view exists. The top's typical corner is not written.
+* The Liberty gives the supply pins as plain inputs without ``pg_pin``, times
+  ``rst_n`` as setup and hold rather than recovery and removal, and has one
+  clock-to-output for late and early.
+* The tile's SDC views of this run have no driving cell, because the views
+  script read the constraints for every view as it does for the Liberty. The
+  script now keeps the driving cell in the SDC views. The SDC views count port
+  budgets from an internal register's clock pin, so they hold only for this
+  netlist.
+* The macro is not placed in a chip, and no wire is routed to its pins.
