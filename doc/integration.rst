@@ -1,0 +1,300 @@
+boxfish-dof integration
+=======================
+
+``boxfish_dof`` is handed to the chip as one hard macro in IHP SG13G2, clocked
+by ``clk_core`` at 100 MHz. It contains the four hardened tiles ``dof_tile``
+and the 16 line-buffer SRAM macros, so you see only its own pins, supply
+straps and views. The function behind the pins is described in the
+specification (*boxfish-dof specification*), and every port in the interface
+description (*boxfish-dof interface*, section Top ports).
+
+Each measured figure below names the run it was taken from, as listed in the
+project's table of runs.
+
+Outline and placement
+---------------------
+
+=====================  ===================================================
+item                   value (run boxfish_dof-r4)
+=====================  ===================================================
+outline                6274.56 x 2509.92 um (15.75 mm2), a 5:2 rectangle
+core                   (10.08, 11.34) to (6264.48, 2498.58) um
+orientation            R0, layer buses on the south edge
+placement grid         13,072 sites of 0.48 um by 664 rows of 3.78 um
+=====================  ===================================================
+
+Place the origin of the block on your placement grid (0.48 x 3.78 um). The
+block's tracks on Metal1 to Metal5 lie on multiples of 0.48 um in x and
+0.42 um in y, so its pins then lie on your Metal3 and Metal4 tracks where yours
+follow the same multiples, and your rows line up with the outline above and
+below it.
+
+The block is built in R0. Keep it in an orientation that leaves its TopMetal2
+straps horizontal, the kit's direction for that layer, so it must not be
+rotated by 90 degrees. A mirrored placement moves the layer buses to the north
+edge or reverses their order along the edge, and it has not been checked.
+
+Apart from its pins and the port wires next to them, the block's shapes keep
+at least 10.08 um from the west and east edges and 10.71 um from the south and
+north edges (run boxfish_dof-r4). Your cells can therefore abut the outline,
+and no halo is needed for the block's own rules. The abstract blocks every
+layer from Metal1 to TopMetal2 from the origin to (6264.48, 2499.21) um, which
+leaves an empty strip 10.08 um wide along the east edge and 10.71 um wide along
+the north edge outside its obstruction (abstract written from run
+boxfish_dof-r4 by the flow's command). Add a routing blockage of your own over
+the whole outline to avoid wires inside it.
+
+No routing layer is left free over the block. Its signals use Metal2 to Metal5,
+its cell rails Metal1, and its power grid TopMetal1 and TopMetal2 over the
+whole core. Route your signals round it.
+
+Pins
+----
+
+The 174 layer and output pins are on the south edge and the 28 clock, reset
+and test pins on the west edge. The routed layout of run boxfish_dof-r4 holds
+these 202 signal pins and the two supply pins, and no others. Every signal pin
+is a single rectangle that touches the outline.
+
+=============  =======  ========  =============  ========================
+edge           layer    pitch     pin size       pins
+=============  =======  ========  =============  ========================
+south          Metal4   4.80 um   0.26 x 1.0 um  136 inputs, 38 outputs
+west           Metal3   4.20 um   1.0 x 0.26 um  16 inputs, 12 outputs
+=============  =======  ========  =============  ========================
+
+Both pitches are ten routing tracks. Each layer bus lies under the strip that
+carries it north into the block, and the output bus lies in the east region
+(pin centres of run boxfish_dof-r4).
+
+=======  ====  =====================  =============================================
+bus      pins  x (um)                 order, west to east
+=======  ====  =====================  =============================================
+layer 0  35    16.32 to 179.52        ``l0_data[0]`` to ``[29]``, ``l0_sof``,
+                                      ``l0_eol``, ``l0_cfg``, ``l0_valid``,
+                                      ``l0_ready``
+layer 1  35    1323.84 to 1487.04     as layer 0
+layer 2  35    2631.36 to 2794.56     as layer 0
+layer 3  35    3938.88 to 4102.08     as layer 0
+output   34    5300.16 to 5458.56     ``o_data[0]`` to ``[29]``, ``o_sof``,
+                                      ``o_eol``, ``o_err``, ``o_valid``
+=======  ====  =====================  =============================================
+
+The west pins are centred on the spine, from y = 1549.80 to 1663.20 um, in this
+order from south to north: ``clk_core``, ``rst_n``, ``scan_en``,
+``test_mode``, ``scan_in[0]`` to ``[11]``, ``scan_out[0]`` to ``[11]``.
+
+The layer transform engine abuts the south edge. Its pixel buses must meet
+the four layer buses in the order above, which is the engine's own bit order
+(Y, C and key from the least significant bit, then the flags).
+
+Supplies
+--------
+
+The supply pins are the top grid's TopMetal2 straps. They run west to east
+across the core, from x = 10.08 to 6264.48 um, and VSS and VDD alternate
+30 um apart.
+
+=====  ======  ========  =====================  =====================
+net    straps  width     first strap, y (um)    last strap, y (um)
+=====  ======  ========  =====================  =====================
+VSS    42      4.0 um    24.34 to 28.34         2484.34 to 2488.34
+VDD    41      4.0 um    54.34 to 58.34         2454.34 to 2458.34
+=====  ======  ========  =====================  =====================
+
+The straps of one net are 60 um apart (run boxfish_dof-r4). Below them the
+block has TopMetal1 straps 3 um wide at the same pitch, running north to
+south, so your grid can reach the block only in TopMetal2. Join every strap to
+your grid at both ends, at the west and the east edge. A strap of yours that
+extends one of the block's straps at the 30 um interleave can be up to 25 um
+wide and still keep the spacing rule below from its neighbour.
+
+The static IR-drop limit is 3% per rail. The specification shares it out as
+1.5% for the tile and 1.5% for the top, because the drops of the two levels
+add (the specification, section Power). The block's sign-off holds every
+TopMetal2 pin at the supply along its whole length, and measures:
+
+=====  ================  ================  =====  ==============
+level  VDD               VSS               limit  run
+=====  ================  ================  =====  ==============
+tile   0.83 mV, 0.069%   0.88 mV, 0.073%   1.5%   dof_tile-r4
+top    1.28 mV, 0.107%   1.28 mV, 0.106%   1.5%   boxfish_dof-r4
+sum    2.11 mV, 0.176%   2.16 mV, 0.180%   3%     boxfish_dof-r4
+=====  ================  ================  =====  ==============
+
+The sum is the project's own check, which adds the worst drop of the tile to
+the worst drop of the top. On these figures, 2.82% of the 3% per rail is left
+for your grid up to and along the block's straps (runs dof_tile-r4 and
+boxfish_dof-r4). Note that the drop along the straps themselves is yours. A
+strap is 22.7 ohm from end to end at the kit's 0.0145 ohm per square. With the
+workload's current spread evenly over the 41 VDD straps, a hand estimate gives
+about 10 mV (0.9%) at the middle of the block when every strap is fed at both
+ends, and four times that when it is fed at one end only.
+
+The kit's rule TM2.bR keeps 5 um between TopMetal2 lines where one of them is
+wider than 5 um and they run side by side for more than 50 um. It applies to
+power straps and rings too. The block has no TopMetal2 line wider than 5 um,
+and its closest parallel lines are 26 um apart (the project's TopMetal2 check,
+run boxfish_dof-r4). Any wide TopMetal2 line of yours beside a block strap must
+keep the 5 um. The outermost straps lie 24.34 um inside the south edge and
+21.58 um inside the north edge, so lines outside the outline keep it there.
+
+The block takes 181.4 mW at the typical corner (1.20 V, 25 C) on the
+testbench's sustained workload at 100 MHz (sign-off, run boxfish_dof-r4). This
+includes 22.5 mW for each tile (run dof_tile-r4). The activity comes from a
+simulation without cell delays, so glitch power is left out.
+
+Clock
+-----
+
+``clk_core`` is the only clock. It runs at 100 MHz (10 ns) in the functional
+mode ``func`` and at 25 MHz (40 ns) in the scan-shift mode ``shift``, on the
+same pin. The block's tree starts at the pin and reaches the top's registers,
+the 16 SRAM clocks and the four tiles (the specification, section Clocks,
+reset and test).
+
+The insertion delays below come from the project's clock report of run
+boxfish_dof-r4, without the constraints' derates, because the Liberty view of
+the top was not built in that run. The typical figure is the mean arrival
+from that run's sign-off report.
+
+=======================  ==========================  ========  ========================
+corner                   top registers, min to max   mean      each tile, mean
+=======================  ==========================  ========  ========================
+slow, 1.08 V, 125 C      5.88 to 7.05 ns             6.42 ns   6.49 to 6.83 ns
+typical, 1.20 V, 25 C                                4.10 ns
+fast, 1.32 V, -40 C      2.59 to 3.13 ns             2.83 ns   2.85 to 3.01 ns
+=======================  ==========================  ========  ========================
+
+The Liberty views carry the insertion delay as the clock tree path of
+``clk_core``, which a clock tree tool can use to balance the pin.
+
+Every port budget of the block but the reset's is counted from the mean clock
+arrival at its registers, not from the clock pin. Balance your tree so that the edge at the
+block's pin leads the edge at the registers on the other side of each port
+path by the mean insertion delay (6.42 ns at the slow corner and 2.83 ns at the
+fast one, run boxfish_dof-r4). The block's 342 port registers lie within
+0.625 ns of that mean at the slow corner (run boxfish_dof-r4), and its setup
+and hold figures include this spread.
+
+Port budgets
+------------
+
+The budgets are the input and output delays that the block leaves to you,
+from the block's SDC of each mode. They assume an ``sg13g2_buf_2`` driving
+every input and 10 fF on every output, with a setup uncertainty of 0.3 ns, a
+hold uncertainty of 0.05 ns and derates of 5% on cells and nets.
+
+==============================  ==========  ===============  ================
+ports                           direction   func             shift
+==============================  ==========  ===============  ================
+``lN_data``, ``lN_sof``,        in          4.5 ns, 0 ns     4.5 ns, 0 ns
+``lN_eol``, ``lN_cfg``,
+``lN_valid``
+``lN_ready``                    out         4.5 ns, 0 ns     4.5 ns, 0 ns
+``o_*``                         out         4.0 ns, 0 ns     4.0 ns, 0 ns
+``scan_in``                     in          4.5 ns, 0 ns     4.5 ns, 0 ns
+``scan_out``                    out         4.5 ns, 0 ns     4.5 ns, 0 ns
+``scan_en``, ``test_mode``      in          held at 0        held at 1
+``rst_n``                       in          asynchronous     held at 1
+==============================  ==========  ===============  ================
+
+The first figure is the maximum delay and the second the minimum. An input
+budget of 4.5 ns means that your logic and wire must deliver the data 4.5 ns
+after the reference edge at the latest, and may change it at that edge. An
+output budget of 4.0 ns leaves your side 4.0 ns from the pin to its capturing
+register, setup included, and the minimum of 0 ns means that the block holds
+its outputs past the reference edge without help from your wire. Every port
+meets a buffer inside the block (sign-off, run boxfish_dof-r4), and every
+output comes from a register. With the layer engine abutting, the short wires
+fit the 10 fF. Put a buffer of your own near any output pin whose route is
+long.
+
+The reset pin is timed from the clock edge itself. Its wire to the two
+synchronizer stages is held to 5 ns, and it has no hold check.
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low. Hold it low for at least two cycles
+of ``clk_core``. Inside, ``reset_sync`` asserts the reset at once and releases
+it on the second rising edge of ``clk_core``, and the synchronized reset drives
+every register of the top and the tiles.
+
+While the block is in reset, every output is low. Every ``lN_ready`` stays low
+on the first two rising edges of ``clk_core`` after ``rst_n`` rises and goes
+high on the third. After reset each input discards pixel beats until it sees
+``lN_sof``, without pulsing ``o_err``, and ``o_valid`` stays low until a new
+field has run two input lines. A beat in transfer at the reset is lost. The
+rules are in the specification, section Clocks, reset and test.
+
+Test
+----
+
+The block has full scan with 12 chains, clocked by ``clk_core``. Shift with
+``scan_en``, ``test_mode`` and ``rst_n`` high at 25 MHz. ``scan_en`` also opens
+every clock gate. ``test_mode`` bypasses the reset synchronizer, so that
+``rst_n`` drives the reset directly, and it disables the line-buffer SRAMs.
+Their BIST port is tied off, so the SRAMs have no test access from the pins.
+
+===========================  =========  ==================================  ==============
+``scan_in``, ``scan_out``    flops      chain                               run
+===========================  =========  ==================================  ==============
+0, 1, 2                      1,337      top, bands from south to north      boxfish_dof-r4
+3                            1,336      top, northmost band                 boxfish_dof-r4
+4 and 5                      1,967      ``u_tile_0``, west and east half    dof_tile-r4
+6 and 7                      1,967      ``u_tile_1``, west and east half    dof_tile-r4
+8 and 9                      1,967      ``u_tile_2``, west and east half    dof_tile-r4
+10 and 11                    1,967      ``u_tile_3``, west and east half    dof_tile-r4
+===========================  =========  ==================================  ==============
+
+The longest chain takes 1,967 shift cycles, 78.7 us at 25 MHz. The project's
+scan shift simulation passes through all 12 chains and 21,083 scan flops (run
+boxfish_dof-r4). The capture cycle, with ``test_mode`` high and ``scan_en``
+low, has no mode of its own. Its data paths are those of ``func``, but the
+reset path through the synchronizer bypass is not timed.
+
+Views
+-----
+
+``make handoff`` collects the views of each level under
+``build/handoff/<level>/``, with a manifest of the files. For the top they are
+the GDS, which contains the layouts of the tiles and the SRAM macros, the LEF
+abstract, Liberty timing models at the slow and fast corners, the netlist, the
+SPEF and the SDC of each mode (``func`` and ``shift``). The tile's views add a
+Liberty model at the typical corner. The netlists and SPEF of both levels
+serve flat timing and gate-level simulation.
+
+Sign-off status
+---------------
+
+The tile is signed off. The top is not. Its open items are inside the block,
+and the pins and straps above are placed by the flow's scripts from the
+outline, so they move only if the outline does.
+
+===============  ===============  ========  ==========  ==========  ======  =========
+level            run              verdict   setup       hold        IR      DRC, LVS
+===============  ===============  ========  ==========  ==========  ======  =========
+``dof_tile``     dof_tile-r4      PASS      +0.147 ns   +0.028 ns   0.073%  0, clean
+``boxfish_dof``  boxfish_dof-r4   FAIL      +0.054 ns   +0.036 ns   0.107%  0, clean
+===============  ===============  ========  ==========  ==========  ======  =========
+
+Setup is the worst slack in ``func`` at the slow corner and hold the worst at
+the fast corner. The top of run boxfish_dof-r4 meets setup, hold and
+capacitance at every corner in both modes, and it passes antenna, DRC and LVS.
+It misses the items below, which stand with these figures in the sign-off's
+pending list (``signoff/pending``).
+
+=========================================  ==================================  ========
+item (run boxfish_dof-r4)                  figure                              limit
+=========================================  ==================================  ========
+slew, slow corner                          1 pin, 2.645 ns                     2.507 ns
+port register skew, slow corner            0.625 ns, 6 of 342 registers        0.5 ns
+clock-pin slew, typical corner             225 ps, 2 of 5,347 pins             150 ps
+=========================================  ==================================  ========
+
+The slack check also failed in that run, only because the pending list still
+held a row for it under which nothing failed. The project's own checks all
+passed on run boxfish_dof-r4, flat timing across both levels included
+(setup +0.023 ns, hold +0.036 ns). The run record *Top closure* gives the
+cause of each open item.
