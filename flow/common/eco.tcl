@@ -8,8 +8,8 @@ set report $::env(REPORTS)/11_eco
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set hold_margin 0.05
 set antenna_repairs 6
-set rounds 4
-set clock_rounds 2
+set rounds 5
+set clock_rounds 3
 source $::env(FLOW_COMMON)/eco_clocks.tcl
 
 # Time one step and print it
@@ -415,8 +415,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
         puts "eco: round $round adds [drive_long_nets] buffers beside weak drivers and far loads"
     }
 
-    # Feed late clock branches from earlier nets and buffer far clock sinks, in the first rounds only,
+    # Feed late clock branches from earlier nets and buffer far clock sinks, in the first three rounds only,
     # so that a later round repairs the paths they move
+    # A moved branch loads the net it joins and delays that net's own sinks, so the next round looks again.
     set clock_edits 0
     if {$round <= $clock_rounds} {
         timed clocks {

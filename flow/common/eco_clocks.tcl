@@ -1,6 +1,6 @@
 # Clock repair on extracted wires
 
-set clock_window 0.35
+set clock_window 0.3
 set clock_reach 300000
 set clock_fanout 8
 # Judge the registers' clock slew at the slow corner against the typical corner's limit of 0.15 ns
