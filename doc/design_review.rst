@@ -10,7 +10,7 @@ was changed to take the top's clock-gate enables from registers beside their
 gates, and one more pass over that change added case 12. The table gives each
 failing case, its severity, the fix and the test or run that covers it. Bench
 runs are named by their plusargs (``test=realign``), golden cases by their
-folder under ``tests/cases``, and flow runs by their record in ``runs/``.
+folder under ``tests/cases``, and flow runs by their name and run record.
 
 Findings
 --------
@@ -88,15 +88,15 @@ Findings
      - Bank N lies directly under tile N at the tile pitch, with a 176 um
        strip on its west side under the tile's input half. The spare width
        goes to the east end for the compositor and the output.
-     - top global route without overflow, run boxfish_dof-p9 in the top
-       placement record, with its layout picture
+     - top global route without overflow, run boxfish_dof-p9 in the run
+       record *Top floorplan and placement*, with its layout picture
    * - 8
      - The pipeline table lists premultiply after the window, which reads as
        70 multipliers per clock, about 30,000 cells.
      - medium
      - Each tap is premultiplied once, at window entry, by 15 multipliers.
-     - tile cell counts at every reach, run record *Tile size against the
-       gather reach*
+     - tile cell counts at every reach, runs dof_tile-s3 to dof_tile-s6 in
+       the run record *Tile size against the gather reach*
    * - 9
      - An 8-line field followed one line period later by the next field
        start: the first flush line and the new line 0 need the same
@@ -114,7 +114,8 @@ Findings
      - None. Synthesis settings alone move the count by about half, so the
        size check is a ceiling. The planned size is set by the gather reach
        from the first synthesis and held by the tile outline at 58%.
-     - the same size record, and the README
+     - runs dof_tile-s3 to dof_tile-s6 in the run record *Tile size against
+       the gather reach*, and *boxfish-dof*, section Targets and results
    * - 11
      - A tile sized from a netlist without scan flops overshoots 58% by about
        8 points after the scan swap, and slices fixed at plain flop widths
@@ -123,8 +124,8 @@ Findings
      - 58% is counted at placement with the scan flops in, and the tile is
        sized from the scan-inserted area. The slice script runs after the
        scan swap.
-     - floorplan check script in CI (utilization at global placement), slice
-       placement after the scan swap, run dof_tile-p7
+     - floorplan check in CI (``make dof_tile-check``, utilization at global
+       placement), slice placement after the scan swap, run dof_tile-p7
    * - 12
      - The packet decoder's clock-gate enables come from registers, so a
        configuration word is written a cycle after it leaves its skid

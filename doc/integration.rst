@@ -125,11 +125,13 @@ sum    2.11 mV, 0.176%   2.16 mV, 0.180%   3%     boxfish_dof-r4
 The sum is the project's own check, which adds the worst drop of the tile to
 the worst drop of the top. On these figures, 2.82% of the 3% per rail is left
 for your grid up to and along the block's straps (runs dof_tile-r4 and
-boxfish_dof-r4). Note that the drop along the straps themselves is yours. A
+boxfish_dof-r4). Note that the drop along the straps themselves is yours,
+because sign-off holds each strap at the supply along its whole length. A
 strap is 22.7 ohm from end to end at the kit's 0.0145 ohm per square. With the
-workload's current spread evenly over the 41 VDD straps, a hand estimate gives
-about 10 mV (0.9%) at the middle of the block when every strap is fed at both
-ends, and four times that when it is fed at one end only.
+workload's current of 151 mA spread evenly over the 41 VDD straps, the drop at
+the middle of the block is about 10 mV (0.9%) when every strap is fed at both
+ends, and four times that when it is fed at one end only. This is an
+estimate from the strap resistance, not a run.
 
 The kit's rule TM2.bR keeps 5 um between TopMetal2 lines where one of them is
 wider than 5 um and they run side by side for more than 50 um. It applies to

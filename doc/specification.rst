@@ -29,8 +29,9 @@ lines per field (H)            4 to 1024   reset value 540
 =============================  ==========  ====================================
 
 R is set once, in the package ``dof_pkg``, and both levels take it from there,
-so the hardened tile is instantiated without a parameter override. It sets the number of
-horizontal taps (2R + 1), the window length, the pad columns and the latency.
+so the hardened tile is instantiated without a parameter override. It sets the
+number of horizontal taps (2R + 1), the window length, the pad columns and the
+latency.
 It does not change the throughput. W and H are settings of the whole block,
 carried by layer 0's configuration packet.
 
@@ -379,7 +380,8 @@ Every joined pixel makes exactly one SRAM access.
 * Joining odd pixel 2k − 1 reads address k of all four macros.
 * Joining even pixel 2k writes pixels 2k − 2 and 2k − 1 of the newest line into
   address k − 1 of slot i mod 4, which held line i − 4. That address was read
-  three joined pixels earlier, at pixel 2k − 3. The other three macros stay disabled.
+  three joined pixels earlier, at pixel 2k − 3. The other three macros stay
+  disabled.
 * The read of address 0 and the write of the last pair fall in the line end
   gap.
 
@@ -442,12 +444,11 @@ output register                                        top     1
 
 The missing chroma of a column needs its right-hand neighbour, so window entry
 takes three clocks, and the reciprocal, which runs beside the window, leaves
-normalize two. The latency is 24 + R clocks, 27 at R = 3, against the limit of
-40. Depth,
-radius, weights and reciprocal depend only on the pixel position and the
-active set, so they are computed beside the window, and the tap masks are
-registered before the trees. The masks are replicated per channel, because one
-mask bit otherwise loads every bit of three trees.
+normalize two. The latency is 24 + R clocks, 27 at R = 3, against the limit
+of 40. Depth, radius, weights and reciprocal depend only on the pixel position
+and the active set, so they are computed beside the window, and the tap masks
+are registered before the trees. The masks are replicated per channel,
+because one mask bit otherwise loads every bit of three trees.
 
 Output pixel x of line y leaves 24 + R clocks after input pixel x of line
 y + 2 was taken at the input port, when the layers present the beats of that
@@ -497,7 +498,8 @@ north. Each chain snakes across its share in stripes (30 um wide in the tile,
 of its ports. No chain ends on the first stage of the reset synchronizer.
 
 The tile's timing views carry the tile's insertion delay as the clock tree
-path of ``clk_core`` (2.06 ns at the slow corner, 0.96 ns at the fast one).
+path of ``clk_core`` (2.06 ns at the slow corner and 0.96 ns at the fast one
+in run dof_tile-r4).
 
 The top's tree is built from the west-edge pin by the tree builder, which
 clusters the registers in groups of up to eight within 60 um, and the clock
@@ -511,16 +513,15 @@ insertion delay ahead of the registers. The delays are chains of
 branch they feed. The delay gate scales from the slow to the fast corner as
 the rest of the tree does. Every clock gate is placed by the placer with the
 registers it gates, and a register that only drives a gate's enable is moved
-beside the gate before legalization. The tree does not follow the trunk and
-taps of the plan, since the builder's tree from the west pin with the
-balancing pass met the branch targets at placement (registers within 0.39 ns
-at the slow corner).
+beside the gate before legalization. The tree has no trunk with taps, because
+the builder's tree from the west pin with the balancing pass met the branch
+targets at placement (registers within 0.39 ns at the slow corner).
 
 The 16 SRAM clock pins are taken off the net before the tree is built.
 Afterwards each is hung on the branch that feeds its capture gate, through
 buffers that are added one at a time until the macro is clocked at most 0.7 ns
-ahead of its capture registers. The lead is kept on purpose. It covers the
-macro's hold time on ``A_DIN`` and ``A_ADDR`` (up to 1.05 ns at the slow
+ahead of its capture registers. The early clock is kept on purpose. It covers
+the macro's hold time on ``A_DIN`` and ``A_ADDR`` (up to 1.05 ns at the slow
 corner) and adds to the read path from ``A_DOUT``.
 
 The routed tree of run boxfish_dof-r3, from the project's clock report
@@ -542,11 +543,13 @@ tile registers           6.70 to 7.05         2.94 to 3.10
 =======================  ===================  ===================
 
 The branch figures are means. Within a branch the registers spread by up to
-0.73 ns at the slow corner (layer 0's gated registers), which is wider than
-the 0.39 ns of the balancing at placement: the pass balances on placement
-estimates, and the routed clock wires do not keep that balance. The port
-registers of r3 lie within 0.551 ns of the mean at the slow corner, against
-the sign-off's 0.5 ns (see the project's open items).
+0.73 ns at the slow corner (layer 0's gated registers). This is wider than the
+0.39 ns of the balancing at placement, because the pass balances on placement
+estimates and the routed clock wires do not keep that balance. The port
+registers lie within 0.551 ns of the mean at the slow corner in run
+boxfish_dof-r3 and within 0.625 ns in run boxfish_dof-r4, against the
+sign-off's limit of 0.5 ns, so the port register skew is still open at the
+top.
 
 Floorplan
 ---------
@@ -555,7 +558,7 @@ The top is a 5:2 rectangle. Its height is set by one bank, the spine and a
 tile, and its width follows. Column N holds bank N with tile N directly above
 it, at the tile pitch (tile width plus a 60 um channel), packed from the west
 edge. A bank stacks its four macros in R0 and MX, as two mirrored pairs whose
-pins face a shared horizontal channel that holds the pair's capture and write
+pins face a common horizontal channel that holds the pair's capture and write
 registers. On the west side of each bank, under the input half of its tile, a
 vertical strip carries layer N's bus north from its pins and the read stacks up
 into the tile. The macros block Metal1 to Metal4 and Metal5 runs horizontally,
@@ -580,7 +583,8 @@ Sizes
 ~~~~~
 
 The sizes below follow from the synthesis at R = 3 and the macro abstract
-(784.48 x 336.46 um). The floorplan scripts derive them again from every
+(784.48 x 336.46 um), as the floorplan stages derived them in runs dof_tile-p7
+and boxfish_dof-p9. The floorplan scripts derive them again from every
 synthesis until the outline is frozen.
 
 =====================  ===========================================  ===================
@@ -599,9 +603,10 @@ top die                height with margins, 5:2                     6274.56 x 25
 =====================  ===========================================  ===================
 
 The tile is twice the planned 0.9 x 0.6 mm, because its logic is twice the
-estimate (see the run record *Tile size against the gather reach*). Its measured
-size, about 38,000 logic cells at R = 3, is the corrected planned size. The column pitch therefore
-exceeds the bank and strip by about 347 um, which lies east of each bank
+estimate (see the run record *Tile size against the gather reach*). Its
+measured size, about 38,000 logic cells at R = 3 (run dof_tile-s3), is the
+corrected planned size. The column pitch therefore exceeds the bank and strip
+by about 347 um, which lies east of each bank
 under the tile's output half and is kept free of logic by a soft blockage.
 
 Power

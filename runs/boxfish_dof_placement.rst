@@ -8,12 +8,12 @@ flow of ``flow/boxfish_dof/``. The tile flow does not write its views under
 boxfish_dof-report boxfish_dof-groute`` in a scratch build folder, with the
 ``BOXFISH_DOF_TILE_*`` variables pointing at other views.
 
-* Runs p1 to p5 placed the tile from an estimated abstract of 900 x 600 um
-  (ports on the south edge, Metal5 supply straps) and timed it by an
-  estimated Liberty view (registered ports, 1.0 ns clock to output and
+* Runs boxfish_dof-p1 to p5 placed the tile from an estimated abstract of
+  900 x 600 um (ports on the south edge, Metal5 supply straps) and timed it by
+  an estimated Liberty view (registered ports, 1.0 ns clock to output and
   0.4 ns setup at the slow corner).
-* Runs p6 and p7 used views that the tile flow's own ``views.tcl`` wrote,
-  one corner a session, from the tile flow's placed database of the same
+* Runs boxfish_dof-p6 and p7 used views that the tile flow's own ``views.tcl``
+  wrote, one corner a session, from the tile flow's placed database of the same
   day (42,412 cells, 1275.84 x 850.5 um). That tile is not final either.
 
 Every figure that involves the tile is therefore an estimate: the outline,
@@ -68,7 +68,8 @@ spine at 4.2 um.
 Line buffer timing views
 ------------------------
 
-The first global placement stopped in ``repair_design``::
+The first global placement (run boxfish_dof-p0) stopped in
+``repair_design``::
 
     [ERROR RSZ-0169] Max cap for driver ...u_sram.u_macro/A_DOUT[9] of type
     RM_IHPSG13_1P_1024x64_c2_bm_bist is unreasonably small 0.000pF.
@@ -81,9 +82,9 @@ are otherwise equal to the platform's, so every stage reads them from there.
 Congestion at the bank channels
 -------------------------------
 
-The first global route of the placed top overflowed at the west mouths of the
-upper pin channels of banks 0, 1 and 2, where about 200 signals per channel
-turn north into the strip::
+The first global route of the placed top (run boxfish_dof-p1) overflowed at
+the west mouths of the upper pin channels of banks 0, 1 and 2, where about 200
+signals per channel turn north into the strip::
 
     Metal3    1021210   168063   16.46%   2 / 0 / 33
     Metal5    1716329   169374    9.87%   3 / 0 / 47
@@ -93,14 +94,15 @@ turn north into the strip::
 
 The horizontal capacity of an 80 um channel is its Metal3 and Metal5 tracks,
 and the reserve of 0.5 on Metal3 halved the first of them. With Metal3 at 0.3
-and Metal2 at 0.5 the same placement routes without overflow, in 51 s instead
-of 5 min 47 s, and the wire length falls from 4.96 m to 4.34 m.
+and Metal2 at 0.5 the same placement routes without overflow (run
+boxfish_dof-p2), in 51 s instead of 5 min 47 s, and the wire length falls from
+4.96 m to 4.34 m.
 
 Legalization of the repair buffers
 ----------------------------------
 
-After the route settings were fixed, the worst setup path still failed by
-0.457 ns::
+After the route settings were fixed, the worst setup path of run
+boxfish_dof-p2 still failed by 0.457 ns::
 
     g_layer[3].u_stack.flags_1_q[8] -> g_layer[3].u_stack.taps_2_q[117]
     depth 4, buffers 5, slack -0.457
@@ -111,28 +113,28 @@ by 354 um. They were buffers that ``repair_design`` had put on the straight
 line between the two pin channels of a bank, over the macros and in the gap
 between the pairs, where there are no rows. The gap blockage became soft, so
 that such buffers can stay there, and the detailed placement stage now repairs
-the stretched nets and legalizes once more. The largest second move was 8 um
-and setup was met with 0.561 ns.
+the stretched nets and legalizes once more. In run boxfish_dof-p3 the largest
+second move was 8 um and setup was met with 0.561 ns.
 
 Capture registers at the macro pins
 -----------------------------------
 
-The layout picture showed the capture registers in their channels, but 10% of
-them lay more than 94 um from their ``A_DOUT`` pin and the farthest 320 um,
-with a buffer on eight of the read nets. The global placement stage now finds
-the register that each ``A_DOUT`` pin drives and fixes it in one of the two
-rows next to the macro, under its pin, before the rest is placed. Every
-capture register is now within 16 um of its pin, the read path has 1.72 ns of
-slack at the slow corner (7.65 ns from the macro's clock), and the worst setup
-slack rose to 1.117 ns.
+The layout picture of run boxfish_dof-p3 showed the capture registers in their
+channels, but 10% of them lay more than 94 um from their ``A_DOUT`` pin and the
+farthest 320 um, with a buffer on eight of the read nets. The global placement
+stage now finds the register that each ``A_DOUT`` pin drives and fixes it in
+one of the two rows next to the macro, under its pin, before the rest is
+placed. In run boxfish_dof-p4 every capture register is within 16 um of its
+pin, the read path has 1.72 ns of slack at the slow corner (7.65 ns from the
+macro's clock), and the worst setup slack rose to 1.117 ns.
 
 Column surplus with the tile flow's views
 -----------------------------------------
 
-With the tile flow's views (p6) the column pitch grew to 1335.84 um and the
-east region shrank to 958 um. The placer put the compositor into the surplus
-east of bank 2, between the four tiles' outputs, and the reset tree reached
-the far banks with 0.123 ns to spare::
+With the tile flow's views (run boxfish_dof-p6) the column pitch grew to
+1335.84 um and the east region shrank to 958 um. The placer put the compositor
+into the surplus east of bank 2, between the four tiles' outputs, and the reset
+tree reached the far banks with 0.123 ns to spare::
 
     0.123  u_reset_sync.stage_2 -> g_layer[3].u_bank.g_slot[0].capture_q[59]/RESET_B
     depth 1, buffers 11
@@ -145,10 +147,11 @@ bank 2, on the capture outputs (``stored``) and the column stack inputs
     Metal3    1587589   199318   12.55%   1 / 0 / 3
     Metal5    1947457   132425    6.80%   1 / 0 / 5
 
-A soft blockage over each column surplus (p7) sent the compositor and the
-output stage to the east region, as the plan has it. The same route then had
-no overflow, in 32 s instead of 2 min 22 s, the wire length fell from
-4.86 m to 4.62 m, and the worst setup slack rose to 0.771 ns.
+A soft blockage over each column surplus (run boxfish_dof-p7) sent the
+compositor and the output stage to the east region, where the specification's
+floorplan puts them. The same route then had no overflow, in 32 s instead of
+2 min 22 s, the wire length fell from 4.86 m to 4.62 m, and the worst setup
+slack rose to 0.771 ns.
 
 Results
 -------
@@ -189,10 +192,10 @@ The hold misses are the macros' hold time on ``A_DIN`` and ``A_ADDR``, about
 -0.253 ns) and 0.89 ns at the slow corner (-0.610 ns). They are for hold
 repair once the clock tree is built.
 
-Run p8 rebuilt p7's flow from an empty build folder, with the RTL list of
-``designs/boxfish_dof.json`` at a later revision of the top RTL and the same
-tile views. It placed 28,049 cells with 1.090 ns of setup slack at the slow
-corner, -0.236 ns of hold slack at the fast corner and no route overflow.
+Run boxfish_dof-p8 rebuilt p7's flow from an empty build folder, with the RTL
+list of ``designs/boxfish_dof.json`` at a later revision of the top RTL and the
+same tile views. It placed 28,049 cells with 1.090 ns of setup slack at the
+slow corner, -0.236 ns of hold slack at the fast corner and no route overflow.
 Its worst setup path is the deepest logic in the top so far::
 
     1.090  g_layer[3].u_skid.head_valid -> u_sequencer.y_q[10]
@@ -220,15 +223,16 @@ Not checked
   placement.
 * Clock tree, hold repair, detailed routing, parasitic extraction, IR drop
   and the TopMetal2 spacing rule, which the flow does not reach yet.
-* The shared placement checks (``make boxfish_dof-check``) stop at their
+* The common placement checks (``make boxfish_dof-check``) stop at their
   macro overlap test, which calls an ``overlaps`` method that ``dbBox`` does
   not have. Their figures up to that point matched these.
 
-Gather reach 3 (p9)
--------------------
+Gather reach 3 (boxfish_dof-p9)
+-------------------------------
 
-With the reach set to 3, the top was synthesized again and placed on the
-views written from the tile's placement at R = 3 (run dof_tile-p7), with
+With the reach set to 3, the top was synthesized again (run boxfish_dof-p9)
+and placed on the views written from the tile's placement at R = 3 (run
+dof_tile-p7), with
 ``make boxfish_dof-place boxfish_dof-report boxfish_dof-groute THREADS=8``
 from an empty stage chain. The tile is 1247.52 x 831.60 um, so the column
 pitch is 1307.52 um, the strip 175.68 um, the column surplus 347.36 um, the
@@ -239,11 +243,11 @@ east region 1024.32 um and the die 6274.56 x 2509.92 um::
     shift slow: worst setup slack 30.310 ns, worst hold slack 0.321 ns
     func slow: 28079 cells, 546702 um2 of cells, 8372889 um2 of macros, 57.3% utilization
 
-Global routing ends with no overflow on any layer (Metal2 13.1%, Metal3
-11.7%, Metal4 8.5%, Metal5 7.2% used, 4.73 m of wire). This is the run that
-covers the floorplan finding of the design review: the banks stand under
-their tiles at the tile pitch and the stacks reach the tiles without
-overflow. The hold misses are the SRAMs' own hold on ``A_DIN`` and
-``A_ADDR`` and are left for hold repair after the clock tree.
+Global routing ends with no overflow on any layer (Metal2 13.1%, Metal3 11.7%,
+Metal4 8.5%, Metal5 7.2% used, 4.73 m of wire). This is the run that covers
+finding 7 of the *Design review*, because the banks stand under their tiles at
+the tile pitch and the stacks reach the tiles without overflow. The hold misses
+are the SRAMs' own hold on ``A_DIN`` and ``A_ADDR`` and are left for hold
+repair after the clock tree.
 
 The picture above is from this run.

@@ -6,8 +6,9 @@ signed-off tile (dof_tile-r3): scan stitching of its own four chains and the
 diodes at the tile boundary at detailed placement, the clock tree with the
 line buffer clocks, global route, fill and detailed route, the antenna stage
 on the routed database, the final database, extraction, views and a GDS that
-takes in the tile's GDS and the kit's SRAM layout. The layout of record is
-boxfish_dof-r1.
+takes in the tile's GDS and the kit's SRAM layout. This record follows run
+boxfish_dof-r1. The layout of record is now that of run boxfish_dof-r4, whose
+closure is given in the run record *Top closure*.
 
 .. image:: boxfish_dof_routed.png
    :width: 700
@@ -41,8 +42,8 @@ Metal2 and 30% of Metal3 held back, and the tree's wide rule on its nets, the
 global route did not converge in 50 rounds. Less is now held back (Metal2
 0.35, Metal3 0.2, Metal4 and Metal5 0.1), the tree is routed at the default
 rule, and the global route may end with overflow for the detailed router to
-settle. It ended with 13 overflowed edges (3 on Metal3, 10 on Metal5), 9.4%
-of the routing resources used and 5.29 m of wire::
+settle. In run boxfish_dof-r1 it ended with 13 overflowed edges (3 on Metal3,
+10 on Metal5), 9.4% of the routing resources used and 5.29 m of wire::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
     Metal3         1827223        222270           12.16%             1 /  0 /  3
@@ -65,21 +66,21 @@ clock tree        33,287  58.2%  -0.278       -5.88      -0.038
 global route      34,008  58.3%  -1.761       -9.96      -0.697     13
 ================  ======  =====  ===========  =========  =========  ========
 
-These figures are the flow's own, with ``scan_en`` released, and include the
-SRAM macros in the utilization. At global route the worst setup paths run
-from ``g_layer[0].u_skid.head_q[0]`` to the clock gates of the packet
-decoder's staging registers (-1.761 ns), and the worst hold paths run inside
-the skid buffers, from ``spare_q`` to ``head_q`` (-0.697 ns at the fast
-corner), where the registers sit on differently gated branches.
+These figures are the flow's own for run boxfish_dof-r1, with ``scan_en``
+released, and include the SRAM macros in the utilization. At global route the
+worst setup paths run from ``g_layer[0].u_skid.head_q[0]`` to the clock gates
+of the packet decoder's staging registers (-1.761 ns), and the worst hold paths
+run inside the skid buffers, from ``spare_q`` to ``head_q`` (-0.697 ns at the
+fast corner), where the registers sit on differently gated branches.
 
-The detailed route ended with no violation and 64 antenna pin violations. The
-antenna stage then stopped with DRT-1231 (``A_DIN[0]`` of a line buffer had
-no access point once diodes stood beside it), so ``flow/common/final.tcl`` was
-run by hand on the detailed route, with the same environment as its stage.
-Its extracted timing in the flow's own mode read -3.645 ns of setup (TNS
--22.70 ns) and -0.378 ns of hold. The final stage renamed 16 nets that shared
-their names with the line buffer clock buffers, which Yosys refused in the
-first sign-off attempt.
+The detailed route of boxfish_dof-r1 ended with no violation and 64 antenna pin
+violations. The antenna stage then stopped with DRT-1231 (``A_DIN[0]`` of a
+line buffer had no access point once diodes stood beside it), so
+``flow/common/final.tcl`` was run by hand on the detailed route, with the same
+environment as its stage. Its extracted timing in the flow's own mode read
+-3.645 ns of setup (TNS -22.70 ns) and -0.378 ns of hold. The final stage
+renamed 16 nets that had the same names as the line buffer clock buffers,
+which Yosys refused in the first sign-off attempt.
 
 The whole sign-off run (``signoff run signoff/boxfish_dof.toml -D
 tile=build/dof_tile_r3 -j 8``) gave:
@@ -101,9 +102,12 @@ DRC, LVS                       0, clean
 antenna                        55 nets over the ratio
 =============================  ==========================================
 
-Open at the top, each in ``signoff/pending``: setup on the skid buffers' paths
+This run left these items open at the top: setup on the skid buffers' paths
 to the decoder's staging clock gates, hold between differently gated
 branches, 881 pins over the slew limit and 276 over the capacitance limit on
 long bank and spine nets, the clock skew, and the antenna nets. All of them
-call for a repair on the routed database, and the skew for a tree that
-balances the gated branches of the top.
+called for a repair on the routed database, and the skew for a tree that
+balances the gated branches of the top. The run record *Top closure* gives
+their fixes. In run boxfish_dof-r4 one pin over the slew limit, the port
+register skew (0.625 ns against 0.5 ns) and the clock-pin slew of two
+registers (225 ps against 150 ps) are still open.

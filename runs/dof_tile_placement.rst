@@ -16,15 +16,15 @@ slice registers in red and the pins in yellow.
 Outline
 -------
 
-The floorplan stage sizes the outline from the netlist. Synthesis gives 39,898
-cells without buffers at commit 3f2e137. With the port buffers and every flop
-counted as its scan twin, the cells take 624,741 um2. At the starting
-utilization of 58% you need a core of 1,077,140 um2. The margins are 4.80 um
-(10 sites) east and west and 3.78 um (one row) north and south, which leaves
-the south margin to the pins. The height is rounded up to whole rows and the
-width to whole sites, so the outline is 1287.36 x 858.06 um, 3:2 within 0.1%,
-and the tile lies on the top's placement grid. Global placement starts at
-57.5%.
+The floorplan stage sizes the outline from the netlist. In runs dof_tile-p4 and
+dof_tile-p5, synthesis gives 39,898 cells without buffers at commit 3f2e137.
+With the port buffers and every flop counted as its scan twin, the cells take
+624,741 um2. At the starting utilization of 58% you need a core of
+1,077,140 um2. The margins are 4.80 um (10 sites) east and west and 3.78 um
+(one row) north and south, which leaves the south margin to the pins. The
+height is rounded up to whole rows and the width to whole sites, so the outline
+is 1287.36 x 858.06 um, 3:2 within 0.1%, and the tile lies on the top's
+placement grid. Global placement starts at 57.5%.
 
 The 253 signal pins are on Metal4 at the south edge: 193 inputs in the west
 half at a pitch of 2.88 um, 60 outputs in the east half at 10.08 um, each bus
@@ -41,17 +41,17 @@ Slices
 The slice script locks the 897 registers of the three gather units and the
 three normalize units. Each channel (Y, C, key) has a band of rows, one row a
 bit, and each stage (G1, G2, G3, N1, N2) a column group, west to east. Three
-layouts were placed on the same netlist of an earlier RTL state, and then
-routed globally with adjustments of 0.65 on Metal2 and 0.15 on Metal3 and
-Metal4.
+layouts were placed on the same netlist of an earlier RTL state (runs
+dof_tile-p1 to dof_tile-p3), and then routed globally with adjustments of 0.65
+on Metal2 and 0.15 on Metal3 and Metal4.
 
 ============================  ==========  ==========  ==========  ==========  ========
 layout                        setup (ns)  TNS (ns)    setup at    TNS at      overflow
                                                       groute      groute
 ============================  ==========  ==========  ==========  ==========  ========
-no slices                     -0.143      -2.32       -1.059      -89.1       0
-a bit every other row         -0.377      -4.95       -1.162      -152.4      0
-a bit every row (kept)        -0.147      -1.23       -1.144      -83.0       0
+no slices (p1)                -0.143      -2.32       -1.059      -89.1       0
+a bit every other row (p2)    -0.377      -4.95       -1.162      -152.4      0
+a bit every row (p3, kept)    -0.147      -1.23       -1.144      -83.0       0
 ============================  ==========  ==========  ==========  ==========  ========
 
 With a bit every other row the three bands filled the height of the tile, and
@@ -67,9 +67,9 @@ against free placement, so the script keeps that layout.
 Reset budget
 ------------
 
-On commit 3f2e137 the first placement ended at -0.326 ns. Timing repair
-stopped after 1,200 moves on a reset recovery path that it could not mend, and
-left data paths behind it::
+On commit 3f2e137 the first placement (run dof_tile-p4) ended at -0.326 ns.
+Timing repair stopped after 1,200 moves on a reset recovery path that it could
+not mend, and left data paths behind it::
 
     1200* | ... | -0.238 | -18.4 | -5.0 | 3444 | u_reciprocal.state_g2\[14\]$_DFF_PN0_/RESET_B
     [WARNING RSZ-0062] Unable to repair all setup violations.
@@ -85,14 +85,14 @@ then ends clean before legalization::
 ============================  ==========  ==========  ==========  =====  ==========
 run                           setup (ns)  TNS (ns)    hold (ns)   cells  util
 ============================  ==========  ==========  ==========  =====  ==========
-reset at 6.0 ns               -0.326      -13.44      0.026       42925  59.4%
-reset at 4.0 ns               -0.115      -2.57       0.026       42936  59.4%
+reset at 6.0 ns (p4)          -0.326      -13.44      0.026       42925  59.4%
+reset at 4.0 ns (p5)          -0.115      -2.57       0.026       42936  59.4%
 ============================  ==========  ==========  ==========  =====  ==========
 
 Both meet the placement target of -0.5 ns. The tile RTL edited after that
-commit (39,967 cells) placed at -0.126 ns (TNS -1.06 ns), with the scan
-enables of the flops joined behind the port buffer of ``scan_en`` rather than
-on the port. Every check of the stage passes::
+commit (39,967 cells) placed at -0.126 ns (TNS -1.06 ns) in run dof_tile-p6,
+with the scan enables of the flops joined behind the port buffer of ``scan_en``
+rather than on the port. Every check of the stage passes::
 
     checks: 0 unconstrained endpoints, 4261 scan data pins not stitched yet
     checks: 0 constraints match nothing
@@ -107,7 +107,7 @@ Path for the RTL
 ----------------
 
 The worst register path after detailed placement lies inside the reciprocal,
-at commit 3f2e137 and after it::
+at commit 3f2e137 and after it (runs dof_tile-p5 and dof_tile-p6)::
 
     checks: worst path -0.115 ns from u_reciprocal.divisor_g1[12]$_DFF_PN0_/Q
             to u_reciprocal.state_g2[42]$_DFF_PN0_/D through 50 cells, 14 of them buffers
@@ -121,12 +121,12 @@ shorter step.
 Unchecked
 ---------
 
-Global routing of the kept placement shows no overflow (31.8% of the
-resources, 2.15 m of wire), but its estimate of setup is -1.54 ns (TNS
--198 ns), before any clock tree or repair at that stage. Hold is met only
-with ideal clocks. The shift mode was read by the early sign-off run but not
-timed in the flow. The scan chains are not stitched, so scan data pins are
-counted apart from the unconstrained endpoints. The grid was sized by hand
+Global routing of the kept placement (run dof_tile-p5) shows no overflow
+(31.8% of the resources, 2.15 m of wire), but its estimate of setup is
+-1.54 ns (TNS -198 ns), before any clock tree or repair at that stage. Hold is
+met only with ideal clocks. The shift mode was read by the early sign-off run
+but not timed in the flow. The scan chains are not stitched, so scan data pins
+are counted apart from the unconstrained endpoints. The grid was sized by hand
 and not yet analysed for drop. The timing views of the placed tile
 (``make dof_tile-views``) carry ideal clocks.
 
@@ -152,8 +152,8 @@ before them. The third attempt placed.
 ==============================  ===========  ==========  ==========  ======  ======
 run                             setup (ns)   TNS (ns)    hold (ns)   cells   util
 ==============================  ===========  ==========  ==========  ======  ======
-R = 4, before (p6)              -0.126       -1.06       0.031       42954   59.7%
-R = 3 (p7)                      -0.168       -2.58       0.028       40309   59.5%
+R = 4, before (dof_tile-p6)     -0.126       -1.06       0.031       42954   59.7%
+R = 3 (dof_tile-p7)             -0.168       -2.58       0.028       40309   59.5%
 ==============================  ===========  ==========  ==========  ======  ======
 
 The outline at R = 3 is 1247.52 x 831.60 um (die), with a core of

@@ -35,7 +35,8 @@ ran through 42 cells, ten of them ``sg13g2_buf_1`` fanout buffers that
     9.979  u_reciprocal.state_g1[50]$_DFF_PN0_/D
 
 With ``sg13g2_buf_1`` kept out of repair at every stage the same placement
-gave +0.112 ns, and repair to a setup margin of 0.3 ns gave +0.300 ns.
+gave +0.112 ns, and repair to a setup margin of 0.3 ns gave +0.300 ns (run
+dof_tile-r1).
 
 Port budgets after the clock tree
 ---------------------------------
@@ -78,8 +79,9 @@ flow. Each was fixed for dof_tile-r3.
   and routes again, and keeps the patches (63,799 in its database).
 
 A margin of 50% in the global route's antenna repair, up from 20%, left 11
-nets over the ratio after detailed routing instead of 6, so the margin is not
-what decides it. The antenna stage cleared both in two rounds.
+nets over the ratio after detailed routing (run dof_tile-r3) instead of 6, so
+the margin is not what decides it. The antenna stage cleared both in two
+rounds.
 
 Results
 -------
@@ -105,4 +107,4 @@ Detailed routing ended with no violation. The register clock latency is 1.94
 to 2.48 ns at the slow corner (0.55 ns of skew) and 0.84 to 1.09 ns at the
 fast corner.
 
-The sign-off runs of these layouts are recorded in ``runs/signoff.rst``.
+The sign-off runs of these layouts are in the run record *Sign-off runs*.

@@ -3,17 +3,17 @@ Tile size against the gather reach
 
 The tile RTL of commit 3f2e137 was synthesized by the ORFS synthesis of the
 flow (``make dof_tile-synth``, ABC area script, flat) at its default reach of
-4, and then at each reach the specification allows, four runs side by side at
-two threads each::
+4, and then at each reach the specification allows, four runs side by side
+(dof_tile-s3 to dof_tile-s6) at two threads each::
 
     make dof_tile-synth GATHER_REACH=3 TILE_BUILD=build/flow_tile/r3 THREADS=2
 
-and so on for 4, 5 and 6. The run at R = 4 gave the same netlist at two and at
-four threads (79,015 cells with buffers). Cells are counted without the
-buffers that ABC inserts, as the floorplan stage removes them. The scan area
-adds the scan twin of every flop (14.5 um2 each) and the port buffers, and the
-outline follows from it at 58% utilization and 3:2, as the floorplan stage
-derives it.
+and so on for 4, 5 and 6. The run at R = 4 (dof_tile-s4) gave the same netlist
+at two and at four threads (79,015 cells with buffers). Cells are counted
+without the buffers that ABC inserts, as the floorplan stage removes them. The
+scan area adds the scan twin of every flop (14.5 um2 each) and the port
+buffers, and the outline follows from it at 58% utilization and 3:2, as the
+floorplan stage derives it.
 
 =====  ===========  ==============  =====  =========  ============  ================
 R      all cells    without         flops  area       scan area     outline
