@@ -524,6 +524,16 @@ ahead of its capture registers. The early clock is kept on purpose. It covers
 the macro's hold time on ``A_DIN`` and ``A_ADDR`` (up to 1.05 ns at the slow
 corner) and adds to the read path from ``A_DOUT``.
 
+The routed clock wires do not keep the balance of placement, so the repair
+stage corrects the tree on its extracted wires in the first three of its
+rounds. A buffer or clock gate whose registers arrive on average more than
+0.3 ns after the mean register arrival, none of them before it, is fed from an
+earlier net up the buffers above it, within 300 um beyond its present wire and
+a fanout of 8, so that its registers arrive within 0.15 ns of the mean. A clock
+net whose registers see more than 0.15 ns of slew at the slow corner gets a
+``sg13g2_buf_8`` at each group of registers more than 100 um from its driver.
+Early branches are not delayed after routing.
+
 The routed tree of run boxfish_dof-r3, from the project's clock report
 without derates:
 

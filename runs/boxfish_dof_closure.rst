@@ -260,3 +260,63 @@ routed clock wires spread the top's registers from 0.39 ns to about 1.07 ns,
 which puts the six layer 3 enable registers 0.625 ns after the mean. A
 balancing pass on the routed clock wires, inside the repair stage, is the next
 step for both.
+
+Clock repair on the routed wires
+--------------------------------
+
+On the routed database of r4 the six layer 3 enable registers sat under
+``clkbuf_leaf_39_clk_core_regs``, fed through the balancing pad
+``clock_pad_23`` from a trunk net of 0.49 pF and six loads::
+
+     6    0.486    0.142    0.138   16.065 ^ clkbuf_3_5_4_clk_core_regs/X (sg13g2_buf_16)
+     1    0.019    0.075    0.509   16.573 ^ clock_pad_23/X (sg13g2_buf_4)
+     6    0.031    0.035    0.120   16.693 ^ clkbuf_leaf_39_clk_core_regs/X (sg13g2_buf_16)
+
+The pad was sized at placement for 0.15 ns and took 0.51 ns on the routed
+wire. ``u_decoder.cfg_we`` and ``g_layer[2].u_stack.col_valid`` hung on a
+repair buffer of the tree (``max_length19325``) 430 um above them and 925 um
+apart, at 0.276 ns of clock slew at the slow corner. The one slew pin was the
+input of a far-load buffer on the test mode net, which crosses the die
+(4.5 mm, 1.0 pF), and whose five far-load buffers all hung on the one wire from
+the driver.
+
+Within a gated branch every leaf arrives within a few picoseconds of the
+others, so moving single registers to nearby leaves gains nothing. The repair
+stage therefore moves whole branches. In its first rounds it finds each
+buffer or clock gate whose registers arrive on average more than a window
+after the mean, none of them before it, and connects its input to an earlier
+net up the buffers above it, within 300 um beyond its present wire and a
+fanout of 8. The highest such branch moves first and nothing below it moves
+in the same round. A clock net whose registers see more than 0.15 ns of slew
+at the slow corner gets a ``sg13g2_buf_8`` at each group of registers more than
+100 um from its driver. Far-load buffers of a data net are now chained, each
+fed from the nearest buffer already placed, and the antenna repair repeats up
+to six times a round.
+
+Development run boxfish_dof-r5a ran that stage (commit e9a7fa8, a window of
+0.35 ns, clock moves in the first two rounds) on the antenna database of r4 in
+its own build folder, then the final stage and sign-off. The stage moved 13
+branches in its first round and 2 in its second:
+
+=============================  ==========  ==========  ==========  ==========  ==========
+figure (flow)                  before      round 1     round 2     round 3     round 4
+=============================  ==========  ==========  ==========  ==========  ==========
+slew pins, slow / fast         522 / 71    69 / 15     8 / 2       4 / 2       0 / 0
+capacitance pins, slow         119         17          2           0           0
+setup                          -1.428 ns   -0.264 ns   -0.007 ns   +0.070 ns   +0.070 ns
+hold (fast corner)             -0.040 ns   -0.045 ns   +0.035 ns   +0.035 ns   +0.035 ns
+=============================  ==========  ==========  ==========  ==========  ==========
+
+Its sign-off passed setup (+0.070 ns), hold (+0.035 ns), every slew,
+capacitance and fanout item and the clock-pin slew (88 ps at the typical
+corner). The port register skew fell from 0.625 to 0.514 ns, now on three
+layer 3 skid registers (``head_valid``, ``in_ready``, ``spare_valid_q``) at
+6.989 ns against the mean of 6.475 ns. Their trunk net had taken on a moved
+branch, which delayed its own sinks, and the clock moves had stopped after the
+second round. The fourth round left one net over the antenna ratio
+(``A_DIN[30]`` of a line buffer, 284 against 200). The run's DRC session was
+killed by the kernel for memory while other sign-off runs shared the machine,
+and its tile had not been judged in that folder, so DRC, LVS and the levels
+were not decided there. The stage of the next run therefore moves branches
+in its first three of five rounds, at a window of 0.3 ns.
+
