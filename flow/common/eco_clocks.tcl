@@ -49,9 +49,12 @@ proc clock_sinks_below {net} {
             if {$output eq "NULL"} {
                 set output [$inst findITerm GCLK]
             }
-            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            if {$output eq "NULL"} {
                 return {}
             }
+
+            # Skip the tree builder's dummy loads, whose outputs are left open
+            if {[$output getNet] eq "NULL"} continue
             set below [clock_sinks_below [$output getNet]]
             if {![llength $below]} {
                 return {}
