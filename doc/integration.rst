@@ -155,17 +155,16 @@ same pin. The block's tree starts at the pin and reaches the top's registers,
 the 16 SRAM clocks and the four tiles (the specification, section Clocks,
 reset and test).
 
-The insertion delays below come from the project's clock report of run
-boxfish_dof-r4, without the constraints' derates, because the Liberty view of
-the top was not built in that run. The typical figure is the mean arrival
-from that run's sign-off report.
+The insertion delays below come from the project's clock report of release
+1.0 (run boxfish_dof-r5), without the constraints' derates. The typical
+figure is the mean arrival from that run's sign-off report.
 
 =======================  ==========================  ========  ========================
 corner                   top registers, min to max   mean      each tile, mean
 =======================  ==========================  ========  ========================
-slow, 1.08 V, 125 C      5.88 to 7.05 ns             6.42 ns   6.49 to 6.83 ns
-typical, 1.20 V, 25 C                                4.10 ns
-fast, 1.32 V, -40 C      2.59 to 3.13 ns             2.83 ns   2.85 to 3.01 ns
+slow, 1.08 V, 125 C      5.97 to 7.16 ns             6.56 ns   6.56 to 7.01 ns
+typical, 1.20 V, 25 C                                4.18 ns
+fast, 1.32 V, -40 C      2.62 to 3.17 ns             2.87 ns   2.85 to 3.07 ns
 =======================  ==========================  ========  ========================
 
 The Liberty views carry the insertion delay as the clock tree path of
@@ -174,10 +173,11 @@ The Liberty views carry the insertion delay as the clock tree path of
 Every port budget of the block but the reset's is counted from the mean clock
 arrival at its registers, not from the clock pin. Balance your tree so that the edge at the
 block's pin leads the edge at the registers on the other side of each port
-path by the mean insertion delay (6.42 ns at the slow corner and 2.83 ns at the
-fast one, run boxfish_dof-r4). The block's 342 port registers lie within
-0.625 ns of that mean at the slow corner (run boxfish_dof-r4), and its setup
-and hold figures include this spread.
+path by the mean insertion delay (6.56 ns at the slow corner and 2.87 ns at the
+fast one, run boxfish_dof-r5). The block's 342 port registers lie within
+0.596 ns of that mean at the slow corner (run boxfish_dof-r5), against the
+sign-off's limit of 0.5 ns, and its setup and hold figures include this
+spread.
 
 Port budgets
 ------------
@@ -277,26 +277,30 @@ outline, so they move only if the outline does.
 ===============  ===============  ========  ==========  ==========  ======  =========
 level            run              verdict   setup       hold        IR      DRC, LVS
 ===============  ===============  ========  ==========  ==========  ======  =========
-``dof_tile``     dof_tile-r4      PASS      +0.147 ns   +0.028 ns   0.073%  0, clean
-``boxfish_dof``  boxfish_dof-r4   FAIL      +0.054 ns   +0.036 ns   0.107%  0, clean
+``dof_tile``     dof_tile-r5      PASS      +0.147 ns   +0.028 ns   0.073%  0, clean
+``boxfish_dof``  boxfish_dof-r5   FAIL      +0.049 ns   +0.004 ns   0.107%  0, clean
 ===============  ===============  ========  ==========  ==========  ======  =========
 
-Setup is the worst slack in ``func`` at the slow corner and hold the worst at
-the fast corner. The top of run boxfish_dof-r4 meets setup, hold and
-capacitance at every corner in both modes, and it passes antenna, DRC and LVS.
-It misses the items below, which stand with these figures in the sign-off's
-pending list (``signoff/pending``).
+Both runs are the clean run of release 1.0, and the same verdicts came from
+the release runs. Setup is the worst slack in ``func`` at the slow corner and
+hold the worst at the fast corner. The top of run boxfish_dof-r5 meets setup,
+hold, slew, capacitance and fanout at every corner in both modes, and it passes
+antenna, DRC and LVS. It misses the items below. The first stands with its
+figure in the sign-off's pending list (``signoff/pending``). The second is one
+of the project's own checks.
 
 =========================================  ==================================  ========
-item (run boxfish_dof-r4)                  figure                              limit
+item (run boxfish_dof-r5)                  figure                              limit
 =========================================  ==================================  ========
-slew, slow corner                          1 pin, 2.645 ns                     2.507 ns
-port register skew, slow corner            0.625 ns, 6 of 342 registers        0.5 ns
-clock-pin slew, typical corner             225 ps, 2 of 5,347 pins             150 ps
+port register skew, slow corner            0.596 ns, 5 of 342 registers        0.5 ns
+flat timing of both levels, slow corner    setup -0.056 ns on one path         met
 =========================================  ==================================  ========
 
-The slack check also failed in that run, only because the pending list still
-held a row for it under which nothing failed. The project's own checks all
-passed on run boxfish_dof-r4, flat timing across both levels included
-(setup +0.023 ns, hold +0.036 ns). The run record *Top closure* gives the
-cause of each open item.
+The failing flat path runs from ``u_decoder.cfg_addr[0]`` into
+``u_tile_0/cfg_wdata_q[0]``. The tile's timing views are written on the
+flow's nominal extraction, which sign-off scales by 1.12 at the slow corner,
+so they are slightly optimistic there (16 to 42 ps on the tile's arcs that
+the hand-off read-back compared, run dof_tile-r4). The block's own Liberty
+views are written the same way, so keep some margin on its port arcs at the
+slow corner. Every other own check passed on that run. The run record *Top
+closure* gives the cause of each open item.

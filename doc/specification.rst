@@ -534,32 +534,32 @@ net whose registers see more than 0.15 ns of slew at the slow corner gets a
 ``sg13g2_buf_8`` at each group of registers more than 100 um from its driver.
 Early branches are not delayed after routing.
 
-The routed tree of run boxfish_dof-r3, from the project's clock report
-without derates:
+The routed tree of release 1.0 (run boxfish_dof-r5), from the project's
+clock report without derates:
 
 =======================  ===================  ===================
 branch, registers        slow corner (ns)     fast corner (ns)
 =======================  ===================  ===================
-all top registers        6.11 to 7.18         2.69 to 3.18
-mean                     6.63                 2.91
-layer 0 gated, free      6.50, 6.62           2.87, 2.90
-layer 1 gated, free      6.70, 6.75           2.93, 2.95
-layer 2 gated, free      6.60, 6.76           2.89, 2.95
-layer 3 gated, free      6.78, 6.88           2.97, 3.02
-east region gated, free  6.58, 6.89           2.90, 2.99
-spine gated, free        6.80, 6.72           2.96, 2.94
-SRAM clock pins          5.76 to 6.26         2.55 to 2.74
-tile registers           6.70 to 7.05         2.94 to 3.10
+all top registers        5.97 to 7.16         2.62 to 3.17
+mean                     6.56                 2.87
+layer 0 gated, free      6.39, 6.62           2.81, 2.89
+layer 1 gated, free      6.65, 6.76           2.89, 2.95
+layer 2 gated, free      6.53, 6.77           2.84, 2.95
+layer 3 gated, free      6.70, 6.80           2.91, 2.96
+east region gated, free  6.53, 6.90           2.86, 3.00
+spine gated, free        6.73, 6.70           2.91, 2.92
+SRAM clock pins          5.71 to 6.19         2.51 to 2.68
+tile registers           6.56 to 7.01         2.85 to 3.07
 =======================  ===================  ===================
 
-The branch figures are means. Within a branch the registers spread by up to
-0.73 ns at the slow corner (layer 0's gated registers). This is wider than the
-0.39 ns of the balancing at placement, because the pass balances on placement
-estimates and the routed clock wires do not keep that balance. The port
-registers lie within 0.551 ns of the mean at the slow corner in run
-boxfish_dof-r3 and within 0.625 ns in run boxfish_dof-r4, against the
-sign-off's limit of 0.5 ns, so the port register skew is still open at the
-top.
+The branch figures are means. The top's registers spread by 1.19 ns at the
+slow corner, against a target of about 0.5 ns, because the routed clock wires
+do not keep the balance of placement and the repair stage only moves late
+branches earlier. The port registers lie within 0.596 ns of the mean at the
+slow corner in that run, against the sign-off's limit of 0.5 ns, so the port
+register skew is still open at the top. Five of them sit on two leaves that
+the repair stage's clock step passed over, because each leaf also drives an
+open-output dummy load of the tree builder.
 
 Floorplan
 ---------

@@ -320,3 +320,69 @@ and its tile had not been judged in that folder, so DRC, LVS and the levels
 were not decided there. The stage of the next run therefore moves branches
 in its first three of five rounds, at a window of 0.3 ns.
 
+Clean run boxfish_dof-r5
+------------------------
+
+.. image:: boxfish_dof_r5_routed.png
+   :width: 700
+
+Metal1 to TopMetal2 of the routed top of boxfish_dof-r5, made by ``make
+boxfish_dof-routed-picture`` in the run's build folder, with the congestion
+map of its global route below.
+
+.. image:: boxfish_dof_r5_congestion.png
+   :width: 700
+
+``make -j2 signoff SIGNOFF_FLAGS=--record`` of commit 8e91e5a ran in a fresh
+clone with an empty build folder under ``/var/cache`` and took 157 minutes,
+the own checks included. The tile came out as before (dof_tile-r5, SIGNOFF
+PASS). The top's clock tree stage did not repeat r3's database from the same
+inputs at the same thread count: its figures at the stage were equal, but the
+global route that followed differed (35,188 cells against 35,306), so r5 is a
+new layout and not a copy of r5a. Its repair stage ran five rounds and moved
+25, 7 and 1 clock branches in the first three:
+
+=============================  ==========  ==========  ==========  ==========  ==========  ==========
+figure (flow)                  before      round 1     round 2     round 3     round 4     round 5
+=============================  ==========  ==========  ==========  ==========  ==========  ==========
+slew pins, slow / fast         458 / 79    94 / 18     7 / 2       3 / 0       0 / 0       0 / 0
+capacitance pins, slow         118         17          3           1           0           0
+setup                          -1.947 ns   -0.493 ns   -0.013 ns   -0.023 ns   -0.009 ns   -0.016 ns
+hold (fast corner)             -0.175 ns   -0.003 ns   -0.006 ns   +0.017 ns   +0.017 ns   +0.022 ns
+=============================  ==========  ==========  ==========  ==========  ==========  ==========
+
+The stage's last setup paths start at ``scan_en``, which sign-off holds, and
+at the reset synchronizer. Sign-off of r5 ended ``SIGNOFF FAIL boxfish_dof
+(not signed off): 29 passed; failed: clocks``:
+
+=======================  ==================================  ==================================
+item                     boxfish_dof-r4                      boxfish_dof-r5
+=======================  ==================================  ==================================
+setup                    +0.054 ns                           +0.049 ns (func, slow corner)
+hold                     +0.036 ns                           +0.004 ns (fast corner)
+slew, capacitance        1 slew pin                          0
+port register skew       0.625 ns (6 of 342 registers)       0.596 ns (5 of 342 registers)
+clock-pin slew, typical  225 ps, 2 pins                      90 ps worst, 0 pins
+antenna, DRC, LVS        pass                                pass
+=======================  ==================================  ==================================
+
+The five late port registers are the layer 3 skid control registers
+(``head_valid``, ``in_ready``, ``spare_valid_q``, at 7.16 ns against the mean
+of 6.564 ns) and two output registers. Their leaves also drive a dummy load of
+the tree builder (``clkload28``), a buffer with its output open, and the clock
+step took a branch with such a load for one it could not judge, so it never
+moved them. The step now looks through such loads (commit 3d5777d). On r5's
+routed database it then finds the two leaves 0.63 and 0.55 ns after the mean
+and feeds them about 0.5 ns earlier. That correction has not been through a
+clean run.
+
+The own checks of r5 all passed but flat timing, which failed at the slow
+corner in the functional mode by 0.056 ns on ``u_decoder.cfg_addr[0]`` to
+``u_tile_0/cfg_wdata_q[0]``, a path that the top's own sign-off passes on the
+tile's Liberty view. The tile's views are written on the flow's nominal
+extraction, while sign-off and the flat check take the tile's capacitance
+1.12 times at the slow corner. The hand-off read-back measured the slow view
+16 to 42 ps optimistic against that extraction on the arcs it compared. The
+fix is to write each corner's view on the extraction scaled as sign-off
+scales it. It has not been made.
+
