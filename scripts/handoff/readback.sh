@@ -10,6 +10,7 @@ load=0.010
 # Both sides use one timer and one extraction, so only the model's output load may differ by a few ps
 tolerance=10
 libs=""
+model_drive=sdc
 inputs=""
 outputs=""
 while [[ $# -gt 0 ]]; do
@@ -21,6 +22,7 @@ while [[ $# -gt 0 ]]; do
         --inputs) inputs=$2 ;;
         --outputs) outputs=$2 ;;
         --libs) libs=$2 ;;
+        --model-drive) model_drive=$2 ;;
         --load) load=$2 ;;
         --tolerance-ps) tolerance=$2 ;;
         --out) out=$2 ;;
@@ -41,6 +43,18 @@ run() {
         || echo "readback: $label ended without a verdict, see $out/logs/$label.log"
 }
 
+# Time the database with the ports driven as the timing model was written
+# The tile's models are written without the SDC's driving cell, which its SDC view keeps.
+model_sdc=$views/${level}_func.sdc
+if [[ $model_drive == none ]]; then
+    model_sdc=$out/${level}_func.model.sdc
+    grep -v '^set_driving_cell' "$views/${level}_func.sdc" > "$model_sdc"
+    if cmp -s "$model_sdc" "$views/${level}_func.sdc"; then
+        echo "readback: FAIL $views/${level}_func.sdc has no driving cell to leave out"
+        exit 1
+    fi
+fi
+
 # Read the abstract and the timing model, and time the routed database, one corner a session
 first=1
 for corner in $corners; do
@@ -49,7 +63,7 @@ for corner in $corners; do
         HANDOFF_LIB=$views/${level}_$corner.lib HANDOFF_INPUTS="$inputs" HANDOFF_OUTPUTS="$outputs" HANDOFF_LOAD=$load \
         HANDOFF_REPORT=$out/abstract.$corner.rpt $openroad_run "$here/abstract.tcl"
     run routed.$corner env HANDOFF_LEVEL=$level HANDOFF_CORNER=$corner HANDOFF_DATABASE=$database \
-        HANDOFF_SPEF=$views/$level.spef HANDOFF_SDC=$views/${level}_func.sdc HANDOFF_LIBS="$libs" HANDOFF_DUMP=$first \
+        HANDOFF_SPEF=$views/$level.spef HANDOFF_SDC=$model_sdc HANDOFF_LIBS="$libs" HANDOFF_DUMP=$first \
         HANDOFF_INPUTS="$inputs" HANDOFF_OUTPUTS="$outputs" HANDOFF_LOAD=$load \
         HANDOFF_REPORT=$out/routed.$corner.rpt $openroad_run "$here/routed.tcl"
     first=0
