@@ -135,3 +135,62 @@ corner, the SRAM clocks at a mean of 5.84 ns, and each tile's registers within
 shift, the reset checks, the slices and the clock report passed, flat timing
 failed at -0.598 ns as the top's own sign-off did, and the IR sum and the
 TopMetal2 check behind it were not run.
+
+Release 1.0
+-----------
+
+Release 1.0 was built by ``make -j2 signoff SIGNOFF_FLAGS=--record`` of commit
+8e91e5a in a fresh clone with an empty build folder. The run took 157
+minutes, the own checks included. ``signoff run signoff/NAME.toml --release``
+was then run at both levels in the same checkout, against the record. The
+tile's figures were unchanged, so its release run followed at once on commit
+8e91e5a. The top's figures were committed to ``runs/signoff.csv`` first, with
+the open item in ``signoff/pending``, and its release run read that commit of
+the release branch, whose flow and RTL are those of 8e91e5a. A release
+admits no open item, so the pending row of the port register skew counts as a
+failure there.
+
+===========  ===============================================================  ================================================================
+level        ``--record`` run                                                 ``--release`` run
+===========  ===============================================================  ================================================================
+dof_tile     dof_tile-r5: SIGNOFF PASS, 28 passed                             SIGNOFF PASS, 29 passed, 539 s
+boxfish_dof  boxfish_dof-r5: SIGNOFF FAIL, 29 passed, failed: clocks          SIGNOFF FAIL, 30 passed, failed: clocks, 1206 s
+===========  ===============================================================  ================================================================
+
+=============================  ==========================  ==========================
+figure                         dof_tile-r5                 boxfish_dof-r5
+=============================  ==========================  ==========================
+setup slack (func, slow)       +0.147 ns                   +0.049 ns
+hold slack (fast)              +0.028 ns                   +0.004 ns
+placed cells                   42,837 (37,442 logic)       36,351 (21,060 logic)
+cell area, utilization         679,155 um2, 66.6%          733,146 um2, 58.5% with macros
+clock latency, mean            2.29 ns                     6.56 ns
+port register skew             0.21 ns                     0.596 ns (limit 0.5 ns)
+clock slew at registers        111 ps                      90 ps
+power on the workload          22.5 mW                     181.4 mW
+static drop, worst rail        0.073%                      0.107%
+DRC, LVS, antenna              0, clean, pass              0, clean, pass
+=============================  ==========================  ==========================
+
+The own checks of that run, by ``make signoff`` after the sign-off:
+
+============================  ==========================================  ==================
+check                         release 1.0                                 self-test
+============================  ==========================================  ==================
+scan shift, tile              PASS, chains 1967 and 1967                  PASS (cut, swap)
+scan shift, top               PASS, 12 chains, 21,083 scan flops          as above
+reset, four-state, RTL        PASS                                        PASS
+reset, four-state, netlist    PASS on both levels' final netlists         as above
+slices after routing          PASS, 908 of 908 in place and locked        PASS
+flat timing                   FAIL, func slow setup -0.056 ns             PASS
+clock report                  PASS (figures in the specification)         PASS
+IR drop per rail, summed      PASS, 0.176% VDD, 0.180% VSS                PASS
+TopMetal2 spacing (TM2.bR)    PASS, no line wider than 5 um               PASS
+============================  ==========================================  ==================
+
+Flat timing passed the other three sessions (func fast, shift slow and fast;
+worst hold +0.014 ns at the fast corner). Its failing path runs from
+``u_decoder.cfg_addr[0]`` to ``u_tile_0/cfg_wdata_q[0]``, which the top's own
+sign-off passes on the tile's Liberty view. The record *Top closure* gives the
+cause of this miss and of the port register skew.
+
