@@ -1,14 +1,15 @@
 Hand-off views
 ==============
 
-Both levels are handed off from the routed databases of runs dof_tile-r4 and
-boxfish_dof-r4. ``make handoff`` gathers each level's GDS, LEF, Liberty, routed
+Both levels are handed off from the routed databases of release 1.0, runs
+dof_tile-r5 and boxfish_dof-r5. The first read-back was made on runs
+dof_tile-r4 and boxfish_dof-r4 and is kept below for its findings. ``make handoff`` gathers each level's GDS, LEF, Liberty, routed
 and power-aware netlists, SPEF and the SDC of both modes into
 ``build/handoff/dof_tile`` and ``build/handoff/boxfish_dof``, writes a
 ``MANIFEST`` beside them, and reads them back as chip integration would. Note
-that the top is not signed off: its run ended SIGNOFF FAIL with the slack item
-failing only on its stale pending row and the clocks and electrical items open
-(record *Sign-off runs*). Its views come from that best routed database.
+that the top is not signed off. Its run ended SIGNOFF FAIL on the port register
+skew (record *Sign-off runs*), and its views come from that best routed
+database.
 
 Each manifest row names the file, what it is, its source, the run, the commit
 of the checkout that gathered it (``-dirty`` when the checkout had changes) and
@@ -20,6 +21,35 @@ read has changed since. The power-aware netlist is the one that sign-off's
 layout step wrote. The SPEF is the flow's OpenRCX extraction at its one nominal
 corner, on which the Liberty views of every corner were written. Sign-off
 scales its capacitance by 1.12 at the slow corner and by 0.88 at the fast one.
+
+Release 1.0
+-----------
+
+``make handoff`` ran in the checkout of release 1.0 (commit 868fb95 of the
+release branch, whose flow is that of 8e91e5a) on the build of its clean run,
+after ``make signoff``. It wrote the top's LEF, Liberty and SDC views, which
+the sign-off does not read, and took 48 seconds once they existed. Both
+manifests name that commit and the runs dof_tile-r5 and boxfish_dof-r5, and
+both read-backs passed:
+
+==============================================  ======================  ======================
+check                                           dof_tile-r5             boxfish_dof-r5
+==============================================  ======================  ======================
+pins of the LEF, Liberty, database and GDS      253 signal, 2 supply    202 signal, 2 supply
+instances in the ``.v`` and ``.pg.v`` netlists  42,837                  36,371
+insertion delay at the slow corner (rise)       1.738 to 2.065 ns       5.560 to 6.967 ns
+insertion delay at the fast corner (rise)       0.803 to 0.963 ns       2.584 to 3.271 ns
+timing figures compared                         186 (slow, typ, fast)   98 (slow, fast)
+largest difference, tolerance 10 ps             2.56 ps                 2.75 ps
+==============================================  ======================  ======================
+
+The tile's SDC views now keep the ports' driving cell, while its timing models
+are written without it. The first read-back of this build therefore found 186
+differences of 95 to 309 ps on the tile, and the read-back now times the
+tile's database on its SDC view without the driving cell. The top's models
+are written with the driving cell (``sg13g2_buf_2``) in their input arcs, as
+its SDC view has it, and are compared with it. ``make handoff-check-selftest``
+passed its ten cases on this build.
 
 The read-back
 -------------
@@ -107,4 +137,6 @@ What the read-back leaves out
   script now keeps the driving cell in the SDC views. The SDC views count port
   budgets from an internal register's clock pin, so they hold only for this
   netlist.
+* The top's Liberty views count the SDC's driving cell into every input arc,
+  so a chip flow that adds its own driver counts it twice.
 * The macro is not placed in a chip, and no wire is routed to its pins.
