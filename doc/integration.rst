@@ -168,7 +168,11 @@ fast, 1.32 V, -40 C      2.62 to 3.17 ns             2.87 ns   2.85 to 3.07 ns
 =======================  ==========================  ========  ========================
 
 The Liberty views carry the insertion delay as the clock tree path of
-``clk_core``, which a clock tree tool can use to balance the pin.
+``clk_core``, which a clock tree tool can use to balance the pin. In the views
+of release 1.0 it runs from 5.56 to 6.97 ns at the slow corner and from 2.58
+to 3.27 ns at the fast corner (rising edge, minimum to maximum, run
+boxfish_dof-r5). The views are timed without derates and count the SDC's
+driving cell (``sg13g2_buf_2``) into every input arc.
 
 Every port budget of the block but the reset's is counted from the mean clock
 arrival at its registers, not from the clock pin. Balance your tree so that the edge at the
