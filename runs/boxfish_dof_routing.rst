@@ -7,7 +7,7 @@ diodes at the tile boundary at detailed placement, the clock tree with the
 line buffer clocks, global route, fill and detailed route, the antenna stage
 on the routed database, the final database, extraction, views and a GDS that
 takes in the tile's GDS and the kit's SRAM layout. This record follows run
-boxfish_dof-r1. The layout of record is now that of run boxfish_dof-r4, whose
+boxfish_dof-r1. The layout of record is now that of run boxfish_dof-r5, whose
 closure is given in the run record *Top closure*.
 
 .. image:: boxfish_dof_routed.png
@@ -108,6 +108,5 @@ branches, 881 pins over the slew limit and 276 over the capacitance limit on
 long bank and spine nets, the clock skew, and the antenna nets. All of them
 called for a repair on the routed database, and the skew for a tree that
 balances the gated branches of the top. The run record *Top closure* gives
-their fixes. In run boxfish_dof-r4 one pin over the slew limit, the port
-register skew (0.625 ns against 0.5 ns) and the clock-pin slew of two
-registers (225 ps against 150 ps) are still open.
+their fixes. In release 1.0 (run boxfish_dof-r5) only the port register
+skew is still open (0.596 ns against 0.5 ns).
