@@ -386,3 +386,16 @@ extraction, while sign-off and the flat check take the tile's capacitance
 fix is to write each corner's view on the extraction scaled as sign-off
 scales it. It has not been made.
 
+Development run boxfish_dof-r6a ran the corrected stage (commit 3d5777d) on
+the antenna database of r5 in its own build folder, then the final stage and
+``signoff run signoff/boxfish_dof.toml --only clocks,slack,electrical,antenna``.
+The step moved 26, 6 and 1 branches in its first three rounds, the two hidden
+leaves among them. The port register skew fell from 0.596 to 0.302 ns and
+the clock check passed, with setup +0.052 ns, hold +0.002 ns and the antenna
+check passing too. The moves of the third round cost 0.49 ns of setup in that
+round, and the fifth and last round left two slew pins (``_21793_/Y``, 2.834 ns
+against 2.507 ns) and one capacitance pin (300.4 fF against 300 fF), on which
+the electrical check failed. DRC, LVS and the other checks were not run. The
+next run needs the correction with rounds enough to repair what the third
+round's moves disturb, and a clean build.
+

@@ -35,3 +35,4 @@ boxfish_dof-r4,2026-12-25,boxfish_dof,sign-off,3,36376,733651,58.5,0.054,0.000,0
 boxfish_dof-r5a,2026-12-25,boxfish_dof,sign-off,3,36356,733453,58.5,0.070,0.000,0.035,0,,"development run in its own build folder: the repair stage of commit e9a7fa8 on the antenna database of r4, then the final stage and sign-off; 13 late clock branches moved in the first round and 2 in the second; clock-pin slew passes (88 ps worst at typ); port register skew 0.514 ns (3 layer 3 skid registers on a trunk net that a moved branch had joined); every slew, capacitance and fanout item passes; one antenna net left after the fourth round; its DRC session was killed by the kernel for memory and its tile was not judged in that folder, so DRC, LVS and the levels were not decided"
 dof_tile-r5,2026-12-25,dof_tile,sign-off,3,42837,679155,66.6,0.147,0.000,0.028,0,0,clean make -j2 signoff of commit 8e91e5a from a fresh clone with an empty build folder; same figures as dof_tile-r3 and r4; SIGNOFF PASS with --record and again with --release (29 passed)
 boxfish_dof-r5,2026-12-25,boxfish_dof,sign-off,3,36351,733146,58.5,0.049,0.000,0.004,0,0,"clean make -j2 signoff of commit 8e91e5a on dof_tile-r5 in 157 minutes with the own checks; the clock tree stage gave a different database than in r3 from the same inputs; repair stage in 5 rounds moved 33 clock branches; SIGNOFF FAIL on the port register skew only (0.596 ns, layer 3 skid control registers on a leaf hidden from the clock step by a dummy load); every electrical item, antenna, DRC and LVS pass; own flat timing fails at -0.056 ns on cfg_addr to the tile's cfg_wdata_q"
+boxfish_dof-r6a,2026-12-25,boxfish_dof,sign-off,3,,,,0.052,0.000,0.002,0,,"development run in its own build folder: the repair stage of commit 3d5777d (clock step looking through dummy loads) on the antenna database of r5, then the final stage and sign-off of clocks, slack, electrical and antenna only; port register skew 0.302 ns (clocks pass); setup and hold and antenna pass; electrical fails on 2 slew pins (2.834 ns against 2.507 ns) and 1 capacitance pin (300.4 fF against 300 fF) that the fifth and last repair round left; DRC, LVS and the other checks not run"
