@@ -8,7 +8,7 @@ set report $::env(REPORTS)/11_eco
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set hold_margin 0.05
 set antenna_repairs 6
-set rounds 5
+set rounds 7
 set clock_rounds 3
 source $::env(FLOW_COMMON)/eco_clocks.tcl
 
