@@ -397,5 +397,6 @@ round, and the fifth and last round left two slew pins (``_21793_/Y``, 2.834 ns
 against 2.507 ns) and one capacitance pin (300.4 fF against 300 fF), on which
 the electrical check failed. DRC, LVS and the other checks were not run. The
 next run needs the correction with rounds enough to repair what the third
-round's moves disturb, and a clean build.
+round's moves disturb, and a clean build. The stage now allows seven rounds
+(commit 01007a4), which no run has used yet.
 
