@@ -142,8 +142,13 @@ $(BOXFISH_DOF_BUILD)/keys/gds: $(BOXFISH_DOF_BUILD)/boxfish_dof.def $(TILE_BUILD
 $(BOXFISH_DOF_BUILD)/boxfish_dof.gds: $(BOXFISH_DOF_BUILD)/keys/gds
 	$(call stream_gds,boxfish_dof,$(BOXFISH_DOF_BUILD),$(KIT)/gds/sg13g2_stdcell.gds $(BOXFISH_DOF_SRAM)/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds $(TILE_BUILD)/dof_tile.gds,$(BOXFISH_DOF_SRAM)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $(BOXFISH_DOF_TILE_LEF))
 
-# Views of the routed top, one corner a session
-$(BOXFISH_DOF_BUILD)/keys/views: $(BOXFISH_DOF_BUILD)/12_final.odb $(BOXFISH_DOF_BUILD)/boxfish_dof.spef $(BOXFISH_DOF_FLOW)/views.tcl \
+# Parasitics of each corner: the nominal extraction with its capacitance scaled as sign-off scales it
+BOXFISH_DOF_SPEFS = $(foreach corner,slow fast,$(BOXFISH_DOF_BUILD)/boxfish_dof_$(corner).spef)
+$(BOXFISH_DOF_SPEFS): $(BOXFISH_DOF_BUILD)/boxfish_dof_%.spef: $(BOXFISH_DOF_BUILD)/boxfish_dof.spef flow/common/spef_corner.py
+	python3 flow/common/spef_corner.py --nominal $< --corner $* --out $@
+
+# Views of the routed top, one corner a session, each on its corner's parasitics
+$(BOXFISH_DOF_BUILD)/keys/views: $(BOXFISH_DOF_BUILD)/12_final.odb $(BOXFISH_DOF_SPEFS) $(BOXFISH_DOF_FLOW)/views.tcl \
     $(BOXFISH_DOF_SHIFT_SDC) stage-key-force
 	$(call stage_key,$(THREADS))
 BOXFISH_DOF_VIEWS = $(BOXFISH_DOF_BUILD)/boxfish_dof.lef $(foreach corner,slow fast,$(BOXFISH_DOF_BUILD)/boxfish_dof_$(corner).lib) \
@@ -216,7 +221,7 @@ boxfish_dof-groute: $(BOXFISH_DOF_BUILD)/10_global_route.odb
 # Routed and extracted top with its netlist
 boxfish_dof-route: $(BOXFISH_DOF_BUILD)/12_final.odb
 # Hand-off views of the top: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC
-boxfish_dof-views: $(BOXFISH_DOF_VIEWS) $(BOXFISH_DOF_BUILD)/boxfish_dof.gds $(BOXFISH_DOF_BUILD)/boxfish_dof.v $(BOXFISH_DOF_BUILD)/boxfish_dof.spef
+boxfish_dof-views: $(BOXFISH_DOF_VIEWS) $(BOXFISH_DOF_BUILD)/boxfish_dof.gds $(BOXFISH_DOF_BUILD)/boxfish_dof.v $(BOXFISH_DOF_BUILD)/boxfish_dof.spef $(BOXFISH_DOF_SPEFS)
 # Layout picture of the routed top and its congestion map at global route
 boxfish_dof-routed-picture: $(BOXFISH_DOF_BUILD)/routed.png $(BOXFISH_DOF_BUILD)/congestion.png
 # Top placed design held to the shared placement checks

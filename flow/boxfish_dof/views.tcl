@@ -16,7 +16,8 @@ read_db $::env(STAGE_INPUT)
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
-read_spef [file dirname $::env(STAGE_OUTPUT)]/boxfish_dof.spef
+# The corner's parasitics, scaled from the nominal extraction as sign-off scales them
+read_spef [file dirname $::env(STAGE_OUTPUT)]/boxfish_dof_$corner.spef
 
 # Abstract, timing view of the one loaded corner, or constraints of one mode
 switch [file extension $::env(STAGE_OUTPUT)] {

@@ -99,8 +99,13 @@ $(TILE_KEYS)/gds: $(TILE_BUILD)/dof_tile.def flow/common/gds.mk stage-key-force
 $(TILE_BUILD)/dof_tile.gds: $(TILE_KEYS)/gds
 	$(call stream_gds,dof_tile,$(TILE_BUILD),$(KIT)/gds/sg13g2_stdcell.gds,)
 
-# Views of the routed tile for the top, one corner a session
-$(TILE_KEYS)/views: $(TILE_BUILD)/12_final.odb $(TILE_BUILD)/dof_tile.spef flow/dof_tile/views.tcl flow/sdc/dof_tile_shift.sdc stage-key-force
+# Parasitics of each corner: the nominal extraction with its capacitance scaled as sign-off scales it
+TILE_SPEFS = $(foreach corner,slow typ fast,$(TILE_BUILD)/dof_tile_$(corner).spef)
+$(TILE_SPEFS): $(TILE_BUILD)/dof_tile_%.spef: $(TILE_BUILD)/dof_tile.spef flow/common/spef_corner.py
+	python3 flow/common/spef_corner.py --nominal $< --corner $* --out $@
+
+# Views of the routed tile for the top, one corner a session, each on its corner's parasitics
+$(TILE_KEYS)/views: $(TILE_BUILD)/12_final.odb $(TILE_SPEFS) flow/dof_tile/views.tcl flow/sdc/dof_tile_shift.sdc stage-key-force
 	$(call stage_key,$(THREADS))
 TILE_VIEWS = $(TILE_BUILD)/dof_tile.lef $(foreach corner,slow typ fast,$(TILE_BUILD)/dof_tile_$(corner).lib)
 TILE_SDC = $(foreach mode,func shift,$(TILE_BUILD)/dof_tile_$(mode).sdc)
@@ -139,7 +144,7 @@ dof_tile-groute: $(TILE_BUILD)/10_global_route.odb
 # Routed and extracted tile with its netlist
 dof_tile-route: $(TILE_BUILD)/12_final.odb
 # Hand-off views of the tile: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
-dof_tile-views: $(TILE_VIEWS) $(TILE_SDC) $(TILE_BUILD)/dof_tile.gds $(TILE_BUILD)/dof_tile.v $(TILE_BUILD)/dof_tile.spef
+dof_tile-views: $(TILE_VIEWS) $(TILE_SDC) $(TILE_BUILD)/dof_tile.gds $(TILE_BUILD)/dof_tile.v $(TILE_BUILD)/dof_tile.spef $(TILE_SPEFS)
 # Layout picture of the routed tile and its congestion map at global route
 dof_tile-routed-picture: $(TILE_BUILD)/routed.png $(TILE_BUILD)/congestion.png
 # Layout picture of the placed tile

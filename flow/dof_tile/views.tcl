@@ -7,7 +7,9 @@ if {[file extension $::env(STAGE_OUTPUT)] ne ".sdc"} {
 set ::clock_tree_built 1
 source $::env(FLOW_COMMON)/open.tcl
 set_propagated_clock [all_clocks]
-read_spef [file rootname [file dirname $::env(STAGE_OUTPUT)]/dof_tile].spef
+# The corner's parasitics, scaled from the nominal extraction as sign-off scales them, so that the views time
+# the tile as sign-off and the top's flat timing do
+read_spef [file dirname $::env(STAGE_OUTPUT)]/dof_tile_$::env(CORNER).spef
 
 # Abstract, timing view of the one loaded corner, or constraints of one mode
 switch [file extension $::env(STAGE_OUTPUT)] {

@@ -54,7 +54,8 @@ def sha256(path):
 
 # Check the manifest: every file listed once, present, unchanged, and nothing unlisted
 expected = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}.pg.v", f"{level}.spef",
-            f"{level}_func.sdc", f"{level}_shift.sdc"] + [f"{level}_{corner}.lib" for corner in corners]
+            f"{level}_func.sdc", f"{level}_shift.sdc"] + [f"{level}_{corner}.{kind}" for corner in corners
+                                                              for kind in ("lib", "spef")]
 manifest = views / "MANIFEST"
 if not manifest.is_file():
     finish(f"FAIL missing input {manifest}")

@@ -101,10 +101,12 @@ files = [
      f"abstract, write_abstract_lef -bloat_occupied_layers by {views} {from_database}"),
 ]
 corners = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
-for corner in (["slow", "typ", "fast"] if level == "dof_tile" else ["slow", "fast"]):
+factors = {"slow": "1.12", "typ": "1", "fast": "0.88"}
+level_corners = ["slow", "typ", "fast"] if level == "dof_tile" else ["slow", "fast"]
+for corner in level_corners:
     files.append((f"{level}_{corner}.lib", build / f"{level}_{corner}.lib",
                   f"timing model at {corners[corner]}, functional mode, write_timing_model by {views} {from_database} "
-                  f"on {level}.spef"))
+                  f"on {level}_{corner}.spef"))
 files += [
     (f"{level}.v", build / f"{level}.v",
      "routed netlist without fill and decap cells, written by flow/common/final.tcl with the database"),
@@ -113,9 +115,12 @@ files += [
      "sign-off run's layout step from the same database"),
     (f"{level}.spef", build / f"{level}.spef",
      "parasitics, OpenRCX with the kit's rcx_patterns.rules at its one nominal corner, written by "
-     "flow/common/final.tcl; the Liberty views of every corner were written on it, and sign-off scales its "
-     "capacitance by 1.12 at the slow corner and 0.88 at the fast corner"),
+     "flow/common/final.tcl"),
 ]
+for corner in level_corners:
+    files.append((f"{level}_{corner}.spef", build / f"{level}_{corner}.spef",
+                  f"parasitics at {corners[corner]}: {level}.spef with its capacitance unit set to {factors[corner]} pF "
+                  f"by flow/common/spef_corner.py, as sign-off scales the nominal extraction"))
 for mode in ["func", "shift"]:
     files.append((f"{level}_{mode}.sdc", build / f"{level}_{mode}.sdc",
                   f"constraints of the {mode} mode, write_sdc by {views} of flow/sdc/{level}_{mode}.sdc "

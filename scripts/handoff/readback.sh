@@ -55,7 +55,8 @@ if [[ $model_drive == none ]]; then
     fi
 fi
 
-# Read the abstract and the timing model, and time the routed database, one corner a session
+# Read the abstract and the timing model, and time the routed database on the corner's parasitics, one corner a
+# session
 first=1
 for corner in $corners; do
     echo "readback: $level $corner"
@@ -63,7 +64,7 @@ for corner in $corners; do
         HANDOFF_LIB=$views/${level}_$corner.lib HANDOFF_INPUTS="$inputs" HANDOFF_OUTPUTS="$outputs" HANDOFF_LOAD=$load \
         HANDOFF_REPORT=$out/abstract.$corner.rpt $openroad_run "$here/abstract.tcl"
     run routed.$corner env HANDOFF_LEVEL=$level HANDOFF_CORNER=$corner HANDOFF_DATABASE=$database \
-        HANDOFF_SPEF=$views/$level.spef HANDOFF_SDC=$model_sdc HANDOFF_LIBS="$libs" HANDOFF_DUMP=$first \
+        HANDOFF_SPEF=$views/${level}_$corner.spef HANDOFF_SDC=$model_sdc HANDOFF_LIBS="$libs" HANDOFF_DUMP=$first \
         HANDOFF_INPUTS="$inputs" HANDOFF_OUTPUTS="$outputs" HANDOFF_LOAD=$load \
         HANDOFF_REPORT=$out/routed.$corner.rpt $openroad_run "$here/routed.tcl"
     first=0
