@@ -13,7 +13,25 @@ read_liberty [dict get [list slow $::env(TILE_LIB_SLOW) fast $::env(TILE_LIB_FAS
 
 # Read the routed top with its wires
 read_db $::env(STAGE_INPUT)
-read_sdc $::env(SDC)
+# The timing model leaves out the ports' driving cell, which it would count into every input arc; the SDC
+# view keeps it
+if {[file extension $::env(STAGE_OUTPUT)] eq ".lib"} {
+    set source [open $::env(SDC)]
+    set constraints [read $source]
+    close $source
+    set driving [regsub -all -line {^\s*set_driving_cell\s.*$} $constraints {} constraints]
+    if {$driving == 0} {
+        error "views: $::env(SDC) sets no driving cell to leave out"
+    }
+    set model_sdc [file rootname $::env(STAGE_OUTPUT)].model.sdc
+    set target [open $model_sdc w]
+    puts $target "# $::env(SDC) without its $driving set_driving_cell lines, written by [info script] for the timing model"
+    puts -nonewline $target $constraints
+    close $target
+    read_sdc $model_sdc
+} else {
+    read_sdc $::env(SDC)
+}
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 # The corner's parasitics, scaled from the nominal extraction as sign-off scales them

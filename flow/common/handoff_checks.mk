@@ -28,9 +28,9 @@ HANDOFF_LIBS_dof_tile =
 HANDOFF_LIBS_boxfish_dof = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_%SRAM%.lib \
 	$(HANDOFF_FOLDER)/dof_tile/dof_tile_%CORNER%.lib
 
-# Port drive under which each level's timing model was written: the tile's without the SDC's driving cell
+# Port drive under which each level's timing model was written: both without the SDC's driving cell
 HANDOFF_MODEL_DRIVE_dof_tile = none
-HANDOFF_MODEL_DRIVE_boxfish_dof = sdc
+HANDOFF_MODEL_DRIVE_boxfish_dof = none
 
 # Read back one level (level, build folder, report folder)
 handoff_readback = THREADS=$(THREADS) KLAYOUT_PYTHON=$(HANDOFF_KLAYOUT_PYTHON) scripts/handoff/readback.sh \
