@@ -271,6 +271,15 @@ SPEF and the SDC of each mode (``func`` and ``shift``). The tile's views add a
 Liberty model at the typical corner. The netlists and SPEF of both levels
 serve flat timing and gate-level simulation.
 
+The SPEF comes once at the extraction's one nominal corner (``<level>.spef``)
+and once for each Liberty corner (``<level>_slow.spef`` and so on). A corner's
+SPEF is the nominal one with its capacitance unit set to 1.12 pF at the slow
+corner, 1 pF at the typical corner and 0.88 pF at the fast corner, which is how
+sign-off scales the nominal extraction; resistances are not scaled. Each
+Liberty model is written in a session of its own with only its corner loaded,
+on that corner's SPEF, and without the SDC's driving cell on the inputs, so a
+chip flow adds its own driver once. The SDC views keep the driving cell.
+
 Sign-off status
 ---------------
 

@@ -99,12 +99,15 @@ that and nothing more, since both sides use the same timer and parasitics::
     slow   output o_err rise                      7.55551     7.55823    -2.72
     readback boxfish_dof: 98 figures compared, largest difference 2.72 ps
 
-``make handoff-check-selftest`` reads back ten variants of the tile's views at
+``make handoff-check-selftest`` reads back variants of the tile's views at
 the slow corner. The unchanged views pass. A renamed LEF pin, an insertion delay
 shifted by 0.1 ns, a setup constraint changed by 20 ps, a Metal3 obstruction
 pulled 50 um in from the north edge, a renamed GDS label, a Liberty cut short,
 the fast Liberty under the slow name, a file changed after its manifest and a
-missing power-aware netlist each fail with their own reason.
+missing power-aware netlist each fail with their own reason. These ten cases
+passed on release 1.0's build. An eleventh case, the nominal SPEF handed off
+under the slow corner's name, came with the corner SPEFs (section *Views on
+each corner's parasitics*).
 
 The slice placement runs alone with ``make dof_tile-slices-place
 SLICES_INPUT=build/dof_tile/5_pdn.odb SLICES_OUTPUT=DIR/6_slices.odb``. It

@@ -99,7 +99,13 @@ expect "FAIL=insertion max rise" insertion_shifted
 
 # Loosen one setup constraint by 20 ps
 make_case setup_changed
-edit setup_changed ${level}_slow.lib '/pin("col_pad")/,/^    }/{/timing_type : setup_rising/,/values/s/values("-0.90425")/values("-0.92425")/}'
+edit setup_changed ${level}_slow.lib '/pin("col_pad")/,/^    }/{/timing_type : setup_rising/,/values/s/values("\(-\?[0-9.]*\)")/values("SHIFT\1")/}'
+python3 - "$folder/setup_changed/${level}_slow.lib" <<'EOF'
+import pathlib, re, sys
+path = pathlib.Path(sys.argv[1])
+text = re.sub(r'SHIFT(-?[0-9.]+)', lambda found: f"{float(found[1]) - 0.02:.5f}", path.read_text())
+path.write_text(text)
+EOF
 reseal "$folder/setup_changed" ${level}_slow.lib
 expect "FAIL=setup col_pad rise" setup_changed
 
@@ -153,6 +159,13 @@ rm "$folder/corner_swapped/${level}_slow.lib"
 cp "$views/${level}_fast.lib" "$folder/corner_swapped/${level}_slow.lib"
 reseal "$folder/corner_swapped" ${level}_slow.lib
 expect "FAIL=slow hold" corner_swapped
+
+# Hand off the nominal SPEF under the slow corner's name, so that the slow Liberty no longer matches it
+make_case spef_nominal
+rm "$folder/spef_nominal/${level}_slow.spef"
+cp "$views/$level.spef" "$folder/spef_nominal/${level}_slow.spef"
+reseal "$folder/spef_nominal" ${level}_slow.spef
+expect "FAIL=first slow" spef_nominal
 
 # Change a handed-off file after its manifest was written
 make_case manifest_stale
