@@ -5,9 +5,11 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Reserve part of each layer for the detailed router
 # The bank channels carry their nets east and west on Metal3 and Metal5 only, and with 0.2 and 0.1 held back
-# there the mouths of bank 0's upper channel ended 1 track over on 8 edges. Metal2 stays at 0.35, since it
-# carries the cells' pin access.
-set layer_adjustments {Metal2 0.35 Metal3 0.15 Metal4 0.1 Metal5 0.05}
+# there the mouths of bank 0's upper channel ended 1 track over on 8 edges. With 0.15 on Metal3, the clock tree
+# of one later run left that channel 1 to 2 tracks over at x = 205 and 803 um, and a clock net detoured over
+# the corner of the macro above it (19 edges over); 0.10 on Metal3 routed the same database without overflow.
+# Metal2 stays at 0.35, since it carries the cells' pin access.
+set layer_adjustments {Metal2 0.35 Metal3 0.10 Metal4 0.1 Metal5 0.05}
 
 # Repair slew and load in every round of the repair on the routed wires
 # Setup repair moves and resizes cells after the first round, and the stack nets from the bank channels to the
