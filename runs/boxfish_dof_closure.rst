@@ -85,6 +85,22 @@ repair rounds then ran in about three minutes::
     route: round 1 starts at -0.784 ns
     route: round 2 starts at -0.388 ns
 
+The clean run of commit fd4efb9 (run boxfish_dof-r6, section *Clean run
+boxfish_dof-r6*) stopped at this stage on the same channel. Its clock tree
+differed from r5's, and the global route ended with 19 edges over (Metal2 4,
+Metal3 7, Metal4 1, Metal5 7) and ``GRT-0116``. Seven were in bank 0's upper
+pin channel under the slot 3 line buffer, one or two tracks over at its west
+mouth (x = 201.6 um) and at x = 799.2 um; eleven were edges without capacity
+on the south-west corner of that macro, crossed by the layer 0 decoder's
+clock net ``clknet_5_10_0_u_decoder.g_layer[0].pending_clk``, whose buffer
+stood south of the channel (256.8, 1186.9 um) and whose four registers stood
+300 um north in the strip. The channel's margin of one or two tracks was thus
+spent again by a different placement. On that run's clock tree database, the
+first global route reported no overflow on any layer with Metal3 holding back
+0.10, and none with Metal2 at 0.30 as well. Metal3 now holds back 0.10
+(commit b328285); Metal2 stays at 0.35, since it carries the cells' pin
+access.
+
 A later trial repaired slew and load to half their limits at the clock tree
 stage. It filled the 20 um gaps between each bank's macro pairs with buffers,
 and the global route overflowed on 940 edges there (Metal3 596, Metal2 208).
@@ -400,3 +416,38 @@ next run needs the correction with rounds enough to repair what the third
 round's moves disturb, and a clean build. The stage now allows seven rounds
 (commit 01007a4), which no run has used yet.
 
+
+Timing views on each corner's parasitics
+----------------------------------------
+
+The flat timing miss of r5 came from the tile's Liberty views, which were
+written on the nominal extraction. Sign-off extracts with the same rules and
+the same cut resistances, then reads the SPEF at the slow corner with its
+capacitance unit at 1.12 pF and at the fast corner at 0.88 pF; the bodies of
+the flow's ``dof_tile.spef`` and sign-off's typical SPEF of dof_tile-r5 are
+byte for byte equal. ``flow/common/spef_corner.py`` now writes each corner's
+SPEF from the nominal one in the same way (``<level>_slow.spef``, ``_typ``,
+``_fast``), and each level's views stage reads its corner's file, one corner a
+session (commit fd4efb9). On dof_tile-r5's routed tile, 549 of the slow
+view's 762 delay and constraint arcs moved by more than 5 ps (first table
+value): the insertion delay by +16 to +24 ps, the inputs' setup and hold by up
+to 21 ps, and ``rst_n``, whose net spans the tile, by +223 ps of setup. At the
+fast corner the insertion delay fell by 9 to 17 ps, so the old fast view had
+given the top's hold checks at tile outputs 10 ps or so more than sign-off
+does. The hand-off read-back of the new views against the routed database on
+the same SPEF passed (186 figures within 2.50 ps). The top's
+Liberty views are now also written without the SDC's driving cell (commit
+8ea6103), as the tile's are.
+
+Since the tile's views changed, the top is built again from its floorplan on
+them, and the top's flow repairs against arcs that match sign-off's.
+
+Clean run boxfish_dof-r6
+------------------------
+
+``make -j2 signoff SIGNOFF_FLAGS=--record`` of commit fd4efb9 from a fresh
+clone with an empty build folder. The tile came out as in r5 (dof_tile-r6:
+setup +0.147 ns, hold +0.028 ns, ``SIGNOFF PASS dof_tile: 28 passed``). The
+top stopped at its global route with 19 edges over and ``GRT-0116`` after 34
+minutes of the run, so the top was not judged and the own checks that need
+it did not run. Section *Global route* gives the cause and the fix.
