@@ -36,3 +36,5 @@ boxfish_dof-r5a,2026-12-25,boxfish_dof,sign-off,3,36356,733453,58.5,0.070,0.000,
 dof_tile-r5,2026-12-25,dof_tile,sign-off,3,42837,679155,66.6,0.147,0.000,0.028,0,0,clean make -j2 signoff of commit 8e91e5a from a fresh clone with an empty build folder; same figures as dof_tile-r3 and r4; SIGNOFF PASS with --record and again with --release (29 passed)
 boxfish_dof-r5,2026-12-25,boxfish_dof,sign-off,3,36351,733146,58.5,0.049,0.000,0.004,0,0,"clean make -j2 signoff of commit 8e91e5a on dof_tile-r5 in 157 minutes with the own checks; the clock tree stage gave a different database than in r3 from the same inputs; repair stage in 5 rounds moved 33 clock branches; SIGNOFF FAIL on the port register skew only (0.596 ns, layer 3 skid control registers on a leaf hidden from the clock step by a dummy load); every electrical item, antenna, DRC and LVS pass; own flat timing fails at -0.056 ns on cfg_addr to the tile's cfg_wdata_q"
 boxfish_dof-r6a,2026-12-25,boxfish_dof,sign-off,3,,,,0.052,0.000,0.002,0,,"development run in its own build folder: the repair stage of commit 3d5777d (clock step looking through dummy loads) on the antenna database of r5, then the final stage and sign-off of clocks, slack, electrical and antenna only; port register skew 0.302 ns (clocks pass); setup and hold and antenna pass; electrical fails on 2 slew pins (2.834 ns against 2.507 ns) and 1 capacitance pin (300.4 fF against 300 fF) that the fifth and last repair round left; DRC, LVS and the other checks not run"
+dof_tile-r6,2026-12-25,dof_tile,sign-off,3,42837,679155,66.6,0.147,0.000,0.028,0,0,"clean make -j2 signoff of commit fd4efb9 from a fresh clone with an empty build folder; same layout figures as dof_tile-r5; SIGNOFF PASS (28 passed); its timing views now written on each corner's scaled parasitics"
+boxfish_dof-r6,2026-12-25,boxfish_dof,global route,3,,,,,,,19,,"clean make -j2 signoff of commit fd4efb9 on dof_tile-r6's new views; stopped at the global route with 19 edges over (GRT-0116): bank 0's upper pin channel 1 to 2 tracks over at x = 201.6 and 799.2 um and a decoder clock net across the corner of the slot 3 macro; the same clock tree database routed without overflow with Metal3 holding back 0.10 (commit b328285); not judged"
