@@ -15,7 +15,34 @@ if {![info exists global_route_flags]} {
 }
 global_route {*}$global_route_flags -congestion_iterations 50 -congestion_report_file $::env(REPORTS)/10_global_route.congestion.rpt -verbose
 
-# Repair on the routed wires
+# Repair on the routed wires, between an incremental start and end of the global route
+# The incremental router can count an edge's usage below zero and stop with GRT-0228 (usage 65535 on a
+# 16-bit count). The repairs made until then stay, and the legalized placement is routed afresh, which counts
+# every edge again from nothing. Any other error stops the stage.
+proc repair_on_route {repairs label} {
+    if {[catch {
+        global_route -start_incremental
+        uplevel #0 $repairs
+        if {[llength [info procs ::keep_slices]]} {
+            keep_slices
+        }
+        detailed_placement
+        global_route -end_incremental {*}$::global_route_flags \
+            -congestion_report_file $::env(REPORTS)/10_global_route.$label.rpt
+    } message]} {
+        if {![string match *GRT-0228* $message]} {
+            error $message
+        }
+        puts "route: $label: the incremental route stopped on GRT-0228, so the placement is legalized and routed afresh"
+        if {[llength [info procs ::keep_slices]]} {
+            keep_slices
+        }
+        detailed_placement
+        global_route {*}$::global_route_flags -congestion_iterations 50 \
+            -congestion_report_file $::env(REPORTS)/10_global_route.$label.rpt
+    }
+}
+
 # The resizer sees its own new nets as placement estimates until they are routed again, so the
 # repair is repeated on the rerouted wires while it still gains.
 if {![info exists route_repair_rounds]} {
@@ -28,26 +55,18 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     puts [format "route: round %d starts at %.3f ns" $round [expr {$slack * 1e9}]]
     if {$slack >= 0 || $slack <= $worst + 20e-12} break
     set worst $slack
-    global_route -start_incremental
+    set repairs {}
     if {$round == 1 || [info exists route_repair_design_always]} {
-        repair_design
+        lappend repairs repair_design
     }
-    repair_timing -setup -skip_last_gasp
-    repair_timing -hold -hold_margin 0.06
-    if {[llength [info procs keep_slices]]} {
-        keep_slices
-    }
-    detailed_placement
-    global_route -end_incremental {*}$global_route_flags -congestion_report_file $::env(REPORTS)/10_global_route.round$round.rpt
+    lappend repairs {repair_timing -setup -skip_last_gasp} {repair_timing -hold -hold_margin 0.06}
+    repair_on_route [join $repairs \n] round$round
 }
 
 # Repair slew and load once more on the last route, where the rounds stopped on slack alone
 if {[info exists route_repair_design_always]} {
     estimate_parasitics -global_routing
-    global_route -start_incremental
-    repair_design
-    detailed_placement
-    global_route -end_incremental {*}$global_route_flags -congestion_report_file $::env(REPORTS)/10_global_route.final.rpt
+    repair_on_route repair_design final
 }
 
 # Repair antennas with diodes
