@@ -451,3 +451,25 @@ setup +0.147 ns, hold +0.028 ns, ``SIGNOFF PASS dof_tile: 28 passed``). The
 top stopped at its global route with 19 edges over and ``GRT-0116`` after 34
 minutes of the run, so the top was not judged and the own checks that need
 it did not run. Section *Global route* gives the cause and the fix.
+
+Clean run boxfish_dof-r7
+------------------------
+
+``make -j2 signoff SIGNOFF_FLAGS=--record`` of commit 33739a9 (Metal3 at 0.10,
+no pending row) from a fresh clone with an empty build folder. The tile came
+out as in r5 and r6 (dof_tile-r7, ``SIGNOFF PASS dof_tile: 28 passed``), and
+the top's clock tree stage wrote the same figures as in r6 (registers 6.359 to
+7.855 ns before balancing, 7.503 to 7.801 ns after, 128 branches delayed by
+237 cells). Its first global route had no overflow. The second repair round
+at global route then stopped with::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (320, 219) usage=65535 limit=3400
+
+The incremental router had counted one edge's usage below zero. The stage
+now keeps the repairs of such a round, legalizes the placement and routes the
+whole design afresh (commit ed130e9). The same stage of commit ed130e9 on
+r7's clock tree database, in a folder of its own, met GRT-0228 at the same
+edge in round 2, routed afresh without overflow, ran round 3 and the last
+slew repair with the incremental router, and ended at setup -0.371 ns and
+hold +0.016 ns (r5's stage ended at -1.231 ns and -0.173 ns). The run took
+34 minutes to that stop; the top was not judged.

@@ -38,3 +38,5 @@ boxfish_dof-r5,2026-12-25,boxfish_dof,sign-off,3,36351,733146,58.5,0.049,0.000,0
 boxfish_dof-r6a,2026-12-25,boxfish_dof,sign-off,3,,,,0.052,0.000,0.002,0,,"development run in its own build folder: the repair stage of commit 3d5777d (clock step looking through dummy loads) on the antenna database of r5, then the final stage and sign-off of clocks, slack, electrical and antenna only; port register skew 0.302 ns (clocks pass); setup and hold and antenna pass; electrical fails on 2 slew pins (2.834 ns against 2.507 ns) and 1 capacitance pin (300.4 fF against 300 fF) that the fifth and last repair round left; DRC, LVS and the other checks not run"
 dof_tile-r6,2026-12-25,dof_tile,sign-off,3,42837,679155,66.6,0.147,0.000,0.028,0,0,"clean make -j2 signoff of commit fd4efb9 from a fresh clone with an empty build folder; same layout figures as dof_tile-r5; SIGNOFF PASS (28 passed); its timing views now written on each corner's scaled parasitics"
 boxfish_dof-r6,2026-12-25,boxfish_dof,global route,3,,,,,,,19,,"clean make -j2 signoff of commit fd4efb9 on dof_tile-r6's new views; stopped at the global route with 19 edges over (GRT-0116): bank 0's upper pin channel 1 to 2 tracks over at x = 201.6 and 799.2 um and a decoder clock net across the corner of the slot 3 macro; the same clock tree database routed without overflow with Metal3 holding back 0.10 (commit b328285); not judged"
+dof_tile-r7,2026-12-25,dof_tile,sign-off,3,42837,679155,66.6,0.147,0.000,0.028,0,0,"clean make -j2 signoff of commit 33739a9 from a fresh clone with an empty build folder; same layout figures as dof_tile-r5 and r6; SIGNOFF PASS (28 passed)"
+boxfish_dof-r7,2026-12-25,boxfish_dof,global route,3,,,,,,,0,,"clean make -j2 signoff of commit 33739a9; first global route without overflow; the second repair round stopped with GRT-0228 (the incremental router counted an edge's usage below zero); the stage now routes such a round afresh (commit ed130e9), which on this run's clock tree database ended at setup -0.371 ns and hold +0.016 ns at global route; not judged"
