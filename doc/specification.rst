@@ -498,8 +498,9 @@ north. Each chain snakes across its share in stripes (30 um wide in the tile,
 of its ports. No chain ends on the first stage of the reset synchronizer.
 
 The tile's timing views carry the tile's insertion delay as the clock tree
-path of ``clk_core`` (2.06 ns at the slow corner and 0.96 ns at the fast one
-in run dof_tile-r4).
+path of ``clk_core`` (2.09 ns at the slow corner and 0.95 ns at the fast one,
+latest rising arrival, in run dof_tile-r8). Each corner's view is written on
+the extraction scaled as sign-off scales it at that corner.
 
 The top's tree is built from the west-edge pin by the tree builder, which
 clusters the registers in groups of up to eight within 60 um, and the clock

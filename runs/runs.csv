@@ -40,3 +40,5 @@ dof_tile-r6,2026-12-25,dof_tile,sign-off,3,42837,679155,66.6,0.147,0.000,0.028,0
 boxfish_dof-r6,2026-12-25,boxfish_dof,global route,3,,,,,,,19,,"clean make -j2 signoff of commit fd4efb9 on dof_tile-r6's new views; stopped at the global route with 19 edges over (GRT-0116): bank 0's upper pin channel 1 to 2 tracks over at x = 201.6 and 799.2 um and a decoder clock net across the corner of the slot 3 macro; the same clock tree database routed without overflow with Metal3 holding back 0.10 (commit b328285); not judged"
 dof_tile-r7,2026-12-25,dof_tile,sign-off,3,42837,679155,66.6,0.147,0.000,0.028,0,0,"clean make -j2 signoff of commit 33739a9 from a fresh clone with an empty build folder; same layout figures as dof_tile-r5 and r6; SIGNOFF PASS (28 passed)"
 boxfish_dof-r7,2026-12-25,boxfish_dof,global route,3,,,,,,,0,,"clean make -j2 signoff of commit 33739a9; first global route without overflow; the second repair round stopped with GRT-0228 (the incremental router counted an edge's usage below zero); the stage now routes such a round afresh (commit ed130e9), which on this run's clock tree database ended at setup -0.371 ns and hold +0.016 ns at global route; not judged"
+dof_tile-r8,2026-12-25,dof_tile,sign-off,3,42837,679155,66.6,0.147,0.000,0.028,0,0,"clean make -j2 signoff of commit ed130e9 from a fresh clone with an empty build folder; same layout figures as dof_tile-r5 to r7; SIGNOFF PASS (28 passed); timing views on each corner's scaled parasitics"
+boxfish_dof-r8,2026-12-25,boxfish_dof,sign-off,3,36822,745996,58.6,0.021,0.000,0.026,0,0,"clean make -j2 signoff of commit ed130e9 on dof_tile-r8's views; clock tree and global route databases byte for byte those of r6 and r7; second repair round at global route routed afresh after GRT-0228; repair stage in 6 rounds moved 129, 4 and 3 clock branches; SIGNOFF FAIL on the port register skew only (0.707 ns at slow, 66 of 340 port registers early, the layer 0 skid head registers); setup, hold, every electrical item, antenna, DRC and LVS pass"
