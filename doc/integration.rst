@@ -290,30 +290,32 @@ outline, so they move only if the outline does.
 ===============  ===============  ========  ==========  ==========  ======  =========
 level            run              verdict   setup       hold        IR      DRC, LVS
 ===============  ===============  ========  ==========  ==========  ======  =========
-``dof_tile``     dof_tile-r5      PASS      +0.147 ns   +0.028 ns   0.073%  0, clean
-``boxfish_dof``  boxfish_dof-r5   FAIL      +0.049 ns   +0.004 ns   0.107%  0, clean
+``dof_tile``     dof_tile-r8      PASS      +0.147 ns   +0.028 ns   0.073%  0, clean
+``boxfish_dof``  boxfish_dof-r8   FAIL      +0.021 ns   +0.026 ns   0.125%  0, clean
 ===============  ===============  ========  ==========  ==========  ======  =========
 
-Both runs are the clean run of release 1.0, and the same verdicts came from
-the release runs. Setup is the worst slack in ``func`` at the slow corner and
-hold the worst at the fast corner. The top of run boxfish_dof-r5 meets setup,
-hold, slew, capacitance and fanout at every corner in both modes, and it passes
+Both runs come from one clean ``make signoff`` of the main line (commit
+ed130e9); release 1.0's runs dof_tile-r5 and boxfish_dof-r5 gave the same
+verdicts. Setup is the worst slack in ``func`` at the slow corner and hold the
+worst at the fast corner. The top of run boxfish_dof-r8 meets setup, hold,
+slew, capacitance and fanout at every corner in both modes, and it passes
 antenna, DRC and LVS. It misses the items below. The first stands with its
 figure in the sign-off's pending list (``signoff/pending``). The second is one
 of the project's own checks.
 
 =========================================  ==================================  ========
-item (run boxfish_dof-r5)                  figure                              limit
+item (run boxfish_dof-r8)                  figure                              limit
 =========================================  ==================================  ========
-port register skew, slow corner            0.596 ns, 5 of 342 registers        0.5 ns
-flat timing of both levels, slow corner    setup -0.056 ns on one path         met
+port register skew, slow corner            0.707 ns, 66 of 340 registers       0.5 ns
+flat timing of both levels, slow corner    setup -0.306 ns, TNS -0.726 ns      met
 =========================================  ==================================  ========
 
-The failing flat path runs from ``u_decoder.cfg_addr[0]`` into
-``u_tile_0/cfg_wdata_q[0]``. The tile's timing views are written on the
-flow's nominal extraction, which sign-off scales by 1.12 at the slow corner,
-so they are slightly optimistic there (16 to 42 ps on the tile's arcs that
-the hand-off read-back compared, run dof_tile-r4). The block's own Liberty
-views are written the same way, so keep some margin on its port arcs at the
-slow corner. Every other own check passed on that run. The run record *Top
+The worst failing flat path runs from ``u_decoder.cfg_addr[1]`` into
+``u_tile_0/cfg_wdata_q[2]``, which the top's sign-off passes on the tile's
+Liberty view. The views are written on each corner's scaled
+parasitics, but without the constraints' 5% derates, so the tile's internal
+input and capture clock paths are not derated in them: on this path the flat
+timing gives them about 0.16 ns more than the view, and the rest of the
+0.33 ns difference is not explained yet. Keep margin on the tile's input
+setup arcs, and on the block's own, at the slow corner. The run record *Top
 closure* gives the cause of each open item.

@@ -535,32 +535,34 @@ net whose registers see more than 0.15 ns of slew at the slow corner gets a
 ``sg13g2_buf_8`` at each group of registers more than 100 um from its driver.
 Early branches are not delayed after routing.
 
-The routed tree of release 1.0 (run boxfish_dof-r5), from the project's
-clock report without derates:
+The routed tree of run boxfish_dof-r8, from the project's clock report
+without derates:
 
 =======================  ===================  ===================
 branch, registers        slow corner (ns)     fast corner (ns)
 =======================  ===================  ===================
-all top registers        5.97 to 7.16         2.62 to 3.17
-mean                     6.56                 2.87
-layer 0 gated, free      6.39, 6.62           2.81, 2.89
-layer 1 gated, free      6.65, 6.76           2.89, 2.95
-layer 2 gated, free      6.53, 6.77           2.84, 2.95
-layer 3 gated, free      6.70, 6.80           2.91, 2.96
-east region gated, free  6.53, 6.90           2.86, 3.00
-spine gated, free        6.73, 6.70           2.91, 2.92
-SRAM clock pins          5.71 to 6.19         2.51 to 2.68
-tile registers           6.56 to 7.01         2.85 to 3.07
+all top registers        6.15 to 7.63         2.75 to 3.47
+mean                     6.88                 3.03
+layer 0 gated, free      6.60, 6.89           2.90, 3.07
+layer 1 gated, free      7.06, 6.84           3.14, 3.03
+layer 2 gated, free      7.01, 6.95           3.10, 3.05
+layer 3 gated, free      6.88, 6.98           3.01, 3.03
+east region gated, free  6.84, 7.02           3.00, 3.05
+spine gated, free        6.78, 6.98           3.00, 3.10
+SRAM clock pins          5.57 to 6.87         2.50 to 3.14
+tile registers           6.50 to 7.30         2.88 to 3.23
 =======================  ===================  ===================
 
-The branch figures are means. The top's registers spread by 1.19 ns at the
-slow corner, against a target of about 0.5 ns, because the routed clock wires
-do not keep the balance of placement and the repair stage only moves late
-branches earlier. The port registers lie within 0.596 ns of the mean at the
-slow corner in that run, against the sign-off's limit of 0.5 ns, so the port
-register skew is still open at the top. Five of them sit on two leaves that
-the repair stage's clock step passed over, because each leaf also drives an
-open-output dummy load of the tree builder.
+The branch figures are means; the tile figures are the mean register arrival
+inside each tile. The top's registers spread by 1.48 ns at the slow corner,
+against a target of about 0.5 ns, because the routed clock wires do not keep
+the balance of placement and the repair stage only moves late branches
+earlier. The port registers lie within 0.707 ns of the mean at the slow corner
+in that run (0.404 ns at the typical and 0.254 ns at the fast corner), against
+the sign-off's limit of 0.5 ns, so the port register skew is still open at the
+top. The registers over the limit are early: the layer 0 skid head registers,
+down to 6.172 ns, which the repair stage cannot delay. The SRAM lead of
+that run against each macro's capture registers was not measured.
 
 Floorplan
 ---------

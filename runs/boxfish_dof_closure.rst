@@ -473,3 +473,69 @@ edge in round 2, routed afresh without overflow, ran round 3 and the last
 slew repair with the incremental router, and ended at setup -0.371 ns and
 hold +0.016 ns (r5's stage ended at -1.231 ns and -0.173 ns). The run took
 34 minutes to that stop; the top was not judged.
+
+Clean run boxfish_dof-r8
+------------------------
+
+.. image:: boxfish_dof_r8_routed.png
+   :width: 700
+
+Metal1 to TopMetal2 of the routed top of boxfish_dof-r8, made by ``make
+boxfish_dof-routed-picture`` in the run's build folder, with the congestion
+map of its global route below.
+
+.. image:: boxfish_dof_r8_congestion.png
+   :width: 700
+
+``make -j2 signoff SIGNOFF_FLAGS=--record`` of commit ed130e9 from a fresh
+clone with an empty build folder took 161 minutes, the own checks included.
+The tile came out as in r5 to r7 (dof_tile-r8, SIGNOFF PASS). The top's
+placement and clock tree databases were byte for byte those of r6 and r7, and
+its global route database that of the stage's separate run above, so from the
+same inputs at the same thread counts the stages repeat. Its second repair
+round at global route met ``GRT-0228`` and was routed afresh. The repair stage
+ran six rounds and stopped when the sixth gained nothing; its clock step moved
+129, 4 and 3 branches in the first three:
+
+=============================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+figure (flow)                  before      round 1     round 2     round 3     round 4     round 5     round 6
+=============================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+slew pins, slow / fast         296 / 34    42 / 2      3 / 0       0 / 0       0 / 0       0 / 0       0 / 0
+capacitance pins, slow         85          2           0           0           0           0           0
+setup                          -2.255 ns   -0.296 ns   -0.387 ns   -0.499 ns   -0.246 ns   +0.027 ns   +0.021 ns
+hold (fast corner)             -0.071 ns   -0.047 ns   -0.045 ns   +0.048 ns   +0.051 ns   +0.051 ns   +0.051 ns
+=============================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+
+Sign-off ended ``SIGNOFF FAIL boxfish_dof (not signed off): 29 passed;
+failed: clocks``. Setup is +0.021 ns, hold +0.026 ns, clock slew 110 ps at
+the registers, no slew, capacitance or fanout pin over its limit, and antenna,
+DRC and LVS pass. The one miss::
+
+    port_skew/func/slow_1p08V_125C/clk_core: 0.70673 ns (at most 0.5),
+    g_layer[0].u_skid.head_q[17]$_DFF_PN0_/CLK at 6.172, mean 6.879; 66 of 340 port registers over
+
+At the typical and fast corners the same register is 0.404 and 0.254 ns from
+the mean, within the limit. Unlike r5, the registers over the limit are early.
+The clock step only feeds a late branch from an earlier net; it has no move
+for an early one, so the layer 0 skid head registers, whose gated branch
+averages 6.60 ns against the mean of 6.88 ns, stay where the routed tree left
+them. This is the third well-founded attempt at this class that has not
+closed it (balancing at the tree stage, r3 and r4; the clock step on the
+routed wires, r5; the step through dummy loads, r8), so the item stays in
+``signoff/pending`` with this run's figure. The next move is to delay early
+branches after routing as well, by a delay cell at a branch's input or by
+moving it onto a later net, with the hold and port budgets re-read after.
+
+The own flat timing fails in ``func`` at the slow corner by 0.306 ns (TNS
+-0.726 ns), on ``u_decoder.cfg_addr[1]`` to ``u_tile_0/cfg_wdata_q[2]``. The
+repair stage saw the same path at -0.246 ns in its fourth round and repaired it
+on the tile's view to +0.021 ns, which the top's sign-off confirms; the flat
+timing puts it 0.33 ns lower. So the tile's view is still optimistic on this
+input, though it is now written on the scaled parasitics. One part is known:
+the timing model is written without the constraints' derates, and in the flat
+path the tile's internal input path (a 0.97 ns hold delay cell and an input
+buffer, 1.09 ns) is derated late by 5% and its internal capture clock (about
+2.1 ns from the tile's pin to the register) early by 5%, about 0.16 ns
+together. The rest has not been traced. Writing the views with the derates in,
+or giving the tile's input arcs the margin in the top's constraints, is the
+next step; neither has been made.

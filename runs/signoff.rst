@@ -194,3 +194,59 @@ worst hold +0.014 ns at the fast corner). Its failing path runs from
 sign-off passes on the tile's Liberty view. The record *Top closure* gives the
 cause of this miss and of the port register skew.
 
+
+Main line, run r8
+-----------------
+
+``make -j2 signoff SIGNOFF_FLAGS=--record`` of commit ed130e9 in a fresh clone
+with an empty build folder took 161 minutes, the own checks included. It is
+the third clean run after release 1.0: the run of fd4efb9 (r6) stopped at the
+top's global route on overflow, and that of 33739a9 (r7) on ``GRT-0228`` in a
+repair round there (record *Top closure*). No ``--release`` run was made,
+since the top fails.
+
+===========  ===============================================================
+level        ``--record`` run
+===========  ===============================================================
+dof_tile     dof_tile-r8: SIGNOFF PASS, 28 passed
+boxfish_dof  boxfish_dof-r8: SIGNOFF FAIL, 29 passed, failed: clocks
+===========  ===============================================================
+
+=============================  ==========================  ==========================
+figure                         dof_tile-r8                 boxfish_dof-r8
+=============================  ==========================  ==========================
+setup slack (func, slow)       +0.147 ns                   +0.021 ns
+hold slack (fast)              +0.028 ns                   +0.026 ns
+placed cells                   42,837 (37,442 logic)       36,822 (21,060 logic)
+cell area, utilization         679,155 um2, 66.6%          745,996 um2, 58.6% with macros
+clock latency, mean            2.29 ns                     6.88 ns
+port register skew             0.21 ns                     0.707 ns (limit 0.5 ns)
+clock slew at registers        111 ps                      110 ps
+power on the workload          22.5 mW                     182.4 mW
+static drop, worst rail        0.073%                      0.125%
+DRC, LVS, antenna              0, clean, pass              0, clean, pass
+=============================  ==========================  ==========================
+
+The own checks of that run, by ``make signoff`` after the sign-off. The
+self-tests of the layout checks run in ``make ci`` (``layout-checks-selftest``),
+not in this run:
+
+============================  ==========================================  ==================
+check                         run r8                                      self-test
+============================  ==========================================  ==================
+scan shift, tile              PASS, chains 1967 and 1967                  PASS (cut, swap)
+scan shift, top               PASS, 12 chains, 21,083 scan flops          as above
+reset, four-state, RTL        PASS                                        PASS
+reset, four-state, netlist    PASS on both levels' final netlists         as above
+slices after routing          PASS                                        in ``make ci``
+flat timing                   FAIL, func slow setup -0.306 ns             in ``make ci``
+clock report                  PASS (figures in the specification)         in ``make ci``
+IR drop per rail, summed      PASS, 0.194% VDD, 0.180% VSS                in ``make ci``
+TopMetal2 spacing (TM2.bR)    PASS, no line wider than 5 um               in ``make ci``
+============================  ==========================================  ==================
+
+Flat timing passed the other three sessions (func fast, shift slow and fast;
+worst hold +0.011 ns at the fast corner). Its worst path runs from
+``u_decoder.cfg_addr[1]`` to ``u_tile_0/cfg_wdata_q[2]`` (TNS -0.726 ns),
+which the top's own sign-off passes on the tile's Liberty view. The record
+*Top closure* gives the cause of this miss and of the port register skew.
