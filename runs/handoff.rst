@@ -117,16 +117,50 @@ LAYOUT_TILE_DB=ROUTED.odb``. On run dof_tile-r4 it placed and locked 908
 registers in bands of 37 rows from row 53. The database and the list were
 identical to the flow's, and the check of the routed tile passed on that list.
 
+Views on each corner's parasitics
+--------------------------------
+
+Since release 1.0 each level's views stage reads the corner's own SPEF, the
+nominal extraction with its capacitance unit set as sign-off sets it (1.12 pF
+at the slow corner, 1 pF at the typical one, 0.88 pF at the fast one), and the
+top's Liberty views are written without the SDC's driving cell, as the tile's
+are. The hand-off ships the corner SPEFs beside the nominal one, and the
+read-back times the routed database on the corner's SPEF.
+
+``make handoff`` ran in the clean checkout of run r8 (its manifests name
+commit d7b8552, whose flow is that of ed130e9) on the build of that run, after
+``make signoff``. Both read-backs passed:
+
+==============================================  ======================  ======================
+check                                           dof_tile-r8             boxfish_dof-r8
+==============================================  ======================  ======================
+pins of the LEF, Liberty, database and GDS      253 signal, 2 supply    202 signal, 2 supply
+instances in the ``.v`` and ``.pg.v`` netlists  42,837                  36,842
+insertion delay at the slow corner (rise)       1.761 to 2.089 ns       4.992 to 7.054 ns
+insertion delay at the fast corner (rise)       0.792 to 0.946 ns       2.340 to 3.310 ns
+figures compared, largest difference            186, 2.50 ps            98, 2.29 ps
+==============================================  ======================  ======================
+
+The self-test's eleventh case hands off the nominal SPEF under the slow
+corner's name; on dof_tile-r5's routed tile with these views it failed on 14
+figures (first the hold of ``col_pad``, 15.9 ps), as it should, and the other
+ten cases gave their verdicts as before. The self-test was not run on r8's
+build.
+
 What the read-back leaves out
 -----------------------------
 
 * Only 19 ports of the tile and 16 of the top are timed. The comparison shows
-  that the views match the database at each corner, not that the model
-  matches sign-off's parasitics. The tile's database session was also run
-  once on sign-off's slow SPEF, outside the target. There the insertion
-  delay is 16 to 24 ps later, the clock-to-output of two outputs 23 to 42 ps
-  later and the hold of three inputs 5 to 16 ps longer than the slow Liberty
-  gives.
+  that the views match the database at each corner on the same SPEF. Release
+  1.0's views were written on the nominal SPEF: its tile's database session,
+  run once on sign-off's slow SPEF outside the target, gave an insertion delay
+  16 to 24 ps later, the clock-to-output of two outputs 23 to 42 ps later and
+  the hold of three inputs 5 to 16 ps longer than its slow Liberty. The views
+  of run r8 are written on the corner SPEFs. Neither the views nor the
+  read-back apply the constraints' 5% derates, which sign-off and the flat
+  timing apply inside the tile; on one tile input of run r8 the flat timing
+  gave 0.33 ns less setup slack than the top's sign-off on the view (record
+  *Top closure*).
 * No LVS was run on the handed-off netlists. Sign-off's LVS compared all
   83,634 instances of the tile and 485,660 of the top, fill cells included,
   while the ``.pg.v`` netlists leave the fill cells out.
@@ -140,6 +174,7 @@ What the read-back leaves out
   script now keeps the driving cell in the SDC views. The SDC views count port
   budgets from an internal register's clock pin, so they hold only for this
   netlist.
-* The top's Liberty views count the SDC's driving cell into every input arc,
-  so a chip flow that adds its own driver counts it twice.
+* Release 1.0's top Liberty views count the SDC's driving cell into every
+  input arc, so a chip flow that adds its own driver counts it twice. The
+  views of run r8 are written without it.
 * The macro is not placed in a chip, and no wire is routed to its pins.
