@@ -142,10 +142,9 @@ figures compared, largest difference            186, 2.50 ps            98, 2.29
 ==============================================  ======================  ======================
 
 The self-test's eleventh case hands off the nominal SPEF under the slow
-corner's name; on dof_tile-r5's routed tile with these views it failed on 14
-figures (first the hold of ``col_pad``, 15.9 ps), as it should, and the other
-ten cases gave their verdicts as before. The self-test was not run on r8's
-build.
+corner's name. ``make handoff-check-selftest`` on r8's build passed all eleven
+cases; the eleventh failed as it should, on 14 figures, first the hold of
+``col_pad`` (15.9 ps).
 
 What the read-back leaves out
 -----------------------------
