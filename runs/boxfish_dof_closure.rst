@@ -536,6 +536,13 @@ the timing model is written without the constraints' derates, and in the flat
 path the tile's internal input path (a 0.97 ns hold delay cell and an input
 buffer, 1.09 ns) is derated late by 5% and its internal capture clock (about
 2.1 ns from the tile's pin to the register) early by 5%, about 0.16 ns
-together. The rest has not been traced. Writing the views with the derates in,
-or giving the tile's input arcs the margin in the top's constraints, is the
-next step; neither has been made.
+together. The other part is the input slew. The view's setup and hold
+constraints are scalars, taken at the ideal input slew of a view written
+without a driving cell, while in the top this input is driven by a
+``sg13g2_buf_2`` with 0.754 ns of slew. The tile's first cell on the input,
+the hold delay gate ``sg13g2_dlygate4sd3_1``, then takes about 0.81 ns instead
+of about 0.55 ns by its slow Liberty table at 4 fF (input slews of 0.64 and
+0.019 ns), some 0.26 ns more. The two parts overlap on that cell and were read
+from tables and the flat path, not measured apart. The next step is to write
+the views with the derates and a stated input slew, and to hold the top's nets
+into tile pins to that slew by a maximum transition; neither has been made.
