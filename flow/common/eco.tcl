@@ -415,13 +415,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
         puts "eco: round $round adds [drive_long_nets] buffers beside weak drivers and far loads"
     }
 
-    # Feed late clock branches from earlier nets and buffer far clock sinks, in the first three rounds only,
-    # so that a later round repairs the paths they move
+    # Feed late clock branches from earlier nets, buffer far clock sinks and, where the level asks, delay early
+    # branches, in the first three rounds only, so that a later round repairs the paths they move
     # A moved branch loads the net it joins and delays that net's own sinks, so the next round looks again.
     set clock_edits 0
     if {$round <= $clock_rounds} {
         timed clocks {
             set clock_edits [expr {[feed_late_branches] + [drive_clock_sinks]}]
+            if {[info exists ::eco_delay_early] && $::eco_delay_early} {
+                incr clock_edits [delay_early_branches]
+            }
         }
         puts "eco: round $round changes $clock_edits clock branches and removes $clock_cells_removed clock cells in all"
     }
@@ -513,7 +516,7 @@ foreach entry $clock_cells {
         incr moved
     }
 }
-puts "eco: $moved of [llength $clock_cells] clock cells changed, $clock_cells_removed of them removed with the late branches they delayed"
+puts "eco: $moved of [llength $clock_cells] clock cells changed, $clock_cells_removed of them removed with the late branches they delayed; $clock_delay_count delay cells ahead of early branches"
 
 # Summarize against the input
 puts [format "eco: before: %d violations, setup %.3f ns, hold %.3f ns; after: %d violations, setup %.3f ns, hold %.3f ns" \

@@ -164,6 +164,93 @@ proc feed_late_branches {} {
     return $moved
 }
 
+# Delay each early branch by a chain of cells at its input
+# The tree was balanced on placement estimates, and the routed wires leave some gated branches up to 0.7 ns
+# before the mean register arrival, which the sign-off's port skew limit of 0.5 ns does not allow. An early
+# branch is a buffer or a clock gate whose registers arrive on average more than clock_window before the mean,
+# none of them after it. The highest such head gets a chain of delay cells ahead of its clock input, long
+# enough to bring its average to the mean without taking any register more than half the window late; the
+# chain is built as the tree stage's balancing chains are (a delay gate of about 0.62 ns at the slow corner,
+# buffers of about 0.13 ns, a buffer of 0.15 ns driving the head). A branch that needs less than the last
+# buffer is left alone. Only levels that set eco_delay_early use it.
+set clock_delay_cells {sg13g2_dlygate4sd3_1 0.62 sg13g2_buf_2 0.13 sg13g2_buf_4 0.15}
+proc delay_early_branches {} {
+    global block
+    lassign $::clock_delay_cells coarse_cell coarse fine_cell fine end_cell end
+    set arrivals {}
+    foreach inst [$block getInsts] {
+        if {[is_register $inst] && [$inst findITerm CLK] ne "NULL"} {
+            lappend arrivals [clock_pin_value [$inst findITerm CLK] arrival_max_rise]
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+    set heads {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_*lgcp* $master]} {
+            set output [$inst findITerm GCLK]
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+            set output [$inst findITerm X]
+        } else {
+            continue
+        }
+        set input [clock_input $inst]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || $input eq "NULL" || [$input getNet] eq "NULL"} continue
+        if {[[$output getNet] getSigType] ne "CLOCK"} continue
+        set sinks [clock_sinks_below [$output getNet]]
+        if {![llength $sinks]} continue
+        set values {}
+        foreach iterm $sinks {
+            lappend values [clock_pin_value $iterm arrival_max_rise]
+        }
+        set latest [tcl::mathfunc::max {*}$values]
+        set average [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        if {$mean - $average <= $::clock_window || $latest >= $mean} continue
+        lappend heads [list $inst $input $latest $average [clock_pin_value $input arrival_max_rise]]
+    }
+
+    # Delay the highest early heads first, and skip every head below one delayed
+    set delayed 0
+    set touched [dict create]
+    foreach entry [lsort -real -increasing -index 4 $heads] {
+        lassign $entry inst input latest average here
+        if {[dict exists $touched [$inst getName]]} continue
+        set need [expr {min($mean - $average, $mean + $::clock_window / 2 - $latest)}]
+        if {$need < $end} continue
+        set coarse_count [expr {int(($need - $end) / $coarse)}]
+        set fine_count [expr {int(($need - $end - $coarse_count * $coarse) / $fine)}]
+        set cells [concat [list $end_cell] [lrepeat $fine_count $fine_cell] [lrepeat $coarse_count $coarse_cell]]
+        mark_clock_cells_below $inst touched
+
+        # Build the chain from the head back to the net, each cell placed at the head
+        set net [$input getNet]
+        lassign [$inst getLocation] x y
+        set iterm $input
+        foreach cell $cells {
+            set name clock_delay_[incr ::clock_delay_count]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+            set output [odb::dbNet_create $block ${name}_clock]
+            $output setSigType CLOCK
+            $iterm disconnect
+            $iterm connect $output
+            [$buffer findITerm X] connect $output
+            [$buffer findITerm A] connect $net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set iterm [$buffer findITerm A]
+            # Hold the chain out of later repair, as the rest of the tree
+            lappend ::held $buffer $output
+        }
+        incr delayed
+        puts [format "eco: early clock branch %s (%.3f ns, latest %.3f ns, mean %.3f ns) gets %d delay cells, about %.3f ns" \
+            [$inst getName] $average $latest $mean [llength $cells] \
+            [expr {$end + $fine_count * $fine + $coarse_count * $coarse}]]
+    }
+    return $delayed
+}
+set clock_delay_count 0
+
 # Mark every clock cell below one
 proc mark_clock_cells_below {inst name} {
     upvar $name marks
