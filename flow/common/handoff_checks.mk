@@ -32,11 +32,15 @@ HANDOFF_LIBS_boxfish_dof = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IH
 HANDOFF_MODEL_DRIVE_dof_tile = none
 HANDOFF_MODEL_DRIVE_boxfish_dof = none
 
+# Input checks of each level's timing model: the tile's are timed with the derates, setup at the input slew
+# that its views state
+HANDOFF_MODEL_CHECKS_dof_tile = derated --model-slew 0.4
+HANDOFF_MODEL_CHECKS_boxfish_dof = plain
 # Read back one level (level, build folder, report folder)
 handoff_readback = THREADS=$(THREADS) KLAYOUT_PYTHON=$(HANDOFF_KLAYOUT_PYTHON) scripts/handoff/readback.sh \
 	--level $(1) --views $(HANDOFF_FOLDER)/$(1) --database $(2)/12_final.odb --corners "$(HANDOFF_CORNERS_$(1))" \
 	--inputs "$(HANDOFF_INPUTS_$(1))" --outputs "$(HANDOFF_OUTPUTS_$(1))" --libs "$(HANDOFF_LIBS_$(1))" \
-	--model-drive $(HANDOFF_MODEL_DRIVE_$(1)) --out $(3)
+	--model-drive $(HANDOFF_MODEL_DRIVE_$(1)) --model-checks $(HANDOFF_MODEL_CHECKS_$(1)) --out $(3)
 
 # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels with their manifests, read back
 handoff: handoff-check

@@ -105,7 +105,7 @@ $(TILE_SPEFS): $(TILE_BUILD)/dof_tile_%.spef: $(TILE_BUILD)/dof_tile.spef flow/c
 	python3 flow/common/spef_corner.py --nominal $< --corner $* --out $@
 
 # Views of the routed tile for the top, one corner a session, each on its corner's parasitics
-$(TILE_KEYS)/views: $(TILE_BUILD)/12_final.odb $(TILE_SPEFS) flow/dof_tile/views.tcl flow/sdc/dof_tile_shift.sdc stage-key-force
+$(TILE_KEYS)/views: $(TILE_BUILD)/12_final.odb $(TILE_SPEFS) flow/dof_tile/views.tcl flow/common/liberty_view.py flow/sdc/dof_tile_shift.sdc stage-key-force
 	$(call stage_key,$(THREADS))
 TILE_VIEWS = $(TILE_BUILD)/dof_tile.lef $(foreach corner,slow typ fast,$(TILE_BUILD)/dof_tile_$(corner).lib)
 TILE_SDC = $(foreach mode,func shift,$(TILE_BUILD)/dof_tile_$(mode).sdc)

@@ -11,6 +11,10 @@ load=0.010
 tolerance=10
 libs=""
 model_drive=sdc
+# How the view's input checks were timed: plain (as write_timing_model gives them, underated at an ideal
+# edge) or derated (hold at an ideal edge and setup at the stated input slew, both with the SDC's derates)
+model_checks=plain
+model_slew=0
 inputs=""
 outputs=""
 while [[ $# -gt 0 ]]; do
@@ -23,6 +27,8 @@ while [[ $# -gt 0 ]]; do
         --outputs) outputs=$2 ;;
         --libs) libs=$2 ;;
         --model-drive) model_drive=$2 ;;
+        --model-checks) model_checks=$2 ;;
+        --model-slew) model_slew=$2 ;;
         --load) load=$2 ;;
         --tolerance-ps) tolerance=$2 ;;
         --out) out=$2 ;;
@@ -66,6 +72,7 @@ for corner in $corners; do
     run routed.$corner env HANDOFF_LEVEL=$level HANDOFF_CORNER=$corner HANDOFF_DATABASE=$database \
         HANDOFF_SPEF=$views/${level}_$corner.spef HANDOFF_SDC=$model_sdc HANDOFF_LIBS="$libs" HANDOFF_DUMP=$first \
         HANDOFF_INPUTS="$inputs" HANDOFF_OUTPUTS="$outputs" HANDOFF_LOAD=$load \
+        HANDOFF_MODEL_CHECKS=$model_checks HANDOFF_MODEL_SLEW=$model_slew \
         HANDOFF_REPORT=$out/routed.$corner.rpt $openroad_run "$here/routed.tcl"
     first=0
 done

@@ -8,6 +8,32 @@ set corner $::env(HANDOFF_CORNER)
 set name "routed $level $corner"
 open_report $::env(HANDOFF_REPORT)
 
+# Take each sample input's checks as the view gives them, from an arrival at zero
+# Setup is the data delay less the clock latency plus the register's setup, and hold the reverse.
+# A path to a register under set_max_delay counts too, as in the model, where it becomes a setup arc.
+# A path delay that ends on a pin blocked by case analysis has no capturing clock, and the model leaves it out.
+# A view whose checks are derated is read with the SDC's derates still set, hold at an ideal input edge and
+# setup at the stated input slew; a plain view without derates at an ideal edge.
+proc input_checks {} {
+    foreach port $::env(HANDOFF_INPUTS) {
+        set_input_delay 0.0 -clock clk_core [get_ports $port]
+        foreach edge {rise fall} {
+            foreach {check side sign} {setup max 1 hold min -1} {
+                set slew [expr {$check eq "setup" && $::env(HANDOFF_MODEL_CHECKS) eq "derated" ? $::env(HANDOFF_MODEL_SLEW) : 0.0}]
+                set_input_transition $slew [get_ports $port]
+                set value ""
+                foreach path_end [find_timing_paths -${edge}_from [get_ports $port] -path_delay $side] {
+                    if {[$path_end is_output_delay] || [$path_end is_unconstrained] || [$path_end target_clk] eq "NULL"} continue
+                    set margin [expr {1e9 * ($sign * ([$path_end data_arrival_time] - [$path_end target_clk_delay]) + [$path_end margin])}]
+                    set value [expr {$value eq "" ? $margin : max($value, $margin)}]
+                }
+                note "db $check $port $edge [figure_text $value]"
+            }
+        }
+        set_input_transition 0.0 [get_ports $port]
+    }
+}
+
 # Turn an error in any step into a failed verdict
 if {[catch {
     # Name the corner's Liberty files, the level's own cells after the kit's
@@ -41,7 +67,14 @@ if {[catch {
     check_annotation
     note "$name: parasitics from $::env(HANDOFF_SPEF) on every loaded driver"
 
-    # Drop the derates, as the timing model is written without them
+    # Time the inputs of a view with derated checks first, then drop the derates, as the timing model writes
+    # everything else without them
+    if {$::env(HANDOFF_MODEL_CHECKS) ni {plain derated}} {
+        error "unknown HANDOFF_MODEL_CHECKS $::env(HANDOFF_MODEL_CHECKS)"
+    }
+    if {$::env(HANDOFF_MODEL_CHECKS) eq "derated"} {
+        input_checks
+    }
     unset_timing_derate
 
     # Give the outline, the pins and the layers that hold shapes, once for all corners
@@ -119,24 +152,8 @@ if {[catch {
         note [format "db registers %s %d pins from %.5f to %.5f" $edge [llength [dict get $arrivals $edge]] \
             [tcl::mathfunc::min {*}[dict get $arrivals $edge]] [tcl::mathfunc::max {*}[dict get $arrivals $edge]]]
     }
-
-    # Take each sample input's margins as the timing model counts them, from an arrival at zero
-    # Setup is the data delay less the clock latency plus the register's setup, and hold the reverse.
-    # A path to a register under set_max_delay counts too, as in the model, where it becomes a setup arc.
-    # A path delay that ends on a pin blocked by case analysis has no capturing clock, and the model leaves it out.
-    foreach port $::env(HANDOFF_INPUTS) {
-        set_input_delay 0.0 -clock clk_core [get_ports $port]
-        foreach edge {rise fall} {
-            foreach {check side sign} {setup max 1 hold min -1} {
-                set value ""
-                foreach path_end [find_timing_paths -${edge}_from [get_ports $port] -path_delay $side] {
-                    if {[$path_end is_output_delay] || [$path_end is_unconstrained] || [$path_end target_clk] eq "NULL"} continue
-                    set margin [expr {1e9 * ($sign * ([$path_end data_arrival_time] - [$path_end target_clk_delay]) + [$path_end margin])}]
-                    set value [expr {$value eq "" ? $margin : max($value, $margin)}]
-                }
-                note "db $check $port $edge [figure_text $value]"
-            }
-        }
+    if {$::env(HANDOFF_MODEL_CHECKS) eq "plain"} {
+        input_checks
     }
 
     # Take each sample output's clock-to-output at the given load, late and early

@@ -57,7 +57,8 @@ expect() {
     [[ $1 == *=* ]] && reason=${1#*=}
     local log=$folder/$label.log
     "$here/readback.sh" --level "$level" --views "$folder/$label" --database "$database" --corners slow \
-        --inputs "col_taps[0] col_pad rst_n" --outputs "px_data[30] px_valid" --model-drive none --out "$folder/$label.readback" > "$log" 2>&1
+        --inputs "col_taps[0] col_pad rst_n" --outputs "px_data[30] px_valid" --model-drive none --model-checks derated \
+        --model-slew 0.4 --out "$folder/$label.readback" > "$log" 2>&1
     local status=$?
     local verdict
     verdict=$(grep -E "^readback $level: (PASS|FAIL)" "$log" | tail -1)
