@@ -500,7 +500,13 @@ of its ports. No chain ends on the first stage of the reset synchronizer.
 The tile's timing views carry the tile's insertion delay as the clock tree
 path of ``clk_core`` (2.09 ns at the slow corner and 0.95 ns at the fast one,
 latest rising arrival, in run dof_tile-r8). Each corner's view is written on
-the extraction scaled as sign-off scales it at that corner.
+the extraction scaled as sign-off scales it at that corner. Each input's setup
+and hold constraints in the views are timed with the constraints' 5% derates,
+hold at an ideal input edge and setup at an input slew of 0.4 ns, and each
+input states 0.4 ns as its ``max_transition``, so that the top holds the nets
+into the tile to that slew. The timing model alone leaves out the derates and
+takes an ideal edge, which was 0.33 ns optimistic on a tile input in run
+boxfish_dof-r8.
 
 The top's tree is built from the west-edge pin by the tree builder, which
 clusters the registers in groups of up to eight within 60 um, and the clock
@@ -533,7 +539,13 @@ earlier net up the buffers above it, within 300 um beyond its present wire and
 a fanout of 8, so that its registers arrive within 0.15 ns of the mean. A clock
 net whose registers see more than 0.15 ns of slew at the slow corner gets a
 ``sg13g2_buf_8`` at each group of registers more than 100 um from its driver.
-Early branches are not delayed after routing.
+A buffer or clock gate whose registers arrive on average more than 0.3 ns
+before the mean, none of them after it, gets a chain of delay cells ahead of
+its clock input, built as the tree stage's chains (``sg13g2_dlygate4sd3_1`` of
+about 0.62 ns, ``sg13g2_buf_2`` of about 0.13 ns and a final ``sg13g2_buf_4``
+of about 0.15 ns at the slow corner), long enough to bring its average to the
+mean without taking any register more than 0.15 ns past it. Up to run
+boxfish_dof-r8 early branches were not delayed after routing.
 
 The routed tree of run boxfish_dof-r8, from the project's clock report
 without derates:

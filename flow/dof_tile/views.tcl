@@ -44,6 +44,11 @@ proc check_value {port check edge} {
 # arcs must match these checks one for one.
 proc write_view {} {
     set stem [file rootname $::env(STAGE_OUTPUT)]
+
+    # The model first, in the session as read: after the path searches below it would carry derated delays
+    # on its clock-to-output arcs (about 25 ps more at the slow corner), which the top derates again
+    write_timing_model -library_name dof_tile_$::env(CORNER) -cell_name dof_tile $stem.model.lib
+
     set inputs [all_inputs -no_clocks]
     set values [dict create]
     foreach port $inputs {
@@ -62,10 +67,6 @@ proc write_view {} {
         puts $stream "$key [expr {$value eq "" ? "none" : [format %.5f $value]}]"
     }
     close $stream
-
-    # The model, written after every path search, since a search after write_timing_model crashes the session
-    set_input_transition 0.0 $inputs
-    write_timing_model -library_name dof_tile_$::env(CORNER) -cell_name dof_tile $stem.model.lib
     exec python3 $::env(FLOW_COMMON)/liberty_view.py --model $stem.model.lib --checks $stem.checks \
         --input-slew $::input_slew --out $::env(STAGE_OUTPUT) >@ stdout
 }
