@@ -146,6 +146,28 @@ corner's name. ``make handoff-check-selftest`` on r8's build passed all eleven
 cases; the eleventh failed as it should, on 14 figures, first the hold of
 ``col_pad`` (15.9 ps).
 
+Tile input checks with the derates
+----------------------------------
+
+Since run r8 the tile's Liberty views take each input's setup and hold
+constraints from the views session, timed with the constraints' 5% derates:
+hold at an ideal input edge, setup at an input slew of 0.4 ns, which each
+input states as its ``max_transition`` (``flow/common/liberty_view.py`` puts
+them into the model that ``write_timing_model`` writes). The read-back times
+the tile's inputs the same way (``--model-checks derated --model-slew 0.4``)
+and the top's as before. The timing model is written before any path search:
+written after them, its clock-to-output arcs came out 20 to 28 ps above the
+database's underated figures at the slow corner, and a read-back failed on
+every output.
+
+A read-back of the views of commit eb0ffce, written on the routed database and
+corner SPEFs of run dof_tile-r8 outside the build, against that database:
+186 figures compared, largest difference 2.50 ps, and the arcs other than the
+input checks equal to those of r8's views. It failed only on the three
+Liberty files, which differed from the manifest of r8's hand-off as they
+should. ``cfg_wdata[2]`` at the slow corner: setup -1.032 ns in r8's view and
+-0.710 ns now, hold 1.110 and 1.243 ns.
+
 What the read-back leaves out
 -----------------------------
 
@@ -155,11 +177,13 @@ What the read-back leaves out
   run once on sign-off's slow SPEF outside the target, gave an insertion delay
   16 to 24 ps later, the clock-to-output of two outputs 23 to 42 ps later and
   the hold of three inputs 5 to 16 ps longer than its slow Liberty. The views
-  of run r8 are written on the corner SPEFs. Neither the views nor the
-  read-back apply the constraints' 5% derates, which sign-off and the flat
-  timing apply inside the tile; on one tile input of run r8 the flat timing
-  gave 0.33 ns less setup slack than the top's sign-off on the view (record
-  *Top closure*).
+  of run r8 are written on the corner SPEFs. The top's views and their
+  read-back leave out the constraints' 5% derates, which sign-off and flat
+  timing apply inside the block; the tile's input checks carry them since
+  run r8 (on one tile input of run r8 the flat timing gave 0.33 ns less setup
+  slack than the top's sign-off on the view then written, record *Top
+  closure*). The tile's clock-to-output arcs are underated, as the top derates
+  them as cell arcs.
 * No LVS was run on the handed-off netlists. Sign-off's LVS compared all
   83,634 instances of the tile and 485,660 of the top, fill cells included,
   while the ``.pg.v`` netlists leave the fill cells out.
