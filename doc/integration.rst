@@ -183,6 +183,12 @@ fast one, run boxfish_dof-r5). The block's 342 port registers lie within
 sign-off's limit of 0.5 ns, and its setup and hold figures include this
 spread.
 
+On the main line's signed-off run boxfish_dof-r9 the top's registers arrive
+from 6.13 to 7.02 ns (mean 6.54 ns) at the slow corner and from 2.66 to
+3.10 ns (mean 2.86 ns) at the fast corner, from the project's clock report
+without derates, and the 341 port registers lie within 0.473 ns of the mean
+at the slow corner, within the limit.
+
 Port budgets
 ------------
 
@@ -283,41 +289,31 @@ chip flow adds its own driver once. The SDC views keep the driving cell.
 Sign-off status
 ---------------
 
-The tile is signed off. The top is not. Its open items are inside the block,
-and the pins and straps above are placed by the flow's scripts from the
-outline, so they move only if the outline does.
+Both levels are signed off on the main line. The pins and straps above are
+placed by the flow's scripts from the outline, so they move only if the
+outline does.
 
 ===============  ===============  ========  ==========  ==========  ======  =========
 level            run              verdict   setup       hold        IR      DRC, LVS
 ===============  ===============  ========  ==========  ==========  ======  =========
-``dof_tile``     dof_tile-r8      PASS      +0.147 ns   +0.028 ns   0.073%  0, clean
-``boxfish_dof``  boxfish_dof-r8   FAIL      +0.021 ns   +0.026 ns   0.125%  0, clean
+``dof_tile``     dof_tile-r9      PASS      +0.147 ns   +0.028 ns   0.073%  0, clean
+``boxfish_dof``  boxfish_dof-r9   PASS      +0.058 ns   +0.015 ns   0.107%  0, clean
 ===============  ===============  ========  ==========  ==========  ======  =========
 
 Both runs come from one clean ``make signoff`` of the main line (commit
-ed130e9); release 1.0's runs dof_tile-r5 and boxfish_dof-r5 gave the same
-verdicts. Setup is the worst slack in ``func`` at the slow corner and hold the
-worst at the fast corner. The top of run boxfish_dof-r8 meets setup, hold,
-slew, capacitance and fanout at every corner in both modes, and it passes
-antenna, DRC and LVS. It misses the items below. The first stands with its
-figure in the sign-off's pending list (``signoff/pending``). The second is one
-of the project's own checks.
+eb0ffce). Release 1.0's runs dof_tile-r5 and boxfish_dof-r5 signed off the
+tile only; the top of release 1.0 fails on its port register skew (0.596 ns).
+Setup is the worst slack in ``func`` at the slow corner and hold the worst at
+the fast corner. The top of run boxfish_dof-r9 meets setup, hold, slew,
+capacitance, fanout and the port register skew (0.473 ns against 0.5 ns at
+the slow corner) at every corner in both modes, passes antenna, DRC and LVS,
+and passes the project's flat timing across both levels (+0.147 ns setup,
++0.015 ns hold).
 
-=========================================  ==================================  ========
-item (run boxfish_dof-r8)                  figure                              limit
-=========================================  ==================================  ========
-port register skew, slow corner            0.707 ns, 66 of 340 registers       0.5 ns
-flat timing of both levels, slow corner    setup -0.306 ns, TNS -0.726 ns      met
-=========================================  ==================================  ========
-
-The worst failing flat path runs from ``u_decoder.cfg_addr[1]`` into
-``u_tile_0/cfg_wdata_q[2]``, which the top's sign-off passes on the tile's
-Liberty view. The views are written on each corner's scaled
-parasitics, but without the constraints' 5% derates, and their setup and
-hold constraints are scalars at an ideal input slew. On this path the flat
-timing derates the tile's internal input path and capture clock (about
-0.16 ns), and the top's 0.754 ns of slew at the pin slows the tile's first
-cell by about 0.26 ns; together the view is 0.33 ns optimistic there. Keep
-margin on the input setup arcs of the tile, and of the block, at the slow
-corner, and keep the input slew low. The run record *Top
-closure* gives the cause of each open item.
+The block's own Liberty views are written as the timing model gives them:
+without the constraints' 5% derates inside the block and with setup and hold
+constraints taken at an ideal input edge. The tile's views, inside the block,
+carry both since run r9, because on one tile input of run boxfish_dof-r8 the
+view written without them was 0.33 ns optimistic against flat timing (record
+*Top closure*). Keep margin on the block's input setup arcs at the slow corner
+and keep the input slew low.

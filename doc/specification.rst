@@ -547,34 +547,32 @@ of about 0.15 ns at the slow corner), long enough to bring its average to the
 mean without taking any register more than 0.15 ns past it. Up to run
 boxfish_dof-r8 early branches were not delayed after routing.
 
-The routed tree of run boxfish_dof-r8, from the project's clock report
+The routed tree of run boxfish_dof-r9, from the project's clock report
 without derates:
 
 =======================  ===================  ===================
 branch, registers        slow corner (ns)     fast corner (ns)
 =======================  ===================  ===================
-all top registers        6.15 to 7.63         2.75 to 3.47
-mean                     6.88                 3.03
-layer 0 gated, free      6.60, 6.89           2.90, 3.07
-layer 1 gated, free      7.06, 6.84           3.14, 3.03
-layer 2 gated, free      7.01, 6.95           3.10, 3.05
-layer 3 gated, free      6.88, 6.98           3.01, 3.03
-east region gated, free  6.84, 7.02           3.00, 3.05
-spine gated, free        6.78, 6.98           3.00, 3.10
-SRAM clock pins          5.57 to 6.87         2.50 to 3.14
-tile registers           6.50 to 7.30         2.88 to 3.23
+all top registers        6.13 to 7.02         2.66 to 3.10
+mean                     6.54                 2.86
+layer 0 gated, free      6.38, 6.68           2.77, 2.91
+layer 1 gated, free      6.54, 6.73           2.86, 2.92
+layer 2 gated, free      6.64, 6.85           2.91, 2.96
+layer 3 gated, free      6.54, 6.71           2.86, 2.91
+east region gated, free  6.55, 6.61           2.88, 2.90
+spine gated, free        6.58, 6.67           2.89, 2.90
+SRAM clock pins          5.66 to 6.32         2.45 to 2.80
+tile registers           6.27 to 7.17         2.76 to 3.19
 =======================  ===================  ===================
 
 The branch figures are means; the tile figures are the mean register arrival
-inside each tile. The top's registers spread by 1.48 ns at the slow corner,
-against a target of about 0.5 ns, because the routed clock wires do not keep
-the balance of placement and the repair stage only moves late branches
-earlier. The port registers lie within 0.707 ns of the mean at the slow corner
-in that run (0.404 ns at the typical and 0.254 ns at the fast corner), against
-the sign-off's limit of 0.5 ns, so the port register skew is still open at the
-top. The registers over the limit are early: the layer 0 skid head registers,
-down to 6.172 ns, which the repair stage cannot delay. The SRAM lead of
-that run against each macro's capture registers was not measured.
+inside each tile. The top's registers spread by 0.89 ns at the slow corner
+(1.48 ns in run boxfish_dof-r8), against a target of about 0.5 ns. The port
+registers lie within 0.473 ns of the mean at the slow corner (0.244 ns at the
+typical and 0.149 ns at the fast corner), within the sign-off's limit of
+0.5 ns; the farthest is the late ``g_layer[2].u_skid.head_valid`` at
+7.01 ns. The SRAM lead against each macro's capture registers was not
+measured in that run.
 
 Floorplan
 ---------

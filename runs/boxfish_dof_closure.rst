@@ -546,3 +546,92 @@ of about 0.55 ns by its slow Liberty table at 4 fF (input slews of 0.64 and
 from tables and the flat path, not measured apart. The next step is to write
 the views with the derates and a stated input slew, and to hold the top's nets
 into tile pins to that slew by a maximum transition; neither has been made.
+
+Clean run boxfish_dof-r9
+------------------------
+
+.. image:: boxfish_dof_r9_routed.png
+   :width: 700
+
+Metal1 to TopMetal2 of the routed top of boxfish_dof-r9, made by the command
+of ``make boxfish_dof-routed-picture`` on the run's GDS, with the congestion
+map of its global route below (the command of the congestion target on the
+run's global route database).
+
+.. image:: boxfish_dof_r9_congestion.png
+   :width: 700
+
+Two changes went into this run, one for each item that r8 left open.
+
+*Early branches.* The repair stage's clock step now also delays early
+branches: a buffer or clock gate whose registers arrive on average more than
+0.3 ns before the mean register arrival, none after it, gets a chain of delay
+cells ahead of its clock input, sized to bring its average to the mean
+(``delay_early_branches`` in ``flow/common/eco_clocks.tcl``, set for the top
+only). On r8's final database with sign-off's slow and fast SPEFs, outside the
+build, the step chose 50 branches, and the worst skid head register moved from
+0.72 to 0.22 ns before the mean (derated late arrivals on estimated wires for
+the new nets).
+
+*Tile views.* A views session on dof_tile-r8's routed database timed the
+input checks that the timing model leaves out. ``cfg_wdata[2]``'s setup
+constraint at the slow corner is -1.032 ns in r8's view (no derates, ideal
+edge). At an input slew of 0.1, 0.2, 0.3, 0.4 and 0.754 ns it grows by 0.06,
+0.11, 0.15, 0.18 and 0.28 ns, because the hold delay gate at the input is slow
+to a slow edge; with the 5% derates on the tile's input path and capture clock
+at 0.4 ns it is -0.710 ns. Of the 780 tile input pins of r8, 133 saw more than
+0.4 ns (up to 1.89 ns). A trial ``repair_design`` on r8's final database, with
+0.4 ns as each tile input's ``max_transition``, left 2 of the 133 over on
+estimated wires, so the resizer honours a Liberty limit on a macro's input.
+The tile's Liberty views now carry each input's checks timed with the derates
+(hold at an ideal edge, setup at 0.4 ns) and state 0.4 ns as the input's
+``max_transition`` (``flow/common/liberty_view.py``), so that the top repairs
+and signs off the nets into the tile to that slew.
+
+A development repair stage on r8's antenna database with both changes (first
+form of the views, four threads) reached -0.030 ns setup and -0.016 ns hold in
+its third round and was stopped in its fifth, once the clean run below had
+passed its own repair stage; it is not a record.
+
+``make -j2 signoff SIGNOFF_FLAGS=--record`` of commit eb0ffce from a fresh
+clone with an empty build folder took 183 minutes, the own checks included;
+until its repair stage ended, the development stage above ran beside it on
+four threads. The tile came out as in r5 to r8 (dof_tile-r9, SIGNOFF PASS, 28
+passed). The top's global route had no overflow and met its timing estimate
+(+0.033 ns setup, -0.124 ns hold). The repair stage ran seven rounds and
+stopped when the seventh gained nothing; its clock step moved 59, 25 and 23
+late branches and delayed 31, 19 and 11 early ones in the first three, with
+122 delay cells in all:
+
+=============================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+figure (flow)                  before      round 1     round 2     round 3     round 4     round 5     round 6     round 7
+=============================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+slew pins, slow / fast         481 / 58    87 / 16     3 / 2       2 / 0       0 / 0       0 / 0       0 / 0       0 / 0
+capacitance pins, slow         104         7           2           0           0           0           0           0
+setup                          -0.506 ns   -0.363 ns   -0.382 ns   -0.347 ns   -0.092 ns   -0.106 ns   +0.037 ns   +0.037 ns
+hold (fast corner)             -0.123 ns   -0.015 ns   +0.002 ns   +0.013 ns   +0.013 ns   +0.013 ns   +0.013 ns   +0.013 ns
+=============================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+
+The slew pins before repair include the tile inputs now held to 0.4 ns (481
+against r8's 296). The flow's worst setup paths of rounds 2 and 3 start at
+``scan_en``, which the flow leaves free and sign-off holds.
+
+Sign-off ended ``SIGNOFF PASS boxfish_dof: 30 passed``. Setup is +0.058 ns,
+hold +0.015 ns (fast corner), clock slew 102 ps at the registers, no slew,
+capacitance or fanout pin over its limit, and antenna, DRC and LVS pass. The
+port register skew item::
+
+    port_skew/func/slow_1p08V_125C/clk_core: 0.47314 ns (at most 0.5),
+    g_layer[2].u_skid.head_valid$_DFF_PN0_/CLK at 7.01, mean 6.537; 0 of 341 port registers over
+
+0.244 ns at the typical and 0.149 ns at the fast corner. The pending row of
+this item was taken out before the run. The margin at the slow corner is
+27 ps, and the worst port register is now a late one.
+
+Every own check passed, the flat timing with it: ``func`` at the slow corner
++0.147 ns setup and +0.102 ns hold, at the fast corner +0.015 ns hold; the
+worst flat setup path is now the tile's own (+0.147 ns, as its sign-off).
+The project's clock report puts the top's registers at 6.13 to 7.02 ns at the
+slow corner (spread 0.89 ns, against 1.48 ns in r8 and a target of about
+0.5 ns), the SRAM clock pins at 5.66 to 6.32 ns and the tiles' registers at
+6.27 to 7.17 ns (u_tile_3 0.63 ns after the top's mean).

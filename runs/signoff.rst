@@ -250,3 +250,59 @@ worst hold +0.011 ns at the fast corner). Its worst path runs from
 ``u_decoder.cfg_addr[1]`` to ``u_tile_0/cfg_wdata_q[2]`` (TNS -0.726 ns),
 which the top's own sign-off passes on the tile's Liberty view. The record
 *Top closure* gives the cause of this miss and of the port register skew.
+
+Main line, run r9
+-----------------
+
+``make -j2 signoff SIGNOFF_FLAGS=--record`` of commit eb0ffce in a fresh clone
+with an empty build folder took 183 minutes, the own checks included (a
+development repair stage ran beside it on four threads for its first two
+hours). Both levels pass sign-off and every own check passes. The pending row
+of the top's port register skew was taken out before the run. Changes since
+r8: the repair stage delays early clock branches, and the tile's Liberty views
+carry input checks timed with the derates and state a 0.4 ns input slew
+(record *Top closure*, section *Clean run boxfish_dof-r9*).
+
+===========  ===============================================================
+level        ``--record`` run
+===========  ===============================================================
+dof_tile     dof_tile-r9: SIGNOFF PASS, 28 passed
+boxfish_dof  boxfish_dof-r9: SIGNOFF PASS, 30 passed
+===========  ===============================================================
+
+=============================  ==========================  ==========================
+figure                         dof_tile-r9                 boxfish_dof-r9
+=============================  ==========================  ==========================
+setup slack (func, slow)       +0.147 ns                   +0.058 ns
+hold slack (fast)              +0.028 ns                   +0.015 ns
+placed cells                   42,837 (37,442 logic)       37,495 (21,060 logic)
+cell area, utilization         679,155 um2, 66.6%          749,897 um2, 58.6% with macros
+clock latency, mean            2.29 ns                     6.54 ns
+port register skew             0.21 ns                     0.473 ns (limit 0.5 ns)
+clock slew at registers        111 ps                      102 ps
+power on the workload          22.5 mW                     181.8 mW
+static drop, worst rail        0.073%                      0.107%
+DRC, LVS, antenna              0, clean, pass              0, clean, pass
+=============================  ==========================  ==========================
+
+The own checks of that run, by ``make signoff`` after the sign-off. The
+self-tests of the layout checks run in ``make ci`` (``layout-checks-selftest``),
+not in this run:
+
+============================  ==========================================  ==================
+check                         run r9                                      self-test
+============================  ==========================================  ==================
+scan shift, tile              PASS, chains 1967 and 1967                  PASS (cut, swap)
+scan shift, top               PASS, 12 chains, 21,083 scan flops          as above
+reset, four-state, RTL        PASS                                        PASS
+reset, four-state, netlist    PASS on both levels' final netlists         as above
+slices after routing          PASS                                        in ``make ci``
+flat timing                   PASS, func slow setup +0.147 ns             in ``make ci``
+clock report                  PASS (figures in the specification)         in ``make ci``
+IR drop per rail, summed      PASS, 0.176% VDD, 0.180% VSS                in ``make ci``
+TopMetal2 spacing (TM2.bR)    PASS, no line wider than 5 um               in ``make ci``
+============================  ==========================================  ==================
+
+Flat timing: func at the slow corner +0.147 ns setup and +0.102 ns hold, at
+the fast corner +3.188 ns setup and +0.015 ns hold; shift alike. The worst
+flat setup path is the tile's own.
