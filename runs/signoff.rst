@@ -306,3 +306,27 @@ TopMetal2 spacing (TM2.bR)    PASS, no line wider than 5 um               in ``m
 Flat timing: func at the slow corner +0.147 ns setup and +0.102 ns hold, at
 the fast corner +3.188 ns setup and +0.015 ns hold; shift alike. The worst
 flat setup path is the tile's own.
+
+``signoff run signoff/NAME.toml --release -j 4`` then ran at both levels in
+the run's checkout, updated to commit 33980e3 (the record of r9; flow and RTL
+those of eb0ffce), each into ``build/release/NAME``:
+
+===========  ==============================================================================
+level        ``--release`` run
+===========  ==============================================================================
+dof_tile     SIGNOFF PASS, 29 passed, 455 s (third attempt, below)
+boxfish_dof  SIGNOFF PASS, 31 passed, 1080 s (second attempt, below)
+===========  ==============================================================================
+
+The first release run of the tile ended ``SIGNOFF FAIL ... failed: coverage``:
+its coverage build's ``make`` was terminated (exit -15) by a kill issued here
+while stopping a mistaken ``make THREADS=2 handoff`` in the same checkout,
+which had started to rebuild the tile's synthesis because the thread count is
+part of each stage key (its stage key was restored; of the build, only three
+intermediate files of the synthesis flow under ``build/dof_tile/orfs`` had been
+rewritten, and no database, netlist or view). The first release run of the top
+then failed only on ``levels``, which read that tile report. A second tile
+run into another folder passed (29 passed), and the third, into
+``build/release/dof_tile``, passed before the top's second run. No release has
+been cut from these runs, because the top's fast Liberty view fails the
+hand-off read-back (record *Hand-off views*, section *Run r9*).
