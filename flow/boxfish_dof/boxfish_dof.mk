@@ -148,7 +148,7 @@ $(BOXFISH_DOF_SPEFS): $(BOXFISH_DOF_BUILD)/boxfish_dof_%.spef: $(BOXFISH_DOF_BUI
 	python3 flow/common/spef_corner.py --nominal $< --corner $* --out $@
 
 # Views of the routed top, one corner a session, each on its corner's parasitics
-$(BOXFISH_DOF_BUILD)/keys/views: $(BOXFISH_DOF_BUILD)/12_final.odb $(BOXFISH_DOF_SPEFS) $(BOXFISH_DOF_FLOW)/views.tcl \
+$(BOXFISH_DOF_BUILD)/keys/views: $(BOXFISH_DOF_BUILD)/12_final.odb $(BOXFISH_DOF_SPEFS) $(BOXFISH_DOF_FLOW)/views.tcl flow/common/liberty_clock_tree.py \
     $(BOXFISH_DOF_SHIFT_SDC) stage-key-force
 	$(call stage_key,$(THREADS))
 BOXFISH_DOF_VIEWS = $(BOXFISH_DOF_BUILD)/boxfish_dof.lef $(foreach corner,slow fast,$(BOXFISH_DOF_BUILD)/boxfish_dof_$(corner).lib) \

@@ -37,6 +37,28 @@ set_propagated_clock [all_clocks]
 # The corner's parasitics, scaled from the nominal extraction as sign-off scales them
 read_spef [file dirname $::env(STAGE_OUTPUT)]/boxfish_dof_$corner.spef
 
+# State the clock insertion delays of clk_core with the latency inside the tiles
+# write_timing_model takes the clock tree paths from the sinks of the earliest and latest latency, but writes
+# their delay to the sink's pin: where the latest sink is a tile, its own insertion delay is left out. In
+# run boxfish_dof-r9 the fast view gave 2.02 ns, the arrival at u_tile_3/clk_core, below its own earliest
+# of 2.28 ns, where the latency to the tile's registers was 2.97 ns. The view's four clock tree path values
+# are replaced by the latencies that report_clock_latency gives with the latency inside macros, underated as
+# the model is.
+proc state_insertion {path} {
+    unset_timing_derate
+    sta::redirect_string_begin
+    report_clock_latency -clock clk_core -include_internal_latency -digits 5
+    set report [sta::redirect_string_end]
+    set arguments {}
+    foreach edge {rise fall} {
+        if {![regexp "\n$edge -> $edge\n.*?\n\\s*(-?\[0-9.\]+) +(-?\[0-9.\]+) latency\n" $report -> min max]} {
+            error "views: unparsed clock latency report: $report"
+        }
+        lappend arguments --min-$edge $min --max-$edge $max
+    }
+    exec python3 $::env(FLOW_COMMON)/liberty_clock_tree.py --lib $path --pin clk_core {*}$arguments >@ stdout
+}
+
 # Abstract, timing view of the one loaded corner, or constraints of one mode
 switch [file extension $::env(STAGE_OUTPUT)] {
     .lef {
@@ -44,6 +66,7 @@ switch [file extension $::env(STAGE_OUTPUT)] {
     }
     .lib {
         write_timing_model -library_name boxfish_dof_$corner -cell_name boxfish_dof $::env(STAGE_OUTPUT)
+        state_insertion $::env(STAGE_OUTPUT)
     }
     .sdc {
         write_sdc -no_timestamp $::env(STAGE_OUTPUT)
