@@ -187,10 +187,11 @@ On the main line's signed-off run boxfish_dof-r9 the top's registers arrive
 from 6.13 to 7.02 ns (mean 6.54 ns) at the slow corner and from 2.66 to
 3.10 ns (mean 2.86 ns) at the fast corner, from the project's clock report
 without derates, and the 341 port registers lie within 0.473 ns of the mean
-at the slow corner, within the limit. The fast Liberty view of that run gives
-2.02 ns as the latest clock insertion (``max_clock_tree_path``), which is the
-arrival at one tile's clock pin and below the view's own earliest; take
-2.97 ns (rise) from the routed database instead (run record *Hand-off views*).
+at the slow corner, within the limit. The views of that run state the clock
+tree paths of ``clk_core`` with the latency inside the tiles: 5.00 to 6.36 ns
+at the slow corner and 2.28 to 2.97 ns at the fast corner (rise, earliest to
+latest). The timing model alone wrote 2.02 ns as the fast corner's latest,
+the arrival at one tile's clock pin (run record *Hand-off views*).
 
 Port budgets
 ------------

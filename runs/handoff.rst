@@ -179,23 +179,27 @@ The manifests name runs dof_tile-r9 and boxfish_dof-r9.
 * The tile's read-back **passed**: 186 figures compared, largest difference
   2.50 ps, with its input checks timed with the derates (setup at 0.4 ns).
 * The top's read-back **failed** on two of its 98 figures: the fast view's
-  ``max_clock_tree_path`` of ``clk_core`` is 2.022 ns (rise) and 2.024 ns
+  ``max_clock_tree_path`` of ``clk_core`` was 2.022 ns (rise) and 2.024 ns
   (fall), below the view's own ``min_clock_tree_path`` of 2.277 and 2.336 ns,
   while ``report_clock_latency -include_internal_latency`` on the routed
   database at the fast corner gives 2.968 and 3.027 ns. Every other figure,
   the slow view's insertion delays with them, agreed within 10 ps. 2.022 ns is
-  the arrival at ``u_tile_3/clk_core`` without the tile's own insertion delay,
-  which ``write_timing_model`` took as the latest clock pin. A views session
-  of this database with dof_tile-r8's fast view in place of r9's gave the same
-  figure, so the tile views' change does not cause it; in run r8 the fast
-  view's maximum (3.310 ns) agreed with its database. Why the model takes
-  the tile pin here and not the later top registers was not found. Until it
-  is, the top's fast Liberty view of run r9 understates its latest clock
-  insertion by about 0.95 ns, and a chip flow must take 2.97 ns from this
-  record.
-* ``make handoff-check-selftest`` passed its 11 cases; the eleventh (nominal
-  SPEF under the slow name) failed as it should on 14 figures, first the hold
-  of ``col_pad`` (17.2 ps).
+  the arrival at ``u_tile_3/clk_core``: ``write_timing_model`` takes each clock
+  tree path from the sink of the extreme latency but writes the delay to that
+  sink's pin, so a tile's own insertion is left out when a tile is the latest
+  sink (in run r8 a top register was, and the views agreed). A views session
+  with dof_tile-r8's fast view in place of r9's gave the same figure.
+* Fix (commit d653797): the top's views session now measures the clock
+  latencies with the latency inside macros, underated as the model is, and
+  ``flow/common/liberty_clock_tree.py`` puts them in place of the four clock
+  tree path values. ``make handoff`` then ran again in the same clone, updated
+  to that commit (only the top's views were written again): both read-backs
+  **passed**, the tile with 186 figures within 2.50 ps and the top with 98
+  within 1.96 ps; the fast view's ``max_clock_tree_path`` is now 2.968 /
+  3.027 ns and every other value is unchanged.
+* ``make handoff-check-selftest`` passed its 11 cases after either run; the
+  eleventh (nominal SPEF under the slow name) failed as it should on 14
+  figures, first the hold of ``col_pad`` (17.2 ps).
 
 What the read-back leaves out
 -----------------------------
