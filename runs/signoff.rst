@@ -328,5 +328,6 @@ rewritten, and no database, netlist or view). The first release run of the top
 then failed only on ``levels``, which read that tile report. A second tile
 run into another folder passed (29 passed), and the third, into
 ``build/release/dof_tile``, passed before the top's second run. No release has
-been cut from these runs, because the top's fast Liberty view fails the
-hand-off read-back (record *Hand-off views*, section *Run r9*).
+been cut from these runs: at the time the top's fast Liberty view failed the
+hand-off read-back, which commit d653797 mended afterwards without touching
+what sign-off reads (record *Hand-off views*, section *Run r9*).
