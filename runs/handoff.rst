@@ -118,7 +118,7 @@ registers in bands of 37 rows from row 53. The database and the list were
 identical to the flow's, and the check of the routed tile passed on that list.
 
 Views on each corner's parasitics
---------------------------------
+---------------------------------
 
 Since release 1.0 each level's views stage reads the corner's own SPEF, the
 nominal extraction with its capacitance unit set as sign-off sets it (1.12 pF
