@@ -133,5 +133,5 @@ proc after_tree {} {
     # Without it, placement's repair was the last before routing, and the long bank and spine nets left
     # their drivers far over the limits.
     estimate_parasitics -placement
-    repair_design
+    repair_design_free
 }

@@ -23,6 +23,7 @@ set block [ord::get_db_block]
 source $::env(FLOW_COMMON)/test_free.tcl
 # Hold test_mode again at the top, where it selects the reset synchronizer bypass: no sign-off mode times that path at speed.
 set_case_analysis 0 [get_ports test_mode]
+set test_mode_held 1
 
 source $::env(FLOW_LEVEL)/layers.tcl
 # Keep the weakest buffer out of repair, since chains of it cost the tile 3.5 ns at placement
@@ -35,3 +36,11 @@ set eco_delay_early 1
 set clock_tree_options {-macro_clustering_size 8 -macro_clustering_max_diameter 100}
 # Hold every net to the kit's fanout limit of 8, which the resizer does not take from the Liberty's default
 set_max_fanout 8 [current_design]
+# Repair slew and load to 10% inside the limits, because the last repair round's wires are judged only by
+# sign-off: a clean run of commit 6dae640 left a line buffer input 7 ps over its 0.595 ns limit
+set repair_slew_margin 10
+# Leave the clock tree stage's cells as legalization orients them
+# optimize_mirroring takes its candidates in an order that follows the nets' memory addresses, which vary with
+# the run's paths and environment. Its ties among the tree's buffers flipped 4 to 6 of them differently in
+# three clean runs of one commit, and the routes and repair that followed differed from there on.
+set mirror_after_tree 0

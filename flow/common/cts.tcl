@@ -67,7 +67,9 @@ if {[llength [info procs keep_slices]]} {
     keep_slices
 }
 detailed_placement
-optimize_mirroring
+if {![info exists mirror_after_tree] || $mirror_after_tree} {
+    optimize_mirroring
+}
 check_placement -verbose
 global_connect
 

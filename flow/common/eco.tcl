@@ -396,7 +396,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
     timed repair_design {
-        repair_design
+        repair_design_free
     }
 
     # Keep every buffer in setup repair

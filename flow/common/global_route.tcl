@@ -57,7 +57,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     set worst $slack
     set repairs {}
     if {$round == 1 || [info exists route_repair_design_always]} {
-        lappend repairs repair_design
+        lappend repairs repair_design_free
     }
     lappend repairs {repair_timing -setup -skip_last_gasp} {repair_timing -hold -hold_margin 0.06}
     repair_on_route [join $repairs \n] round$round
@@ -66,7 +66,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
 # Repair slew and load once more on the last route, where the rounds stopped on slack alone
 if {[info exists route_repair_design_always]} {
     estimate_parasitics -global_routing
-    repair_on_route repair_design final
+    repair_on_route repair_design_free final
 }
 
 # Repair antennas with diodes

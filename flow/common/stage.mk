@@ -1,11 +1,12 @@
 # Flow stages of both levels
 
 FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
 THREADS ?= 4
 # Clock tree and routing stages run on more threads; a stage repeats exactly only at its own count
 BACK_THREADS ?= 8
 export TMPDIR = /tmp
-export FLOW_HOME
+export FLOW_HOME PDK_ROOT
 export FLOW_COMMON = flow/common
 
 # Tools and kit files go into the first key of every level

@@ -12,11 +12,13 @@ $(TILE_KEYS)/synth: $(KIT_FILES) flow/dof_tile/config.mk flow/sdc/dof_tile_func.
 	$(call stage_key,$(THREADS) reach=$(GATHER_REACH) $(TOOL_VERSIONS))
 
 TILE_ORFS = $(CURDIR)/$(TILE_BUILD)/orfs
+# The flow's two synthesis targets run in order, because under a parallel make's job server the second one
+# started before the first had written its input
 $(TILE_BUILD)/1_synth.v: $(TILE_KEYS)/synth
 	@echo "== $@"
 	rm -rf $(TILE_ORFS)
 	mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/reports
-	YOSYS_MAX_THREADS=$(THREADS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	YOSYS_MAX_THREADS=$(THREADS) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 		DESIGN_CONFIG=$(CURDIR)/flow/dof_tile/config.mk PROJECT_ROOT=$(CURDIR) \
 		TILE_RTL="$(abspath $(TILE_RTL))" GATHER_REACH=$(GATHER_REACH) \
 		WORK_HOME=$(TILE_ORFS) NUM_CORES=$(THREADS) do-yosys-canonicalize do-yosys > $(TILE_BUILD)/logs/1_synth.log 2>&1 \
