@@ -635,3 +635,48 @@ The project's clock report puts the top's registers at 6.13 to 7.02 ns at the
 slow corner (spread 0.89 ns, against 1.48 ns in r8 and a target of about
 0.5 ns), the SRAM clock pins at 5.66 to 6.32 ns and the tiles' registers at
 6.27 to 7.17 ns (u_tile_3 0.63 ns after the top's mean).
+
+Repeat of the clock tree stage
+------------------------------
+
+A clean ``make -j2 signoff`` of commit 6dae640 on another machine and user
+rebuilt the tile and the top's netlist exactly but not r9's top, and failed
+sign-off on two slew pins (below). Two clean runs of the same commit were then
+made on one machine: boxfish_dof-r10 (checkout ``/work/cleanA``) and
+boxfish_dof-r11 (checkout ``/work/x/cleanB``, ``env -i`` with an empty
+``HOME``, run to the global route). Every database of both levels up to the
+top's detailed placement was the same byte for byte, the tile's Liberty views
+and abstract too. The netlists differ only in the source paths of their
+attributes. The clock tree stage printed the same figures in both runs, which
+are also those of the other machine's run::
+
+    clocks: registers from 6.490 to 7.473 ns before balancing, 7.153 to 7.440 ns after, 121 branches delayed by 199 cells
+
+but its databases differed. Dumped as instances and nets, the only differences
+were the orientations of six ``sg13g2_buf_16`` tree buffers (``R0`` against
+``MY``, ``MX`` against ``R180``, at the same locations). Two more sessions of
+the stage on r10's placement, started by hand with another report folder,
+agreed with each other and with neither run (four buffers against r10).
+
+The stage ends with ``optimize_mirroring``, which flips a cell where that does
+not lengthen its nets. The tool keeps its net boxes in a hash map keyed by the
+nets' memory addresses and takes its candidates in that order, sorted by
+length with ties left as they fall. Where two tree buffers share a net, the
+first one flipped decides the second. The addresses move with the lengths of
+the paths and strings that the session allocates before it reads the
+database, so the order, and the flips, follow the checkout's path, the build
+folder and the environment, not the inputs alone. Runs r6 to r8 repeated
+byte for byte, and their sessions' paths and environment are not on record,
+so whether they matched is not known.
+
+The top's clock tree stage now leaves the cells as legalization orients them
+(``mirror_after_tree`` in the top's session). Mirroring after the detailed
+placement stage shortened the top's nets by 0.9% and the pass after the tree
+by another 1.0%, so the tree stage's cells keep the first pass's orientation.
+Two sessions of the changed stage on r10's placement, with different report
+folders, paths and environment, wrote the same clock tree database, and the
+global route stage on each of them wrote the same database again
+(``route: round 1 starts at -1.058 ns``, ``round 3 starts at 0.022 ns`` in
+both). The tile's stages, and the top's stages before the tree, keep the
+mirroring pass. They repeated in every clean run on record (the tile since
+r5), but the hazard is the same and stays listed.
