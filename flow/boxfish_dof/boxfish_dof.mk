@@ -143,15 +143,16 @@ $(BOXFISH_DOF_BUILD)/boxfish_dof.gds: $(BOXFISH_DOF_BUILD)/keys/gds
 	$(call stream_gds,boxfish_dof,$(BOXFISH_DOF_BUILD),$(KIT)/gds/sg13g2_stdcell.gds $(BOXFISH_DOF_SRAM)/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds $(TILE_BUILD)/dof_tile.gds,$(BOXFISH_DOF_SRAM)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $(BOXFISH_DOF_TILE_LEF))
 
 # Parasitics of each corner: the nominal extraction with its capacitance scaled as sign-off scales it
-BOXFISH_DOF_SPEFS = $(foreach corner,slow fast,$(BOXFISH_DOF_BUILD)/boxfish_dof_$(corner).spef)
+BOXFISH_DOF_SPEFS = $(foreach corner,slow typ fast,$(BOXFISH_DOF_BUILD)/boxfish_dof_$(corner).spef)
 $(BOXFISH_DOF_SPEFS): $(BOXFISH_DOF_BUILD)/boxfish_dof_%.spef: $(BOXFISH_DOF_BUILD)/boxfish_dof.spef flow/common/spef_corner.py
 	python3 flow/common/spef_corner.py --nominal $< --corner $* --out $@
 
 # Views of the routed top, one corner a session, each on its corner's parasitics
-$(BOXFISH_DOF_BUILD)/keys/views: $(BOXFISH_DOF_BUILD)/12_final.odb $(BOXFISH_DOF_SPEFS) $(BOXFISH_DOF_FLOW)/views.tcl flow/common/liberty_clock_tree.py \
-    $(BOXFISH_DOF_SHIFT_SDC) stage-key-force
+$(BOXFISH_DOF_BUILD)/keys/views: $(BOXFISH_DOF_BUILD)/12_final.odb $(BOXFISH_DOF_SPEFS) $(BOXFISH_DOF_FLOW)/views.tcl \
+    $(BOXFISH_DOF_FLOW)/liberty.tcl flow/common/liberty_view.py flow/common/liberty_clock_tree.py $(BOXFISH_DOF_TILE_VIEWS) \
+    $(BOXFISH_DOF_FUNC_SDC) $(BOXFISH_DOF_SHIFT_SDC) stage-key-force
 	$(call stage_key,$(THREADS))
-BOXFISH_DOF_VIEWS = $(BOXFISH_DOF_BUILD)/boxfish_dof.lef $(foreach corner,slow fast,$(BOXFISH_DOF_BUILD)/boxfish_dof_$(corner).lib) \
+BOXFISH_DOF_VIEWS = $(BOXFISH_DOF_BUILD)/boxfish_dof.lef $(foreach corner,slow typ fast,$(BOXFISH_DOF_BUILD)/boxfish_dof_$(corner).lib) \
     $(foreach mode,func shift,$(BOXFISH_DOF_BUILD)/boxfish_dof_$(mode).sdc)
 $(BOXFISH_DOF_BUILD)/boxfish_dof.lef: $(BOXFISH_DOF_BUILD)/keys/views
 	$(call run_stage,$(BOXFISH_DOF_FLOW)/views.tcl,$(BOXFISH_DOF_BUILD)/12_final.odb,$@,$(BOXFISH_DOF_STAGE_ENV) CORNER=slow)
@@ -220,7 +221,7 @@ boxfish_dof-report: $(BOXFISH_DOF_BUILD)/timing.txt $(BOXFISH_DOF_BUILD)/placed.
 boxfish_dof-groute: $(BOXFISH_DOF_BUILD)/10_global_route.odb
 # Routed and extracted top with its netlist
 boxfish_dof-route: $(BOXFISH_DOF_BUILD)/12_final.odb
-# Hand-off views of the top: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC
+# Hand-off views of the top: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
 boxfish_dof-views: $(BOXFISH_DOF_VIEWS) $(BOXFISH_DOF_BUILD)/boxfish_dof.gds $(BOXFISH_DOF_BUILD)/boxfish_dof.v $(BOXFISH_DOF_BUILD)/boxfish_dof.spef $(BOXFISH_DOF_SPEFS)
 # Layout picture of the routed top and its congestion map at global route
 boxfish_dof-routed-picture: $(BOXFISH_DOF_BUILD)/routed.png $(BOXFISH_DOF_BUILD)/congestion.png
