@@ -15,7 +15,7 @@ handoff_gather = python3 scripts/handoff/gather.py --level $(1) --build $(2) --s
 
 # Corners of each level's Liberty views
 HANDOFF_CORNERS_dof_tile = slow typ fast
-HANDOFF_CORNERS_boxfish_dof = slow fast
+HANDOFF_CORNERS_boxfish_dof = slow typ fast
 
 # Ports whose Liberty arcs the read-back compares with the routed database
 HANDOFF_INPUTS_dof_tile = col_taps[0] col_taps[149] col_rows[4] col_valid col_sof col_pad cfg_we cfg_addr[0] cfg_wdata[23] rst_n scan_in[1]
@@ -32,10 +32,11 @@ HANDOFF_LIBS_boxfish_dof = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IH
 HANDOFF_MODEL_DRIVE_dof_tile = none
 HANDOFF_MODEL_DRIVE_boxfish_dof = none
 
-# Input checks of each level's timing model: the tile's are timed with the derates, setup at the input slew
-# that its views state
+# Input checks of each level's timing model, timed with the derates and setup at the input slew that its views
+# state
 HANDOFF_MODEL_CHECKS_dof_tile = derated --model-slew 0.4
-HANDOFF_MODEL_CHECKS_boxfish_dof = plain
+HANDOFF_MODEL_CHECKS_boxfish_dof = derated --model-slew 0.4
+
 # Read back one level (level, build folder, report folder)
 handoff_readback = THREADS=$(THREADS) KLAYOUT_PYTHON=$(HANDOFF_KLAYOUT_PYTHON) scripts/handoff/readback.sh \
 	--level $(1) --views $(HANDOFF_FOLDER)/$(1) --database $(2)/12_final.odb --corners "$(HANDOFF_CORNERS_$(1))" \

@@ -102,11 +102,11 @@ files = [
 ]
 corners = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 factors = {"slow": "1.12", "typ": "1", "fast": "0.88"}
-level_corners = ["slow", "typ", "fast"] if level == "dof_tile" else ["slow", "fast"]
+level_corners = ["slow", "typ", "fast"]
 for corner in level_corners:
     files.append((f"{level}_{corner}.lib", build / f"{level}_{corner}.lib",
                   f"timing model at {corners[corner]}, functional mode, write_timing_model by {views} {from_database} "
-                  f"on {level}_{corner}.spef"))
+                  f"on {level}_{corner}.spef, with input checks timed with the derates by flow/common/liberty_view.py"))
 files += [
     (f"{level}.v", build / f"{level}.v",
      "routed netlist without fill and decap cells, written by flow/common/final.tcl with the database"),

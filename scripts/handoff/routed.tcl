@@ -10,21 +10,32 @@ open_report $::env(HANDOFF_REPORT)
 
 # Take each sample input's checks as the view gives them, from an arrival at zero
 # Setup is the data delay less the clock latency plus the register's setup, and hold the reverse.
-# A path to a register under set_max_delay counts too, as in the model, where it becomes a setup arc.
+# A path to a register under set_max_delay counts too. A plain view has it as the model writes it, a setup arc
+# against the capturing clock's latency. A derated view has it as the SDC times it, the period less the slack,
+# because the top's reset is bounded with -ignore_clock_latency.
 # A path delay that ends on a pin blocked by case analysis has no capturing clock, and the model leaves it out.
 # A view whose checks are derated is read with the SDC's derates still set, hold at an ideal input edge and
 # setup at the stated input slew; a plain view without derates at an ideal edge.
 proc input_checks {} {
+    set derated [expr {$::env(HANDOFF_MODEL_CHECKS) eq "derated"}]
+    set period [[sta::find_clock clk_core] period]
     foreach port $::env(HANDOFF_INPUTS) {
         set_input_delay 0.0 -clock clk_core [get_ports $port]
         foreach edge {rise fall} {
             foreach {check side sign} {setup max 1 hold min -1} {
-                set slew [expr {$check eq "setup" && $::env(HANDOFF_MODEL_CHECKS) eq "derated" ? $::env(HANDOFF_MODEL_SLEW) : 0.0}]
+                set slew [expr {$check eq "setup" && $derated ? $::env(HANDOFF_MODEL_SLEW) : 0.0}]
                 set_input_transition $slew [get_ports $port]
                 set value ""
                 foreach path_end [find_timing_paths -${edge}_from [get_ports $port] -path_delay $side] {
                     if {[$path_end is_output_delay] || [$path_end is_unconstrained] || [$path_end target_clk] eq "NULL"} continue
-                    set margin [expr {1e9 * ($sign * ([$path_end data_arrival_time] - [$path_end target_clk_delay]) + [$path_end margin])}]
+                    if {$derated && [$path_end is_path_delay]} {
+                        if {$check ne "setup"} {
+                            error "$port has a minimum path delay, which a view cannot state"
+                        }
+                        set margin [expr {1e9 * ($period - [$path_end data_required_time] + [$path_end data_arrival_time])}]
+                    } else {
+                        set margin [expr {1e9 * ($sign * ([$path_end data_arrival_time] - [$path_end target_clk_delay]) + [$path_end margin])}]
+                    }
                     set value [expr {$value eq "" ? $margin : max($value, $margin)}]
                 }
                 note "db $check $port $edge [figure_text $value]"
