@@ -60,10 +60,14 @@ handoff-check: handoff-files
 	$(call handoff_readback,boxfish_dof,$(HANDOFF_TOP_BUILD),$(HANDOFF_FOLDER)/readback/boxfish_dof) || status=1; \
 	exit $$status
 
-# Read-back of the tile's views with a renamed pin, a shifted insertion delay and other bad inputs, each of which must fail
+# Read-back of the tile's views with a renamed pin, a shifted insertion delay and other bad inputs, and of the top's
+# views with input checks timed without the derates, each of which must fail
 handoff-check-selftest: handoff-files
 	THREADS=$(THREADS) KLAYOUT_PYTHON=$(HANDOFF_KLAYOUT_PYTHON) scripts/handoff/selftest.sh \
-		--views $(HANDOFF_FOLDER)/dof_tile --database $(TILE_BUILD)/12_final.odb --out build/handoff_selftest
+		--views $(HANDOFF_FOLDER)/dof_tile --database $(TILE_BUILD)/12_final.odb \
+		--top-views $(HANDOFF_FOLDER)/boxfish_dof --top-database $(HANDOFF_TOP_BUILD)/12_final.odb \
+		--top-model $(HANDOFF_TOP_BUILD)/boxfish_dof_slow.model.lib --top-checks "$(HANDOFF_MODEL_CHECKS_boxfish_dof)" \
+		--out build/handoff_selftest
 
 # Placed tile database that the slice placement reads alone, and its output, with the slice list written beside it
 SLICES_INPUT ?= $(TILE_BUILD)/5_pdn.odb

@@ -4,10 +4,15 @@
 set -u -o pipefail
 here=$(dirname "$0")
 python_klayout=${KLAYOUT_PYTHON:-python3}
+top_views=""
 while [[ $# -gt 0 ]]; do
     case $1 in
         --views) views=$2 ;;
         --database) database=$2 ;;
+        --top-views) top_views=$2 ;;
+        --top-database) top_database=$2 ;;
+        --top-model) top_model=$2 ;;
+        --top-checks) top_checks=$2 ;;
         --out) folder=$2 ;;
         *) echo "handoff_selftest: unknown option $1"; exit 2 ;;
     esac
@@ -19,10 +24,10 @@ cases=0
 
 # Copy the good views into a case folder, linked and not copied, so that a case replaces a file before editing it
 make_case() {
-    local label=$1
+    local label=$1 source=${2:-$views}
     rm -rf "$folder/$label"
     mkdir -p "$folder/$label"
-    cp -l "$views"/* "$folder/$label/"
+    cp -l "$source"/* "$folder/$label/"
 }
 
 # Put a changed file's new digest into its case's manifest, so that only the intended fault remains
@@ -51,17 +56,23 @@ edit() {
 }
 
 # Read back one case at the slow corner and compare its verdict and exit status with the expected ones
-# A failure may be given as FAIL=TEXT, where TEXT must be part of the reason.
+# A failure may be given as FAIL=TEXT, where TEXT must be part of the reason. The tile's cases take the tile's
+# samples, and a case of another level gives its level and read-back options after the label.
 expect() {
-    local want=${1%%=*} reason="" label=$2
+    local want=${1%%=*} reason="" label=$2 case_level=$level
     [[ $1 == *=* ]] && reason=${1#*=}
     local log=$folder/$label.log
-    "$here/readback.sh" --level "$level" --views "$folder/$label" --database "$database" --corners slow \
-        --inputs "col_taps[0] col_pad rst_n" --outputs "px_data[30] px_valid" --model-drive none --model-checks derated \
-        --model-slew 0.4 --out "$folder/$label.readback" > "$log" 2>&1
+    local options=(--level "$level" --database "$database" --inputs "col_taps[0] col_pad rst_n"
+        --outputs "px_data[30] px_valid" --model-drive none --model-checks derated --model-slew 0.4)
+    if [[ $# -gt 2 ]]; then
+        case_level=$3
+        options=(--level "${@:3}")
+    fi
+    "$here/readback.sh" "${options[@]}" --views "$folder/$label" --corners slow --out "$folder/$label.readback" \
+        > "$log" 2>&1
     local status=$?
     local verdict
-    verdict=$(grep -E "^readback $level: (PASS|FAIL)" "$log" | tail -1)
+    verdict=$(grep -E "^readback $case_level: (PASS|FAIL)" "$log" | tail -1)
     cases=$((cases + 1))
     if [[ $want == PASS && $status == 0 && $verdict == *": PASS" ]] \
         || [[ $want == FAIL && $status != 0 && $verdict == *": FAIL "*"$reason"* ]]; then
@@ -177,6 +188,55 @@ expect "FAIL=differs from its manifest entry" manifest_stale
 make_case netlist_missing
 rm "$folder/netlist_missing/$level.pg.v"
 expect "FAIL=missing" netlist_missing
+
+# Hand off the top's slow Liberty with the timing model's own input checks, timed without the derates at an ideal
+# edge, in place of the derated ones
+if [[ -n $top_views ]]; then
+    top=$(basename "$top_views")
+    read -r -a top_check_options <<< "$top_checks"
+    if [[ ${#top_check_options[@]} != 3 || ${top_check_options[0]} != derated || ${top_check_options[1]} != --model-slew ]]; then
+        echo "handoff_selftest: FAIL the top's checks are given as '$top_checks', not 'derated --model-slew SLEW'"
+        exit 1
+    fi
+    make_case top_underated "$top_views"
+    rm "$folder/top_underated/${top}_slow.lib"
+    python3 - "$here/../../flow/common" "$top_model" "$top_views/${top}_slow.lib" "$folder/top_underated.checks" <<'EOF' \
+        || { echo "handoff_selftest: FAIL no checks taken from $top_model"; exit 1; }
+import pathlib, sys
+sys.path.insert(0, sys.argv[1])
+from liberty_view import CHECKS, PIN, TIMING, TYPE, VALUE, block_end
+view = pathlib.Path(sys.argv[3]).read_text()
+stated = {pin[1] for pin in PIN.finditer(view) if "max_transition" in view[pin.start():block_end(view, pin.start())]}
+text = pathlib.Path(sys.argv[2]).read_text()
+lines = []
+for pin in PIN.finditer(text):
+    block = text[pin.start():block_end(text, pin.start())]
+    if pin[1] not in stated:
+        continue
+    values = {}
+    for timing in TIMING.finditer(block):
+        group = block[timing.start():block_end(block, timing.start())]
+        check = CHECKS.get(TYPE.search(group)[1])
+        if check:
+            for found in VALUE.finditer(group):
+                values[(check, found[1])] = float(found[3])
+    for check in ("setup", "hold"):
+        for edge in ("rise", "fall"):
+            value = values.get((check, edge))
+            lines.append(f"{pin[1]} {check} {edge} " + ("none" if value is None else f"{value:.5f}"))
+if all(line.endswith(" none") for line in lines):
+    sys.exit(f"handoff_selftest: {sys.argv[2]} has no input check")
+pathlib.Path(sys.argv[4]).write_text("\n".join(lines) + "\n")
+print(f"handoff_selftest: {len(lines) // 4} inputs' checks taken from {sys.argv[2]}")
+EOF
+    python3 "$here/../../flow/common/liberty_view.py" --model "$top_model" --checks "$folder/top_underated.checks" \
+        --input-slew "${top_check_options[2]}" --out "$folder/top_underated/${top}_slow.lib" \
+        || { echo "handoff_selftest: FAIL no underated view written"; exit 1; }
+    reseal "$folder/top_underated" ${top}_slow.lib
+    expect "FAIL=slow hold l0_data[0]" top_underated "$top" --database "$top_database" \
+        --inputs "l0_data[0] l3_sof rst_n scan_in[11]" --outputs "o_valid scan_out[0]" --model-drive none \
+        --model-checks "${top_check_options[@]}"
+fi
 
 if [[ $wrong != 0 ]]; then
     echo "handoff_selftest: FAIL $wrong of $cases cases gave the wrong verdict"
