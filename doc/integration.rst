@@ -171,8 +171,10 @@ The Liberty views carry the insertion delay as the clock tree path of
 ``clk_core``, which a clock tree tool can use to balance the pin. In the views
 of release 1.0 it runs from 5.56 to 6.97 ns at the slow corner and from 2.58
 to 3.27 ns at the fast corner (rising edge, minimum to maximum, run
-boxfish_dof-r5). The views are timed without derates and count the SDC's
-driving cell (``sg13g2_buf_2``) into every input arc.
+boxfish_dof-r5). Those views were timed without derates and counted the
+SDC's driving cell (``sg13g2_buf_2``) into every input arc. The views of the
+main line leave the driving cell out, and their input checks carry the derates
+(section Views).
 
 Every port budget of the block but the reset's is counted from the mean clock
 arrival at its registers, not from the clock pin. Balance your tree so that the edge at the
@@ -184,14 +186,17 @@ sign-off's limit of 0.5 ns, and its setup and hold figures include this
 spread.
 
 On the main line's signed-off run boxfish_dof-r9 the top's registers arrive
-from 6.13 to 7.02 ns (mean 6.54 ns) at the slow corner and from 2.66 to
-3.10 ns (mean 2.86 ns) at the fast corner, from the project's clock report
-without derates, and the 341 port registers lie within 0.473 ns of the mean
-at the slow corner, within the limit. The views of that run state the clock
-tree paths of ``clk_core`` with the latency inside the tiles: 5.00 to 6.36 ns
-at the slow corner and 2.28 to 2.97 ns at the fast corner (rise, earliest to
-latest). The timing model alone wrote 2.02 ns as the fast corner's latest,
-the arrival at one tile's clock pin (run record *Hand-off views*).
+from 6.13 to 7.02 ns (mean 6.54 ns) at the slow corner and from 2.66 to 3.10 ns
+(mean 2.86 ns) at the fast corner, from the project's clock report without
+derates, and the 341 port registers lie within 0.473 ns of the mean at the slow
+corner, within the limit. The views of that run state the clock tree paths of
+``clk_core`` with the latency inside the tiles: 5.00 to 6.36 ns at the slow
+corner and 2.28 to 2.97 ns at the fast corner (rise, earliest to latest). The
+timing model alone wrote 2.02 ns as the fast corner's latest, the arrival at
+one tile's clock pin (run record *Hand-off views*). The views written on the
+routed top of commit 6dae640 before its repair stage give 5.00 to 6.32 ns at
+the slow corner, 3.27 to 4.12 ns at the typical corner and 2.32 to 2.90 ns at
+the fast corner, on the same terms.
 
 Port budgets
 ------------
@@ -228,6 +233,19 @@ long.
 
 The reset pin is timed from the clock edge itself. Its wire to the two
 synchronizer stages is held to 5 ns, and it has no hold check.
+
+The Liberty views state the reset's constraint in the same terms. ``rst_n``
+reaches only the asynchronous reset pins of the two synchronizer stages, so its
+one check is their recovery check under the 5 ns bound. The views give it as a
+setup arc of ``rst_n`` against ``clk_core`` whose value is the clock period
+less the slack that the block's SDC leaves from an arrival at the clock edge,
+which is the wire delay plus the recovery time plus 5 ns. Your tool then lets
+the reset arrive up to 4.46 ns after the clock edge at the pin at the slow
+corner (setup 5.54 ns), as the block's own sign-off does (routed top of commit
+6dae640 before its repair stage). There is no hold arc. The value holds for the
+10 ns period only. The timing model alone writes the recovery check against the
+synchronizer's clock latency (-5.60 ns), which would let the reset arrive up to
+15.6 ns after the edge.
 
 Reset
 -----
@@ -270,16 +288,52 @@ boxfish_dof-r4). The capture cycle, with ``test_mode`` high and ``scan_en``
 low, has no mode of its own. Its data paths are those of ``func``, but the
 reset path through the synchronizer bypass is not timed.
 
+Time the shift mode with the functional Liberty views. They are written with
+``scan_en`` held at 0, but the scan data checks of the kit's scan flops do not
+depend on ``scan_en``, and the paths from ``scan_in`` to the first flop of each
+chain and from its last flop to ``scan_out`` are the same in both modes. So
+every ``scan_in`` pin carries setup and hold arcs and every ``scan_out`` pin a
+clock-to-output arc at each corner. Timing models written by the views script
+with the shift constraints on the same database gave the same setup and hold
+on every ``scan_in`` pin and every other input to the last digit at the slow
+and fast corners, clock-to-output arcs within 0.3 ps and no arc on ``rst_n``
+(routed top of commit 6dae640 before its repair stage). These constraints do
+not depend on the period, so the functional views serve your 40 ns shift
+clock, and the hold arcs of the fast view time shift hold at the fast corner.
+
+================  =====  ==============  ==============
+pin               check  slow            fast
+================  =====  ==============  ==============
+``scan_in[0]``    setup  -4.153, -4.211  -2.002, -2.027
+``scan_in[0]``    hold   5.008, 5.091    2.407, 2.435
+``scan_in[11]``   setup  -2.285, -2.261  -1.017, -1.001
+``scan_in[11]``   hold   3.586, 3.611    1.653, 1.671
+``scan_out[0]``   clock  6.873, 6.762    3.063, 3.026
+================  =====  ==============  ==============
+
+The first figure of each pair is for a rising and the second for a falling
+edge, in ns. ``scan_in[0]`` feeds a chain of the top and ``scan_in[11]`` one of
+``u_tile_3``, and the clock-to-output is taken at 10 fF. Constrain these
+yourself:
+
+* the shift clock of 40 ns on ``clk_core`` and the budgets of the scan ports at
+  that period,
+* ``scan_en`` and ``test_mode``, which have no arcs in the views. Hold them
+  static in each mode (0 in ``func``, 1 in ``shift``) by case analysis, and
+  change them only while ``clk_core`` is stopped, because no view times them,
+* ``rst_n`` high through the shift, because the views time it for ``func``
+  only.
+
 Views
 -----
 
 ``make handoff`` collects the views of each level under
 ``build/handoff/<level>/``, with a manifest of the files. For the top they are
 the GDS, which contains the layouts of the tiles and the SRAM macros, the LEF
-abstract, Liberty timing models at the slow and fast corners, the netlist, the
-SPEF and the SDC of each mode (``func`` and ``shift``). The tile's views add a
-Liberty model at the typical corner. The netlists and SPEF of both levels
-serve flat timing and gate-level simulation.
+abstract, Liberty timing models of the ``func`` mode at the slow, typical and
+fast corners, the netlist, the SPEF and the SDC of each mode (``func`` and
+``shift``). The tile's views are the same. The netlists and SPEF of both
+levels serve flat timing and gate-level simulation.
 
 The SPEF comes once at the extraction's one nominal corner (``<level>.spef``)
 and once for each Liberty corner (``<level>_slow.spef`` and so on). A corner's
@@ -289,6 +343,43 @@ sign-off scales the nominal extraction; resistances are not scaled. Each
 Liberty model is written in a session of its own with only its corner loaded,
 on that corner's SPEF, and without the SDC's driving cell on the inputs, so a
 chip flow adds its own driver once. The SDC views keep the driving cell.
+
+Each input's setup and hold constraints in the Liberty views are timed as the
+block's sign-off times them, with the constraints' 5% derates inside the block.
+Hold is taken at an ideal input edge and setup at an input slew of 0.4 ns, and
+each input states 0.4 ns as its ``max_transition``. Hold every net into the
+block to that slew. An ``sg13g2_buf_2`` at the pin gives at most 0.22 ns on the
+layer inputs at the slow corner (median 0.08 ns), because the block's own wire
+from a pin to its first cell is up to about 360 um long. That leaves about 60
+fF for your wire. The wires behind the scan inputs are up to 880 um long and
+take an ``sg13g2_buf_2`` to 0.57 ns, so drive ``scan_in`` with an
+``sg13g2_buf_4`` (0.30 ns) or larger (routed top of commit 6dae640 before its
+repair stage). The clock-to-output arcs and the clock tree path of ``clk_core``
+are written without derates, because your flow derates a macro's arcs itself.
+The reset's arc follows its constraint in the SDC (section Port budgets).
+
+The timing model alone leaves out the derates and takes an ideal edge. On the
+routed top of commit 6dae640 before its repair stage its constraints and the
+views' were, in ns (rise, fall):
+
+===============  =====  ======  ==============  ==============
+pin              check  corner  timing model    view
+===============  =====  ======  ==============  ==============
+``l0_data[0]``   setup  slow    -2.972, -2.371  -2.367, -1.744
+``l0_data[0]``   hold   slow    4.147, 4.090    4.490, 4.437
+``l2_data[24]``  setup  slow    -2.585, -2.411  -1.927, -1.721
+``l2_data[24]``  hold   slow    4.222, 4.204    4.610, 4.593
+``scan_in[0]``   setup  slow    -4.626, -4.680  -4.153, -4.211
+``scan_in[0]``   hold   slow    4.706, 4.791    5.008, 5.091
+``l0_data[0]``   setup  fast    -1.609, -1.388  -1.326, -1.101
+``l0_data[0]``   hold   fast    1.958, 1.996    2.114, 2.151
+``rst_n``        setup  slow    -5.604          5.542
+===============  =====  ======  ==============  ==============
+
+Over the 148 inputs with checks, the reset apart, the views' setup constraints
+are 0.37 to 0.70 ns and their hold constraints 0.21 to 0.41 ns larger than
+the model's at the slow corner, and 0.18 to 0.35 ns and 0.10 to 0.18 ns at
+the fast corner.
 
 Sign-off status
 ---------------
@@ -314,10 +405,12 @@ the slow corner) at every corner in both modes, passes antenna, DRC and LVS,
 and passes the project's flat timing across both levels (+0.147 ns setup,
 +0.015 ns hold).
 
-The block's own Liberty views are written as the timing model gives them:
-without the constraints' 5% derates inside the block and with setup and hold
-constraints taken at an ideal input edge. The tile's views, inside the block,
-carry both since run r9, because on one tile input of run boxfish_dof-r8 the
-view written without them was 0.33 ns optimistic against flat timing (record
-*Top closure*). Keep margin on the block's input setup arcs at the slow corner
-and keep the input slew low.
+The block's own Liberty views carry the constraints' 5% derates in their input
+checks and state an input slew of 0.4 ns, as the tile's views inside the block
+do since run r9 (section Views). On the routed top of commit 6dae640 before its
+repair stage this adds 0.37 to 0.70 ns to the setup constraints and 0.21 to
+0.41 ns to the hold constraints at the slow corner, against the timing model
+alone, and the timing figures of these views agree with that database within 2
+ps at all three corners. The views have not yet been handed off and read back
+by ``make handoff`` from a signed-off database of the main line (run record
+*Hand-off views*, section *Top views with derated input checks*).

@@ -201,6 +201,87 @@ The manifests name runs dof_tile-r9 and boxfish_dof-r9.
   eleventh (nominal SPEF under the slow name) failed as it should on 14
   figures, first the hold of ``col_pad`` (17.2 ps).
 
+Top views with derated input checks
+-----------------------------------
+
+The top's Liberty views were the timing model's own, at the slow and fast
+corners, with input checks taken without the constraints' 5% derates and at an
+ideal input edge, and the integration notes asked for margin on them. They are
+now written as the tile's are (commit e3b3c5a). Each corner (slow, typical and
+fast) has a session of its own on its corner's SPEF. The model is written
+first, each input's hold is timed with the derates at an ideal edge and its
+setup at an input slew of 0.4 ns, and ``flow/common/liberty_view.py`` puts
+these in place of the model's constraints and states 0.4 ns as every input's
+``max_transition``. The clock tree paths keep the tiles' insertion and are
+measured after the checks, because that step drops the derates.
+
+``rst_n`` is given the constraint of its SDC. The model wrote a recovery check
+against the synchronizer's clock latency, while the SDC bounds the wire with
+``set_max_delay 5.0 -ignore_clock_latency`` and skips hold, so the view's setup
+arc is the period less the slack from an arrival at the clock edge, and it has
+no hold arc. The read-back takes the top at all three corners with
+``--model-checks derated --model-slew 0.4`` and reads a path under
+``set_max_delay`` in a derated view as the SDC times it (commit b79442b). A
+twelfth self-test case, ``top_underated``, hands off the top's slow Liberty with
+the model's own check constraints in place of the derated ones and must fail
+on the hold of ``l0_data[0]`` (commit 93a7793).
+
+The clean run of commit 6dae640 that was to give the routed top was stopped in
+its repair stage, so ``make boxfish_dof-views``, ``make handoff`` and ``make
+handoff-check-selftest`` have not run on these commits. The figures below come
+from that run's routed database after antenna repair (``11_antenna.odb``),
+extracted as the final stage extracts it and scaled to each corner by
+``spef_corner.py``, with the tile's views of the same run, all outside the
+build folder. The views script wrote the three Liberty views, the LEF and both
+SDC views on it, and the read-back's sessions ``abstract.tcl`` and
+``routed.tcl`` were run by hand at each corner on nine inputs and eight
+outputs.
+
+===================================  ======================  ======================
+slow corner, rise and fall, ns       timing model            view
+===================================  ======================  ======================
+setup ``l0_data[0]``                 -2.972, -2.371          -2.367, -1.744
+hold ``l0_data[0]``                  4.147, 4.090            4.490, 4.437
+setup ``rst_n`` (rise only)          -5.604                  5.542
+setup, change on 148 inputs                                  +0.37 to +0.70
+hold, change on 148 inputs                                   +0.21 to +0.41
+===================================  ======================  ======================
+
+The by-hand read-back compared 159 figures at the three corners with a largest
+difference of 1.96 ps (clock-to-output of ``o_data[29]``), and the input
+checks and insertion delays agreed to the last digit::
+
+    slow  setup rst_n            rise    5.54218    5.54218     0.00
+    slow  hold l0_data[0]        fall    4.43669    4.43669     0.00
+    slow  insertion max          rise    6.31626    6.31626     0.00
+    typ   setup rst_n            rise    5.35360    5.35360     0.00
+    fast  hold l0_data[0]        rise    2.11428    2.11428     0.00
+    fast  insertion max          rise    2.90314    2.90314     0.00
+
+The ``top_underated`` Liberty, written by the self-test's own steps from that
+database's slow model, differs from the good view in its check values alone.
+Read back by the same sessions at the slow corner, it gave 33 of its figures
+over the 10 ps tolerance, first::
+
+    slow  hold l0_data[0]        fall    4.08987    4.43669  -346.82  over
+
+The tile's eleven cases, run with a stand-in for ``readback.sh`` that records
+its options, pass the same options as before.
+
+With the SDC's ``sg13g2_buf_2`` on every input, the slew at the layer pins of
+that database is 0.08 ns in the median and at most 0.22 ns (``l2_data[24]``,
+357 um of wire to its first cell) at the slow corner, which sets the stated
+0.4 ns. The scan inputs reach 0.57 ns (``scan_in[6]``, 880 um), 0.30 ns with an
+``sg13g2_buf_4``. Shift-mode models written by the same script with the shift
+constraints gave every input check of the functional views but the reset's
+to the last digit at the slow and fast corners, and clock-to-output arcs within
+0.3 ps, so no shift view is handed off (integration notes, section Test).
+
+Not run: the read-back's netlist, GDS and manifest steps and the whole
+self-test on the new views, and the views on a final database. The read-back
+bullets below that call the top's views underated and its typical corner
+unwritten describe the views before commit e3b3c5a.
+
 What the read-back leaves out
 -----------------------------
 
