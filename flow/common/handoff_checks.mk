@@ -67,7 +67,7 @@ handoff-check-selftest: handoff-files
 		--views $(HANDOFF_FOLDER)/dof_tile --database $(TILE_BUILD)/12_final.odb \
 		--top-views $(HANDOFF_FOLDER)/boxfish_dof --top-database $(HANDOFF_TOP_BUILD)/12_final.odb \
 		--top-model $(HANDOFF_TOP_BUILD)/boxfish_dof_slow.model.lib --top-checks "$(HANDOFF_MODEL_CHECKS_boxfish_dof)" \
-		--out build/handoff_selftest
+		--top-libs "$(HANDOFF_LIBS_boxfish_dof)" --out build/handoff_selftest
 
 # Placed tile database that the slice placement reads alone, and its output, with the slice list written beside it
 SLICES_INPUT ?= $(TILE_BUILD)/5_pdn.odb

@@ -13,6 +13,7 @@ while [[ $# -gt 0 ]]; do
         --top-database) top_database=$2 ;;
         --top-model) top_model=$2 ;;
         --top-checks) top_checks=$2 ;;
+        --top-libs) top_libs=$2 ;;
         --out) folder=$2 ;;
         *) echo "handoff_selftest: unknown option $1"; exit 2 ;;
     esac
@@ -233,7 +234,7 @@ EOF
         --input-slew "${top_check_options[2]}" --out "$folder/top_underated/${top}_slow.lib" \
         || { echo "handoff_selftest: FAIL no underated view written"; exit 1; }
     reseal "$folder/top_underated" ${top}_slow.lib
-    expect "FAIL=slow hold l0_data[0]" top_underated "$top" --database "$top_database" \
+    expect "FAIL=slow hold l0_data[0]" top_underated "$top" --database "$top_database" --libs "$top_libs" \
         --inputs "l0_data[0] l3_sof rst_n scan_in[11]" --outputs "o_valid scan_out[0]" --model-drive none \
         --model-checks "${top_check_options[@]}"
 fi
