@@ -231,11 +231,14 @@ its repair stage, so ``make boxfish_dof-views``, ``make handoff`` and ``make
 handoff-check-selftest`` have not run on these commits. The figures below come
 from that run's routed database after antenna repair (``11_antenna.odb``),
 extracted as the final stage extracts it and scaled to each corner by
-``spef_corner.py``, with the tile's views of the same run, all outside the
-build folder. The views script wrote the three Liberty views, the LEF and both
-SDC views on it, and the read-back's sessions ``abstract.tcl`` and
-``routed.tcl`` were run by hand at each corner on nine inputs and eight
-outputs.
+``spef_corner.py``, all outside the build folder. The views script wrote the
+three Liberty views, the LEF and both SDC views on it, on the tile's views of
+the same run. A netlist, a power-aware netlist, a DEF and the GDS were written
+from the same database, and with the tile's views of that run (SDC views
+written by the tile's views script, power-aware netlist from its sign-off)
+they made two hand-off folders with manifests of their own. ``readback.sh`` and
+``selftest.sh`` then ran on these with the options of ``make handoff`` and
+``make handoff-check-selftest``.
 
 ===================================  ======================  ======================
 slow corner, rise and fall, ns       timing model            view
@@ -247,26 +250,29 @@ setup, change on 148 inputs                                  +0.37 to +0.70
 hold, change on 148 inputs                                   +0.21 to +0.41
 ===================================  ======================  ======================
 
-The by-hand read-back compared 159 figures at the three corners with a largest
-difference of 1.96 ps (clock-to-output of ``o_data[29]``), and the input
-checks and insertion delays agreed to the last digit::
+The top's read-back **passed** at the three corners, with 147 figures within
+1.96 ps (the clock-to-output of ``o_data[29]``). The input checks and insertion
+delays agree to the last digit::
 
-    slow  setup rst_n            rise    5.54218    5.54218     0.00
-    slow  hold l0_data[0]        fall    4.43669    4.43669     0.00
-    slow  insertion max          rise    6.31626    6.31626     0.00
-    typ   setup rst_n            rise    5.35360    5.35360     0.00
-    fast  hold l0_data[0]        rise    2.11428    2.11428     0.00
-    fast  insertion max          rise    2.90314    2.90314     0.00
+    slow   setup rst_n rise                       5.54218     5.54218     0.00
+    slow   hold l0_data[0] fall                   4.43669     4.43669     0.00
+    slow   insertion max rise                     6.31626     6.31626     0.00
+    typ    setup rst_n rise                       5.35360     5.35360     0.00
+    fast   hold l0_data[0] fall                   2.15145     2.15145     0.00
+    fast   insertion max rise                     2.90314     2.90314     0.00
+    readback boxfish_dof: 147 figures compared, largest difference 1.96 ps
+    readback boxfish_dof: PASS
 
-The ``top_underated`` Liberty, written by the self-test's own steps from that
-database's slow model, differs from the good view in its check values alone.
-Read back by the same sessions at the slow corner, it gave 33 of its figures
-over the 10 ps tolerance, first::
+The self-test **passed** its 12 cases. The tile's eleven gave the same verdicts
+and reasons as before, and the new case failed on its check values::
 
-    slow  hold l0_data[0]        fall    4.08987    4.43669  -346.82  over
+    handoff_selftest: top_underated ok (readback boxfish_dof: FAIL 13 problems,
+        first slow hold l0_data[0] fall: Liberty 4.08987 ns, database 4.43669 ns)
+    handoff_selftest: PASS, 12 cases
 
-The tile's eleven cases, run with a stand-in for ``readback.sh`` that records
-its options, pass the same options as before.
+Its first run failed for another reason, because the case read the netlists
+without the tile's and the SRAM's views. The case now takes the top's
+libraries (commit c21d5ae).
 
 With the SDC's ``sg13g2_buf_2`` on every input, the slew at the layer pins of
 that database is 0.08 ns in the median and at most 0.22 ns (``l2_data[24]``,
@@ -277,8 +283,8 @@ constraints gave every input check of the functional views but the reset's
 to the last digit at the slow and fast corners, and clock-to-output arcs within
 0.3 ps, so no shift view is handed off (integration notes, section Test).
 
-Not run: the read-back's netlist, GDS and manifest steps and the whole
-self-test on the new views, and the views on a final database. The read-back
+Not run: the make targets, the gathering of the views with their sign-off
+verdicts, and the views on a final database of the main line. The read-back
 bullets below that call the top's views underated and its typical corner
 unwritten describe the views before commit e3b3c5a.
 
