@@ -44,3 +44,6 @@ dof_tile-r8,2026-12-25,dof_tile,sign-off,3,42837,679155,66.6,0.147,0.000,0.028,0
 boxfish_dof-r8,2026-12-25,boxfish_dof,sign-off,3,36822,745996,58.6,0.021,0.000,0.026,0,0,"clean make -j2 signoff of commit ed130e9 on dof_tile-r8's views; clock tree and global route databases byte for byte those of r6 and r7; second repair round at global route routed afresh after GRT-0228; repair stage in 6 rounds moved 129, 4 and 3 clock branches; SIGNOFF FAIL on the port register skew only (0.707 ns at slow, 66 of 340 port registers early, the layer 0 skid head registers); setup, hold, every electrical item, antenna, DRC and LVS pass"
 dof_tile-r9,2026-12-25,dof_tile,sign-off,3,42837,679155,66.6,0.147,0.000,0.028,0,0,"clean make -j2 signoff of commit eb0ffce from a fresh clone with an empty build folder; same layout figures as dof_tile-r5 to r8; SIGNOFF PASS (28 passed); Liberty views with the input checks timed with the derates, setup at a stated input slew of 0.4 ns"
 boxfish_dof-r9,2026-12-26,boxfish_dof,sign-off,3,37495,749897,58.6,0.058,0.000,0.015,0,0,"clean make -j2 signoff of commit eb0ffce on dof_tile-r9's views (tile inputs held to 0.4 ns); global route 0 overflow; repair stage in 7 rounds moved 59, 25 and 23 late clock branches and delayed 31, 19 and 11 early ones (122 delay cells); SIGNOFF PASS (30 passed); port register skew 0.473 ns at slow (limit 0.5); every own check passes, flat timing +0.147 ns"
+dof_tile-r10,2026-12-26,dof_tile,sign-off,3,42837,679155,66.6,0.147,0.000,0.028,0,0,"clean make -j2 signoff of commit 6dae640 in a fresh clone; every database and view of the tile the same byte for byte in runs r11, r12 and r13; SIGNOFF PASS (29 passed)"
+boxfish_dof-r10,2026-12-26,boxfish_dof,repair,3,35795,724094,58.5,-1.483,-3.070,-0.125,0,,"clean make -j2 signoff of commit 6dae640 in a fresh clone; databases the same as r11 up to detailed placement; clock tree database differs from r11 in the orientation of six tree buffers (optimize_mirroring); global route ended at +0.106 ns setup and -0.345 ns hold; repair stage began at the figures given and stopped with a segmentation fault in the incremental global route of its second round; the own checks' make started the stage again, which was stopped; not signed off"
+boxfish_dof-r11,2026-12-26,boxfish_dof,global route,3,,,,,,,,,"clean make -j2 of commit 6dae640 to global route in a second clone at another path, under env -i with an empty HOME; same databases as r10 up to detailed placement, clock tree database differs from r10 (six tree buffers flipped); stopped in global route"
