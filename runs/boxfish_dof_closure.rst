@@ -680,3 +680,52 @@ global route stage on each of them wrote the same database again
 both). The tile's stages, and the top's stages before the tree, keep the
 mirroring pass. They repeated in every clean run on record (the tile since
 r5), but the hazard is the same and stays listed.
+
+Clean runs boxfish_dof-r12 and r13
+----------------------------------
+
+Commit 2c100b6 carries three changes besides the clock tree stage above.
+
+*test_mode.* Sign-off of the other machine's run failed on
+``u_tile_1/test_mode`` at 0.433 ns against the tile's stated 0.4 ns. The top's
+sessions hold ``test_mode`` at 0 by case analysis, and the resizer skips every
+net whose driver is constant, so no ``repair_design`` of the flow had ever
+buffered that net across the die. It was left with what the repair stage's
+long-net step gave it. Every slew and load repair now releases the case
+analysis around ``repair_design`` and sets it again after
+(``repair_design_free`` in ``flow/common/test_free.tcl``).
+
+*Margin.* The same run left a line buffer's ``A_DIN[31]`` at 0.602 ns against
+its 0.595 ns limit after the repair stage's last round, which only sign-off
+judges. The top now repairs slew and capacitance to 10% inside the limits
+(``repair_slew_margin``).
+
+*Synthesis.* Under ``make -j2`` the tile's two synthesis steps, given to the
+flow's make on one command line, once ran at once and the second found no
+input. They now run in order.
+
+``make -j2 signoff`` of 2c100b6 ran from fresh clones in ``/work/cleanT``
+(r12) and, under ``env -i`` with an empty ``HOME``, in ``/work/x/y/cleanU``
+(r13), both with empty build folders, the second started 2.4 hours after the
+first. Every database of both levels, the tile's views and the top's stages
+up to the antenna stage, compared so far, is the same in both runs; the
+tile's databases are also those of r10 and r11. The clock tree stage printed
+the same line as r10 and r11. Global route ended at -0.009 ns setup and
+-0.061 ns hold, without overflow. The repair stage stopped after its fifth
+round, which gained nothing:
+
+=============================  ==========  ==========  ==========  ==========  ==========  ==========
+figure (flow)                  before      round 1     round 2     round 3     round 4     round 5
+=============================  ==========  ==========  ==========  ==========  ==========  ==========
+slew pins, slow / fast         403 / 48    75 / 18     11 / 0      3 / 1       0 / 0       0 / 0
+capacitance pins, slow         95          19          0           0           0           0
+setup                          -0.514 ns   -4.972 ns   -0.257 ns   -0.205 ns   -0.075 ns   -0.089 ns
+hold (fast corner)             -0.123 ns   -0.086 ns   -0.024 ns   -0.005 ns   +0.018 ns   +0.018 ns
+=============================  ==========  ==========  ==========  ==========  ==========  ==========
+
+The first round's -4.972 ns is one net that its new route took over 0.5 pF
+(an ``sg13g2_o21ai_1`` at 8.2 ns of slew), which the second round buffered.
+The one path left failing in the flow starts at ``scan_en``, which the flow
+leaves free and sign-off holds. The clock step changed 116, 17 and 5 clock
+branches in the first three rounds, 96 delay cells ahead of early branches in
+all. The routing and antenna passes took 95 of the stage's 105 minutes.
