@@ -729,3 +729,30 @@ The one path left failing in the flow starts at ``scan_en``, which the flow
 leaves free and sign-off holds. The clock step changed 116, 17 and 5 clock
 branches in the first three rounds, 96 delay cells ahead of early branches in
 all. The routing and antenna passes took 95 of the stage's 105 minutes.
+
+Sign-off of r12 ended ``SIGNOFF PASS boxfish_dof: 31 passed``, the record
+check included. Both slew pins of the other machine's run are gone
+(electrical 19 of 19 items pass):
+
+=============================  ===================  ===================
+figure (sign-off)              boxfish_dof-r9       boxfish_dof-r12
+=============================  ===================  ===================
+setup, ``func`` slow           +0.058 ns            +0.024 ns
+hold, fast                     +0.015 ns            +0.036 ns
+port register skew, slow       0.473 ns             0.427 ns
+clock slew at the registers    102 ps               105 ps
+cells (logic)                  37,495 (21,060)      37,003 (21,060)
+power on the workload, typ     181.8 mW             181.9 mW
+IR drop (VDD)                  0.107%               0.108%
+DRC, LVS, antenna              0, clean, pass       0, clean, pass
+=============================  ===================  ===================
+
+The worst setup path runs from ``g_layer[3].u_skid.head_q[32]`` to
+``u_decoder.g_layer[2].take_q[1]``. Every own check passed: flat timing in
+``func`` +0.024 ns setup and +0.066 ns hold at the slow corner and +0.028 ns
+hold at the fast corner, summed IR, the slices, the scan shift of both levels,
+the four-state reset and TopMetal2 spacing. The project's clock report puts the
+top's registers at 6.14 to 7.20 ns at the slow corner, a spread of 1.06 ns
+(0.89 ns in r9), with a mean of 6.56 ns and 2.87 ns at the fast corner. The
+whole ``make -j2 signoff`` took 5 hours 7 minutes beside r10, r13, two stage
+sessions and a CI run.

@@ -288,6 +288,31 @@ verdicts, and the views on a final database of the main line. The read-back
 bullets below that call the top's views underated and its typical corner
 unwritten describe the views before commit e3b3c5a.
 
+Run r12
+-------
+
+``make boxfish_dof-views``, ``make handoff`` and ``make
+handoff-check-selftest`` at commit 2119293 ran on a copy of the build and
+sign-off folders of the clean run r12 (commit 2c100b6), whose stages those
+commits do not change. The views stage alone ran, and the fast view's session
+printed::
+
+    liberty_view: build/boxfish_dof/boxfish_dof_fast.lib: 593 check constraints timed with derates, 151 inputs held to 0.4 ns
+
+Both read-backs **passed**, the tile with 186 figures within 2.50 ps and the
+top at three corners with 147 figures within 1.95 ps, and the self-test passed
+its 12 cases, the top's case failing as it must::
+
+    readback boxfish_dof: 147 figures compared, largest difference 1.95 ps
+    readback boxfish_dof: PASS
+    handoff_selftest: top_underated ok (readback boxfish_dof: FAIL 13 problems,
+        first slow hold l0_data[0] fall: Liberty 4.21003 ns, database 4.56084 ns)
+    handoff_selftest: PASS, 12 cases
+
+The manifests of this read-back name runs dof_tile-r10 and boxfish_dof-r11,
+the last rows of the runs table when they were written, not r12. The
+integration notes still give the view figures of r10's database before repair.
+
 What the read-back leaves out
 -----------------------------
 
