@@ -707,8 +707,8 @@ input. They now run in order.
 ``make -j2 signoff`` of 2c100b6 ran from fresh clones in ``/work/cleanT``
 (r12) and, under ``env -i`` with an empty ``HOME``, in ``/work/x/y/cleanU``
 (r13), both with empty build folders, the second started 2.4 hours after the
-first. Every database of both levels, the tile's views and the top's stages
-up to the antenna stage, compared so far, is the same in both runs; the
+first. Every database of both levels, the tile's views and the top's final
+database after its repair stage included, is the same in both runs; the
 tile's databases are also those of r10 and r11. The clock tree stage printed
 the same line as r10 and r11. Global route ended at -0.009 ns setup and
 -0.061 ns hold, without overflow. The repair stage stopped after its fifth
