@@ -315,9 +315,31 @@ run dof_tile-r12).
 
 A tree built with smaller leaf buffers and without the delay buffers above the
 gates would address the first two, and together they take about 11.7 of the
-tile's 12.51 mW of clock power. The saving of such a tree was not estimated.
-The tile's 42 gates and its RTL stay as they are, and the tile's tree has not
-been changed.
+tile's 12.51 mW of clock power. The tile's 42 gates and its RTL stay as they
+are.
+
+Target for the tile's tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Set before the tile's tree was changed, against runs dof_tile-r12 and
+dof_tile-r14 (the release 1.1 run, which wrote r12's databases again):
+
+=================================================  ====================  ======================
+item                                               dof_tile-r12, r14     target
+=================================================  ====================  ======================
+tile clock network on the workload, typical        12.51 mW              at most 10.0 mW (80%)
+(``make power-groups``, ``u_tile_0``, gated nets
+as simulated)
+``sg13g2_buf_16`` in the tree                      1,149                 none
+delay gates in the tree                            none                  none
+mean register arrival after the pin, slow          2.29 ns               2.14 to 2.44 ns
+register spread, slow (clock report)               0.33 ns               at most 0.5 ns
+setup, hold at sign-off                            +0.147, +0.028 ns     no thinner
+=================================================  ====================  ======================
+
+The mean is held within 0.15 ns of release 1.1's so that the top's budget for
+the tile pins stays as designed; the top's tree takes the tile's insertion
+from its Liberty view in any case. The spread target is the top's.
 
 Checks that fail
 ~~~~~~~~~~~~~~~~
