@@ -12,11 +12,15 @@ if {[llength [info procs before_tree]]} {
 }
 
 # Build the tree, or let the level build its own distribution
-# The kit's Liberty limits every output to a fanout of 8, so the leaf clusters hold 8 sinks at most.
+# The kit's Liberty limits every output to a fanout of 8, so the leaf clusters hold 8 sinks at most. A level may
+# name the tree's buffers in clock_tree_buffers.
+if {![info exists clock_tree_buffers]} {
+    set clock_tree_buffers {-root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}}
+}
 if {[llength [info procs build_tree]]} {
     build_tree
 } else {
-    clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    clock_tree_synthesis {*}$clock_tree_buffers \
         -sink_clustering_enable -sink_clustering_size $clock_sinks_per_buffer -sink_clustering_max_diameter 60 \
         -distance_between_buffers 100 -repair_clock_nets {*}[expr {[info exists clock_tree_options] ? $clock_tree_options : {}}]
 }

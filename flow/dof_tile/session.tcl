@@ -6,6 +6,12 @@ source $::env(FLOW_LEVEL)/layers.tcl
 # Keep the weakest buffer out of repair, because a chain of them cost the reciprocal steps 3.5 ns at placement
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 set clock_sinks_per_buffer 8
+# Build the tree of sg13g2_buf_8 and sg13g2_buf_4, with sg13g2_buf_4 as the leaf clusters' buffer
+# The builder makes its balancing buffers and the buffers that end each branch of its trees (clkbuf_*__f_*)
+# of the root buffer, whatever the buffer list. With sg13g2_buf_16 as the root, 1,149 of the tree's 1,489 cells
+# were sg13g2_buf_16, driving 5.4 registers each at the leaves, and the tree took 12.51 mW of the tile's
+# 22.51 mW on the workload (run dof_tile-r12, record Clock distribution, section The tile).
+set clock_tree_buffers {-root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_buffer sg13g2_buf_4}
 # Hold every net to the kit's fanout limit of 8, which the resizer does not take from the Liberty's default
 set_max_fanout 8 [current_design]
 source $::env(FLOW_LEVEL)/slices_kept.tcl
