@@ -23,6 +23,36 @@ if {[llength [info procs build_tree]]} {
     clock_tree_synthesis {*}$clock_tree_buffers \
         -sink_clustering_enable -sink_clustering_size $clock_sinks_per_buffer -sink_clustering_max_diameter 60 \
         -distance_between_buffers 100 -repair_clock_nets {*}[expr {[info exists clock_tree_options] ? $clock_tree_options : {}}]
+
+    # Put the registers that the builder left on a net beside its buffers behind a leaf buffer of their own
+    # Such a register sits one stage above its neighbours: in the tile's tree 17 registers on 12 nets, and
+    # three input registers of u_entry arrived 0.19 ns before the rest of their group, 0.306 ns before the
+    # tile's mean at the slow corner (sign-off allows 0.3 ns at a port register).
+    set leaf_buffer [expr {[dict exists $clock_tree_buffers -sink_clustering_buffer]
+        ? [dict get $clock_tree_buffers -sink_clustering_buffer] : [lindex [dict get $clock_tree_buffers -buf_list] 0]}]
+    set lifted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set registers {}
+        set buffers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_s?dfrbpq?_\d$} $master]} {
+                lappend registers [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            } elseif {[regexp {^(clkbuf|delaybuf)} [$inst getName]] && [string match sg13g2_buf_* $master]} {
+                incr buffers
+            }
+        }
+        if {$buffers == 0 || [llength $registers] == 0} continue
+        insert_buffer -buffer_cell $leaf_buffer -net [get_nets [$net getName]] \
+            -load_pins $registers -buffer_name [string map {\\ {} [ _ ] _ . _} [$net getName]]_lift
+        incr lifted [llength $registers]
+    }
+    puts "clocks: $lifted registers put behind a leaf buffer beside their net's buffers"
 }
 set_propagated_clock [all_clocks]
 

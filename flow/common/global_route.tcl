@@ -45,21 +45,29 @@ proc repair_on_route {repairs label} {
 
 # The resizer sees its own new nets as placement estimates until they are routed again, so the
 # repair is repeated on the rerouted wires while it still gains.
+# A level may ask the rounds for setup margin (route_setup_margin, in ns) where sign-off reads worse than
+# the global route's estimate.
 if {![info exists route_repair_rounds]} {
     set route_repair_rounds 3
+}
+set setup_repair {repair_timing -setup -skip_last_gasp}
+set setup_goal 0.0
+if {[info exists route_setup_margin]} {
+    lappend setup_repair -setup_margin $route_setup_margin
+    set setup_goal [expr {$route_setup_margin * 1e-9}]
 }
 set worst -1e9
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     estimate_parasitics -global_routing
     set slack [sta::worst_slack_cmd max]
     puts [format "route: round %d starts at %.3f ns" $round [expr {$slack * 1e9}]]
-    if {$slack >= 0 || $slack <= $worst + 20e-12} break
+    if {$slack >= $setup_goal || $slack <= $worst + 20e-12} break
     set worst $slack
     set repairs {}
     if {$round == 1 || [info exists route_repair_design_always]} {
         lappend repairs repair_design_free
     }
-    lappend repairs {repair_timing -setup -skip_last_gasp} {repair_timing -hold -hold_margin 0.06}
+    lappend repairs $setup_repair {repair_timing -hold -hold_margin 0.06}
     repair_on_route [join $repairs \n] round$round
 }
 

@@ -12,6 +12,11 @@ set clock_sinks_per_buffer 8
 # were sg13g2_buf_16, driving 5.4 registers each at the leaves, and the tree took 12.51 mW of the tile's
 # 22.51 mW on the workload (run dof_tile-r12, record Clock distribution, section The tile).
 set clock_tree_buffers {-root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_buffer sg13g2_buf_4}
+# Repair setup on the global route to 0.15 ns, since sign-off reads the tile's slow corner worse than the
+# route's estimate: with that tree, the rounds ended at +0.037 ns and the final stage's extraction read
+# +0.384 ns, but sign-off read +0.060 ns on one path whose drivers (sg13g2_a21oi_1, sg13g2_nor2_1) each see
+# 0.75 to 1.17 ns of slew on 57 to 90 fF.
+set route_setup_margin 0.15
 # Hold every net to the kit's fanout limit of 8, which the resizer does not take from the Liberty's default
 set_max_fanout 8 [current_design]
 source $::env(FLOW_LEVEL)/slices_kept.tcl
