@@ -230,8 +230,10 @@ proc after_tree {} {
     }
     puts "clocks: default rule on $wide clock nets"
 
-    # Route the root and the lines at twice the width and spacing on Metal4 and Metal5
-    create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
+    # Route the root and the lines at twice the spacing on Metal4 and Metal5, at the default width
+    # Under a rule of twice the width as well, the repair stage's detailed router left over 100 trunk nets open
+    # wherever it ripped up their wide wires (DRT-0206), with the rule on or off in that stage.
+    create_ndr -name clock_trunk -spacing {Metal4:Metal5 *2}
     set trunk 0
     foreach net [$block getNets] {
         if {[string match clock_root* [$net getName]] || [string match clock_fan* [$net getName]]

@@ -193,6 +193,20 @@ proc route_changes {name} {
     return [route_violations $::report.drc.rpt]
 }
 
+# Take the clock trunk's non-default rule off its nets for the whole stage
+# With the rule on, the first round's incremental global route of the designed top tree gave up the rule on a
+# trunk line (GRT-0273) and then stopped on a repair buffer's net (GRT-0183, heap underflow during 3D maze
+# routing). The trunk is routed under the rule before this stage and held out of repair, so its wires keep the
+# room they were laid with, except where this stage's router lays a piece again at the default rule.
+set ruled_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ruled_nets
+    }
+}
+puts "eco: $ruled_nets nets routed under a non-default rule are routed at the default rule from here on"
+
 # Count the placed cells without the fill
 proc logic_cells {} {
     set count 0
