@@ -1,6 +1,8 @@
-# Clock distribution picture from its boxes and segments
+# Clock distribution picture from its boxes and segments, or from its routed wires in a DEF
 
 import os
+import re
+
 import pya
 
 picture = os.environ["PICTURE"]
@@ -16,9 +18,61 @@ layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("clocks")
 layers = {kind: layout.layer(pya.LayerInfo(index + 1, 0, kind)) for index, kind in enumerate(kinds)}
+# With CLOCK_DEF, draw the routed wires of the clock nets from that DEF in place of the straight segments
+clock_def = os.environ.get("CLOCK_DEF", "")
+routed = 0
+
+
+def clock_net_kind(name):
+    """Give the picture's wire kind of a clock net from its name."""
+    if name.startswith("clock_sram_line"):
+        return "wire_sram"
+    if name.startswith(("clock_root", "clock_fan", "clock_tap_line", "clock_column_line", "clock_tile_line")):
+        return "wire_trunk"
+    return "wire_tree"
+
+
+if clock_def:
+    point = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
+    with open(clock_def) as lines:
+        section = False
+        name, kind, clock = "", "", False
+        for line in lines:
+            if line.startswith("NETS "):
+                section = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not section:
+                continue
+            words = line.split()
+            if words and words[0] == "-":
+                name, kind, clock = words[1], clock_net_kind(words[1]), "+ USE CLOCK" in line
+            if not clock:
+                continue
+            for marker in ("ROUTED", "NEW"):
+                if marker in words:
+                    start = words.index(marker)
+                    points = []
+                    x, y = None, None
+                    # A patch (RECT) gives offsets from the last point, not points of the path
+                    text = " ".join(words[start + 2:]).split("RECT")[0]
+                    for px, py in point.findall(text):
+                        x = x if px == "*" else int(px)
+                        y = y if py == "*" else int(py)
+                        points.append(pya.Point(x, y))
+                    if len(points) >= 2:
+                        top.shapes(layers[kind]).insert(pya.Path(points, widths[kind]))
+                        routed += 1
+    if not routed:
+        raise SystemExit("picture: no routed clock wire found in " + clock_def)
+    print("picture: %d routed clock wire pieces from %s" % (routed, clock_def))
+
 with open(picture + ".boxes") as lines:
     for line in lines:
         kind, *values = line.split()
+        if clock_def and kind.startswith("wire_"):
+            continue
         x0, y0, x1, y1 = (int(value) for value in values)
         if kind in widths:
             path = pya.Path([pya.Point(x0, y0), pya.Point(x1, y0), pya.Point(x1, y1)], widths[kind])
