@@ -53,3 +53,5 @@ boxfish_dof-r13,2026-12-26,boxfish_dof,repair,3,,,,,,,0,,"clean make -j2 signoff
 dof_tile-r14,2026-12-26,dof_tile,sign-off,3,42837,679155,66.6,0.147,0.000,0.028,0,0,"release 1.1: clean make -j2 signoff SIGNOFF_FLAGS=--record of commit e3bc87c in a fresh clone with an empty build folder; every database the same byte for byte as dof_tile-r12; SIGNOFF PASS (28 passed, record written); signoff run --release SIGNOFF PASS (29 passed)"
 boxfish_dof-r14,2026-12-26,boxfish_dof,sign-off,3,37003,745746,58.6,0.024,0.000,0.036,0,0,"release 1.1: clean make -j2 signoff SIGNOFF_FLAGS=--record of commit e3bc87c in a fresh clone with an empty build folder, 267 min with the own checks beside development runs; every database the same byte for byte as boxfish_dof-r12 up to 12_final.odb; SIGNOFF PASS (30 passed, record written); signoff run --release SIGNOFF PASS (31 passed); port register skew 0.427 ns at slow; every own check passes, flat timing +0.024 ns setup, +0.028 ns fast hold"
 boxfish_dof-a19,2026-12-26,boxfish_dof,global route,3,34716,707843,58.4,-0.001,0.000,0.051,0,,"designed top clock distribution (record Clock distribution, attempt a19) on boxfish_dof-r12's placed database, tree stage and global route on four threads: mean register insertion 3.272 ns, spread 0.428 ns slow and 0.269 ns fast, port register skew 0.129, 0.080 and 0.066 ns, tiles +0.11 to +0.22 ns against the mean, on the global route's estimate; not routed further"
+dof_tile-t7,2026-12-27,dof_tile,sign-off,3,42850,651341,63.9,0.519,0.000,0.051,0,0,"tile clock tree of sg13g2_buf_8 and sg13g2_buf_4 from an sg13g2_buf_8 root, registers beside a net's buffers behind a leaf buffer, global-route rounds to 0.15 ns setup (record Clock distribution, section The tile's tree, routed); stages from the tree stage on in a copy of dof_tile-r12's build, not a clean run; signoff run into its own folder: 28 passed, failed record only (area, power, setup beyond release 1.1's recorded figures); clock network 6.98 mW against 12.51 mW on the workload, port skew 0.150 ns"
+boxfish_dof-a23,2026-12-27,boxfish_dof,sign-off,3,35911,725384,58.5,0.181,0.000,-0.023,0,0,"designed top clock distribution, trunk rule of twice the spacing, repair stage with the rule off (record Clock distribution, attempt a23), from the tree stage on in a copy of boxfish_dof-r12's build with dof_tile-r12's tile, not a clean run; SIGNOFF FAIL (29 passed; failed slack: hold -0.023 ns at 25 input registers at fast, and record: area); mean insertion 3.58 ns, spread 0.79 ns slow and 0.39 ns fast, port skew 0.310 ns, own clock network 27.07 mW"
