@@ -13,6 +13,101 @@ proc before_tree {} {
         lappend ::line_buffers $inst
     }
     puts "clocks: [llength $::line_buffers] line buffer clock pins taken off the net"
+    clone_gates
+}
+
+# Split the loads of each clock gate into compact groups, each behind a copy of the gate placed at its centre
+# A gate's registers lie where their logic is: in attempt a24 the registers of one gate spread over up to
+# 1,150 um, their local trees routed 0.3 to 0.57 ns later than the tree stage's estimate while the compact taps
+# came within 0.04 ns, and no line can correct a lag that differs between the gates of one tap. A copy has the
+# gate's own enable, test enable and clock, so that the function is the same. The groups halve at the median
+# of the longer side until no side is longer than clone_span or a half would hold fewer than clone_loads.
+set clone_span 250.0
+set clone_loads 8
+proc load_groups {loads} {
+    set xs {}
+    set ys {}
+    foreach load $loads {
+        lappend xs [lindex $load 1]
+        lappend ys [lindex $load 2]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set dx [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set dy [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {max($dx, $dy) <= [um $::clone_span] || [llength $loads] < 2 * $::clone_loads} {
+        return [list $loads]
+    }
+    set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] [load_groups [lrange $sorted $half end]]]
+}
+proc clone_gates {} {
+    global block
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+            lappend gates $inst
+        }
+    }
+    set split 0
+    set copies 0
+    foreach gate $gates {
+        set output [[$gate findITerm GCLK] getNet]
+        if {$output eq "NULL"} continue
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+        }
+        set groups [load_groups $loads]
+        if {[llength $groups] < 2} continue
+        incr split
+        # The gate keeps the group nearest to it
+        lassign [$gate getLocation] gate_x gate_y
+        set nearest 0
+        set best ""
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [group_centre [lindex $groups $index]] x y
+            set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set nearest $index
+            }
+        }
+        set count 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            if {$index == $nearest} continue
+            set group [lindex $groups $index]
+            lassign [group_centre $group] x y
+            set name "[$gate getName]_clone_[incr count]"
+            set copy [new_cell sg13g2_slgcp_1 $name $x $y]
+            foreach pin {GATE SCE CLK} {
+                set net [[$gate findITerm $pin] getNet]
+                if {$net ne "NULL"} {
+                    [$copy findITerm $pin] connect $net
+                }
+            }
+            set net [new_clock_net "[$output getName]_clone_$count"]
+            [$copy findITerm GCLK] connect $net
+            foreach load $group {
+                [lindex $load 0] disconnect
+                [lindex $load 0] connect $net
+            }
+            incr copies
+        }
+    }
+    puts "clocks: $split clock gates split, $copies copies added"
+}
+proc group_centre {group} {
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+    }
+    return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
 }
 
 # Build the root, the trunk lines and the taps, let the tree builder make each tap's local tree, then tune the lines
