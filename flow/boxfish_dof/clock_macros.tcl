@@ -20,27 +20,31 @@ proc before_tree {} {
 # A gate's registers lie where their logic is: in attempt a24 the registers of one gate spread over up to
 # 1,150 um, their local trees routed 0.3 to 0.57 ns later than the tree stage's estimate while the compact taps
 # came within 0.04 ns, and no line can correct a lag that differs between the gates of one tap. A copy has the
-# gate's own enable, test enable and clock, so that the function is the same. The groups halve at the median
-# of the longer side until no side is longer than clone_span or a half would hold fewer than clone_loads.
-set clone_span 250.0
-set clone_loads 8
+# gate's own enable, test enable and clock, so that the function is the same. Taken in order of position, each
+# load joins the first group whose centre lies within half of clone_span of it in both directions, or starts a
+# group. Halving at the median instead (attempt a27) left groups of fewer than 16 registers up to 400 um wide,
+# and those came up to 1.2 ns later than estimated.
+set clone_span 200.0
 proc load_groups {loads} {
-    set xs {}
-    set ys {}
-    foreach load $loads {
-        lappend xs [lindex $load 1]
-        lappend ys [lindex $load 2]
+    set half [um [expr {$::clone_span / 2}]]
+    set groups {}
+    foreach load [lsort -integer -index 1 [lsort -integer -index 2 $loads]] {
+        lassign $load iterm x y
+        set placed 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index] sum_x sum_y members
+            set count [llength $members]
+            if {abs($x - $sum_x / $count) <= $half && abs($y - $sum_y / $count) <= $half} {
+                lset groups $index [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [concat $members [list $load]]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend groups [list $x $y [list $load]]
+        }
     }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set dx [expr {[lindex $xs end] - [lindex $xs 0]}]
-    set dy [expr {[lindex $ys end] - [lindex $ys 0]}]
-    if {max($dx, $dy) <= [um $::clone_span] || [llength $loads] < 2 * $::clone_loads} {
-        return [list $loads]
-    }
-    set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $loads]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] [load_groups [lrange $sorted $half end]]]
+    return [lmap group $groups {lindex $group 2}]
 }
 proc clone_gates {} {
     global block
@@ -52,6 +56,8 @@ proc clone_gates {} {
     }
     set split 0
     set copies 0
+    set ::gates_moved 0
+    set ::enables_moved 0
     foreach gate $gates {
         set output [[$gate findITerm GCLK] getNet]
         if {$output eq "NULL"} continue
@@ -62,9 +68,9 @@ proc clone_gates {} {
             lappend loads [list $iterm $x $y]
         }
         set groups [load_groups $loads]
-        if {[llength $groups] < 2} continue
-        incr split
-        # The gate keeps the group nearest to it
+        # The gate keeps the group nearest to it and moves to its centre, with an enable register that feeds
+        # it alone: in attempt a28 the gates left where placement put them clocked their compact groups up to
+        # 0.3 ns after the rest of their tap, 0.5 ns later than estimated.
         lassign [$gate getLocation] gate_x gate_y
         set nearest 0
         set best ""
@@ -76,6 +82,16 @@ proc clone_gates {} {
                 set nearest $index
             }
         }
+        lassign [group_centre [lindex $groups $nearest]] x y
+        set enable [enable_register $gate]
+        move_cell $gate $x $y
+        if {$enable ne ""} {
+            move_cell $enable $x $y
+            incr ::enables_moved
+        }
+        incr ::gates_moved
+        if {[llength $groups] < 2} continue
+        incr split
         set count 0
         for {set index 0} {$index < [llength $groups]} {incr index} {
             if {$index == $nearest} continue
@@ -98,7 +114,37 @@ proc clone_gates {} {
             incr copies
         }
     }
-    puts "clocks: $split clock gates split, $copies copies added"
+    puts "clocks: $split clock gates split, $copies copies added, $::gates_moved gates and $::enables_moved enable registers moved to their loads"
+}
+
+# Give the register that drives a gate's enable and nothing else, or ""
+proc enable_register {gate} {
+    set enable [[$gate findITerm GATE] getNet]
+    if {$enable eq "NULL" || [$enable getFirstOutput] eq "NULL"} {
+        return ""
+    }
+    set loads 0
+    foreach iterm [$enable getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+            incr loads
+        }
+    }
+    set register [[$enable getFirstOutput] getInst]
+    set master [$register getMaster]
+    if {$loads != 1 || ![$master isSequential] || [$master isBlock] || [$register getPlacementStatus] ne "PLACED"} {
+        return ""
+    }
+    return $register
+}
+
+# Move a placed cell to a point on the site grid, as new_cell places one
+proc move_cell {inst x y} {
+    set site [um 0.48]
+    set row [um 3.78]
+    set core [$::block getCoreArea]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth]))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - $row))}]
+    $inst setLocation [expr {$x - ($x - [$core xMin]) % $site}] [expr {$y - ($y - [$core yMin]) % $row}]
 }
 proc group_centre {group} {
     set sum_x 0
