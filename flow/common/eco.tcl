@@ -91,6 +91,23 @@ proc load_parasitics {spef} {
         read_spef -corner $scene [expr {$scene eq "fast" ? "[file rootname $spef].fast.spef" : $spef}]
     }
 
+    # Read the constraints again on the extracted wires, then the wires again
+    # The port budgets count from the register nearest the mean clock arrival, which the constraints pick when
+    # they are read, as sign-off picks it on its own extraction. Read once at the session's start, before any
+    # extracted wires, they counted from another register: on the sign-off parasitics of attempt a28 the hold
+    # from l2_data[20] at the fast corner read +0.0015 ns with the budgets of the session's start and -0.0089 ns
+    # with the constraints read again, where sign-off found -0.0098 ns. The constraints replace each port's
+    # budget when read again. The output loads that they set are timed only once the wires are read after them.
+    read_sdc $::env(SDC)
+    source $::env(FLOW_COMMON)/test_free.tcl
+    if {[info exists ::test_mode_held] && $::test_mode_held} {
+        set_case_analysis 0 [get_ports test_mode]
+    }
+    set_propagated_clock [all_clocks]
+    foreach scene [sta::scenes] {
+        read_spef -corner $scene [expr {$scene eq "fast" ? "[file rootname $spef].fast.spef" : $spef}]
+    }
+
     # Check that every corner reads the extracted wires
     foreach scene [sta::scenes] {
         set wire [clock_root_wire $scene]
