@@ -150,7 +150,11 @@ if {[catch {
         note [format "figure %s_offset_ns %.4f" $tile [expr {$mean - $top_mean}]]
     }
 
-    # Keep the worst paths
+    # Keep the worst paths, timed with the derates again as the figures above were
+    # Reported after the arrivals without derates, the paths of attempt a29 read +0.424 ns at worst at the slow
+    # corner, where the worst slack above was -0.143 ns.
+    quiet "read_sdc" { read_sdc $::env(FLAT_SDC) }
+    set_propagated_clock [all_clocks]
     puts $report ""
     close $report
     report_checks -path_delay max -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 >> $::env(FLAT_REPORT)
