@@ -54,7 +54,7 @@ close $listing
 # Setup and hold paths at this corner
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -format full_clock_expanded -digits 3 > $prefix.setup.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -format full_clock_expanded -digits 3 > $prefix.hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -max_count 100 > $prefix.electrical.rpt
 
 # List the worst setup paths with their logic depth, buffers apart, for the RTL
 set listing [open $prefix.paths.rpt w]

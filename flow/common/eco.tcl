@@ -7,6 +7,10 @@ set build [file dirname $::env(STAGE_OUTPUT)]
 set report $::env(REPORTS)/11_eco
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set hold_margin 0.05
+# Pins listed by each slew, capacitance and fanout check, worst first, of which the violated ones count
+# report_check_types -violators left out a pin that its full list gives as violated: in attempt a29 the Q of
+# g_layer[2].u_bank.g_slot[0].capture_q[47] at 0.3007 pF against its 0.3 pF limit, which sign-off then failed.
+set check_count 5000
 set antenna_repairs 6
 set rounds 7
 set clock_rounds 3
@@ -152,7 +156,7 @@ proc eco_figures {label} {
     foreach check {max_slew max_capacitance max_fanout} {
         foreach scene {slow fast} {
             set file $::report.$label.$check.$scene.rpt
-            report_check_types -$check -violators -scenes $scene > $file
+            report_check_types -$check -max_count $::check_count -scenes $scene > $file
             set stream [open $file]
             set count [regexp -all -line {\(VIOLATED\)} [read $stream]]
             close $stream
@@ -310,7 +314,9 @@ proc logic_cells {} {
 set driven_count 0
 proc add_driver {net loads x y} {
     global block
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] drive_[incr ::driven_count]]
+    # Take the next name that the database does not hold yet, since a database repaired before holds some
+    while {[$block findInst drive_[incr ::driven_count]] ne "NULL" || [$block findNet drive_${::driven_count}_out] ne "NULL"} {}
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] drive_$::driven_count]
     set output [odb::dbNet_create $block drive_${::driven_count}_out]
     foreach iterm $loads {
         $iterm disconnect
@@ -328,7 +334,7 @@ proc drive_long_nets {} {
     set names [dict create]
     foreach {check scene} {max_slew slow max_capacitance slow max_slew fast max_capacitance fast} {
         sta::redirect_string_begin
-        report_check_types -$check -violators -scenes $scene
+        report_check_types -$check -max_count $::check_count -scenes $scene
         set text [sta::redirect_string_end]
         foreach line [split $text "\n"] {
             if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
