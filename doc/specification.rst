@@ -515,7 +515,14 @@ each layer column's strip, west of its bank, and one to the east region's
 tap. From each column's strip one line runs to the tap of each band of the
 column that holds clock sinks (the spine above the bank, the strip, the side
 east of the bank, and the pin channels between the bank's macro pairs), and
-two lines run to the column's line buffer macros. The lines are made of
+two lines run to the column's line buffer macros. Before the taps are
+formed, each clock gate's loads are grouped by position (each load joins the
+first group whose centre lies within 100 um of it in both directions); the
+gate moves to the centre of the group nearest to it, with its enable register
+where that register feeds the gate alone, and each further group gets a copy
+of the gate at its centre, with the gate's own enable, test enable and clock.
+A gate's registers then lie within about 200 um of it, where before they
+spread over up to 1.35 mm. The lines are made of
 ``sg13g2_buf_16`` buffers about 700 um apart, each with its first buffer at
 its source, routed on Metal4 and Metal5 under the rule ``clock_trunk`` (twice
 the spacing at the default width). Below each tap the tree builder makes a
@@ -545,25 +552,25 @@ clock path. In its first two rounds it may resize a line's stages or buffers,
 in a session of its own on the extracted wires, to bring the line towards its
 due time.
 
-The distribution has not yet been signed off. Its latest routed run, attempt
-a24 of the run record (the tile of run dof_tile-t7 under it, not a clean run),
-gives from the project's clock report without derates:
+The distribution has not yet been signed off in a clean run. Its latest
+routed run, attempt a29 of the run record (the tile of run dof_tile-t7 under
+it, not a clean run), gives from the project's clock report without derates:
 
 =======================  ===================  ===================
 registers                slow corner (ns)     fast corner (ns)
 =======================  ===================  ===================
-all top registers        3.42 to 4.24         1.48 to 1.91
-mean                     3.75                 1.66
-SRAM clock pins          2.87 to 3.00         1.25 to 1.37
-tile registers, mean     3.36 to 3.78         1.46 to 1.60
+all top registers        3.43 to 3.88         1.48 to 1.67
+mean                     3.64                 1.57
+SRAM clock pins          2.87 to 3.00         1.23 to 1.30
+tile clock pins          1.52 to 1.56         0.63 to 0.67
+tile registers, mean     3.63 to 3.67         1.53 to 1.56
 =======================  ===================  ===================
 
 The tile figures add the tile's mean insertion with its pin driven by an
-``sg13g2_buf_16`` to each tile pin's arrival. That run misses its targets for
-the spread at the slow corner (0.82 ns against 0.5 ns), for two tiles against
-the mean (up to 0.39 ns early against 0.25 ns) and for hold at the skid
-buffers' spare registers behind the layer inputs (sign-off); the run record
-gives the causes. Release 1.1's tree, from the west pin by the tree builder
+``sg13g2_buf_16`` (2.107 ns slow, 0.894 ns fast) to each tile pin's arrival;
+flat timing of both levels puts each tile's registers 0.033 to 0.123 ns after
+the top's mean at the slow corner and 0.021 ns before to 0.029 ns after it at
+the fast corner. Release 1.1's tree, from the west pin by the tree builder
 with chains of ``sg13g2_dlygate4sd3_1`` and corrections after routing, put
 the registers at 6.14 to 7.20 ns at the slow corner (mean 6.56 ns, run
 boxfish_dof-r14).

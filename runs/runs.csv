@@ -56,3 +56,8 @@ boxfish_dof-a19,2026-12-26,boxfish_dof,global route,3,34716,707843,58.4,-0.001,0
 dof_tile-t7,2026-12-27,dof_tile,sign-off,3,42850,651341,63.9,0.519,0.000,0.051,0,0,"tile clock tree of sg13g2_buf_8 and sg13g2_buf_4 from an sg13g2_buf_8 root, registers beside a net's buffers behind a leaf buffer, global-route rounds to 0.15 ns setup (record Clock distribution, section The tile's tree, routed); stages from the tree stage on in a copy of dof_tile-r12's build, not a clean run; signoff run into its own folder: 28 passed, failed record only (area, power, setup beyond release 1.1's recorded figures); clock network 6.98 mW against 12.51 mW on the workload, port skew 0.150 ns"
 boxfish_dof-a23,2026-12-27,boxfish_dof,sign-off,3,35911,725384,58.5,0.181,0.000,-0.023,0,0,"designed top clock distribution, trunk rule of twice the spacing, repair stage with the rule off (record Clock distribution, attempt a23), from the tree stage on in a copy of boxfish_dof-r12's build with dof_tile-r12's tile, not a clean run; SIGNOFF FAIL (29 passed; failed slack: hold -0.023 ns at 25 input registers at fast, and record: area); mean insertion 3.58 ns, spread 0.79 ns slow and 0.39 ns fast, port skew 0.310 ns, own clock network 27.07 mW"
 boxfish_dof-a24,2026-12-27,boxfish_dof,sign-off,3,,679740,58.2,0.013,0.000,-0.112,0,0,"designed top clock distribution with local trees of sg13g2_buf_8, lines delayed by sg13g2_buf_4 stages and a calibrated clock wire estimate (record Clock distribution, attempt a24), on dof_tile-t7's tile, placed anew, repair stage e4 with setup in each scan mode; not a clean run; SIGNOFF FAIL (28 passed; failed slack: hold -0.112 ns slow, -0.046 ns fast at layer inputs to the skid spare registers; levels: the tile's run failed record; record: area, power); mean insertion 3.75 ns, spread 0.82 ns slow and 0.43 ns fast, port skew 0.200 ns, tiles -0.36 to +0.11 ns flat, own clock network 16.45 mW, sign-off power 150.75 mW"
+boxfish_dof-a26,2026-12-27,boxfish_dof,repair (stopped),3,,,,,,,,,"flow of commit 735fe25 (tile mean insertion, tree-stage leaf levelling) from the tree stage on boxfish_dof-a24's placement and dof_tile-t7's tile; stopped in the repair stage's first round; registers routed before repair 3.410 to 4.105 ns (spread 0.695 ns, 0.647 ns with each line at a common mean), slow corner without derates (record Clock distribution, attempts a25 to a29)"
+boxfish_dof-a27,2026-12-27,boxfish_dof,repair (stopped),3,,,,,,,,,"as a26 with each clock gate's loads halved into groups behind copies of the gate (57 gates split, 148 copies); stopped in the repair stage's first round; registers routed before repair 3.305 to 4.973 ns, groups under 16 registers up to 400 um wide 1.22 ns late"
+boxfish_dof-a28,2026-12-27,boxfish_dof,sign-off (stopped),3,,,,,,0.015,0,,"as a27 with loads grouped by position within 100 um of each group's centre (70 gates split, 195 copies); repair stage 4 rounds to +0.054/+0.015 ns; sign-off stopped after timing, electrical and LVS (DRC not run): hold -0.0098 ns fast at l2_data[20] to the skid spare register, budgets counted from another register than sign-off's; electrical, equiv, structure, gatesim, clocks, ir, mutants, lvs passed; hold_ns is the repair stage's"
+boxfish_dof-a29,2026-12-27,boxfish_dof,sign-off,3,36153,677207,58.2,-0.084,-0.084,0.028,0,0,"commit f192312: as a28 and each gate moved to its group with its enable register; not a clean run; SIGNOFF FAIL (27 passed; failed slack: setup -0.084 ns at l0_data[29]; electrical: 300.8 fF on capture_q[47]/Q; levels: the tile's run failed record; record: area, power); mean insertion 3.64 ns, spread 0.447 ns slow and 0.192 ns fast, port skew 0.236 ns, tiles +0.033 to +0.123 ns flat, own clock network 16.49 mW, sign-off power 150.80 mW, DRC 0 in 67 minutes"
+boxfish_dof-a29e,2026-12-27,boxfish_dof,sign-off (stopped),3,,,,0.148,,0.034,0,,"repair stage of commit 53247ce (constraints read again on the extracted wires) run once more on boxfish_dof-a29's repaired database, one round; sign-off stopped after LVS (DRC not run): slack passed at every mode and corner (36 of 36), electrical failed on the same net (300.7 fF); wns_ns and hold_ns are the repair stage's"
