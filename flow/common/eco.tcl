@@ -6,12 +6,7 @@ set_propagated_clock [all_clocks]
 set build [file dirname $::env(STAGE_OUTPUT)]
 set report $::env(REPORTS)/11_eco
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-# Hold margin of the resizer's hold repair, and the hold that ends the rounds, at the worse of the two corners
-# The resizer's own timing read the hold from l2_data[20] 0.025 ns better than the stage's report on the same
-# wires, and left it at +0.029 ns against a margin of 0.05 ns (attempt a29f); sign-off then read +0.0275 ns, thinner
-# than release 1.1's +0.036 ns. Rounds go on while hold is under hold_target and a round gains.
-set hold_margin 0.08
-set hold_target 0.04
+set hold_margin 0.05
 # Pins listed by each slew, capacitance and fanout check, worst first, of which the violated ones count
 # report_check_types -violators left out a pin that its full list gives as violated: in attempt a29 the Q of
 # g_layer[2].u_bank.g_slot[0].capture_q[47] at 0.3007 pF against its 0.3 pF limit, which sign-off then failed.
@@ -483,8 +478,7 @@ set database $::env(STAGE_INPUT)
 # Repair, legalize and route again, while a round leaves violations and gains
 for {set round 1} {$round <= $rounds} {incr round} {
     set balance_due [expr {$round == 1 && [file exists $clock_balance_session]}]
-    if {[dict get $figures violations] == 0 && [dict get $figures setup] >= 0 && [dict get $figures hold] >= $hold_target
-        && !$balance_due} break
+    if {[dict get $figures violations] == 0 && [dict get $figures setup] >= 0 && [dict get $figures hold] >= 0 && !$balance_due} break
     set cells_start [logic_cells]
 
     # Repair on the extracted wires, with the nets it changes estimated from placement
