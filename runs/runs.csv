@@ -61,3 +61,4 @@ boxfish_dof-a27,2026-12-27,boxfish_dof,repair (stopped),3,,,,,,,,,"as a26 with e
 boxfish_dof-a28,2026-12-27,boxfish_dof,sign-off (stopped),3,,,,,,0.015,0,,"as a27 with loads grouped by position within 100 um of each group's centre (70 gates split, 195 copies); repair stage 4 rounds to +0.054/+0.015 ns; sign-off stopped after timing, electrical and LVS (DRC not run): hold -0.0098 ns fast at l2_data[20] to the skid spare register, budgets counted from another register than sign-off's; electrical, equiv, structure, gatesim, clocks, ir, mutants, lvs passed; hold_ns is the repair stage's"
 boxfish_dof-a29,2026-12-27,boxfish_dof,sign-off,3,36153,677207,58.2,-0.084,-0.084,0.028,0,0,"commit f192312: as a28 and each gate moved to its group with its enable register; not a clean run; SIGNOFF FAIL (27 passed; failed slack: setup -0.084 ns at l0_data[29]; electrical: 300.8 fF on capture_q[47]/Q; levels: the tile's run failed record; record: area, power); mean insertion 3.64 ns, spread 0.447 ns slow and 0.192 ns fast, port skew 0.236 ns, tiles +0.033 to +0.123 ns flat, own clock network 16.49 mW, sign-off power 150.80 mW, DRC 0 in 67 minutes"
 boxfish_dof-a29e,2026-12-27,boxfish_dof,sign-off (stopped),3,,,,0.148,,0.034,0,,"repair stage of commit 53247ce (constraints read again on the extracted wires) run once more on boxfish_dof-a29's repaired database, one round; sign-off stopped after LVS (DRC not run): slack passed at every mode and corner (36 of 36), electrical failed on the same net (300.7 fF); wns_ns and hold_ns are the repair stage's"
+boxfish_dof-a29f,2026-12-27,boxfish_dof,sign-off (timing group),3,,,,0.183,0.000,0.027,0,,"repair stage of commit c93ea21 (each check's full list) run once on boxfish_dof-a29e's final database: two buffers on capture_q[47]/Q; signoff run --only timing: 8 of 8 passed (electrical 19 of 19, slack 36 of 36), setup +0.183 ns slow, hold +0.027 ns fast; its whole sign-off run did not end before the stop"
