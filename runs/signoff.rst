@@ -406,3 +406,47 @@ the fast corner +3.249 ns setup and +0.028 ns hold; shift at the slow corner
 +0.134 ns hold and at the fast corner +0.028 ns hold. The worst flat setup path
 is the one that sign-off reports at the top, from
 ``g_layer[3].u_skid.head_q[32]`` to ``u_decoder.g_layer[2].take_q[1]``.
+
+Surviving mutants
+-----------------
+
+The ``mutants`` check passes at both levels with a few survivors. At commit
+5ec9939, ``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants -j 2``
+caught 28 of 30 mutants at the tile (control 15 of 20) and 30 of 30 at the top
+(control 18 of 20), and set ``g_layer[1].u_bank.read_done_q`` never reset
+aside by its rule for a RAM's idle pins. Each survivor was taken from the
+specification to a port behaviour that would show it, and none was found.
+Each mutation was then applied by hand to a copy of the RTL outside the
+checkout, and the bench was built as sign-off builds it. Its nine runs, and
+three seeds of a run that resets the block at random points in traffic with
+stalls (60 resets a seed), were compared with the unmutated RTL cycle by cycle
+at every port. No port differed in any run, though the mutated register did.
+These runs and the random-reset bench are not in the repository, and no
+survivor has a test that kills it.
+
+================================================  ============================================================
+survivor                                          why no port shows it
+================================================  ============================================================
+tile ``u_gate_out.enable``, ``cfg_we_q``; top     Each loads on every free-running clock edge from a register
+``u_tile_2.a_valid`` (never reset)                that reset holds at 0. The synchronized reset releases on the
+                                                  second edge after ``rst_n`` rises, and ``rst_n`` is low for
+                                                  at least two cycles, so each is 0 before reset ends. Only a
+                                                  reset shorter than one clock, which the specification
+                                                  forbids, shows ``u_gate_out.enable``.
+tile ``u_miss.chroma_last``,                      The first column after any reset is a field's first column
+``u_position.index_last`` (never reset)           (``col_sof``), which sets the index to 0 and takes the right
+                                                  neighbour's chroma. The stale value is overwritten at column
+                                                  1 before it is read.
+tile ``u_config.take`` inverted                   The shadow set changes only in the five writes after a field
+                                                  start, at least R + 2 cycles after the last flush column,
+                                                  and the first column of a field takes its coefficients from
+                                                  the shadow set either way.
+top ``u_tile_2.col_valid_q`` stuck at 1 in the    The extra takes fall only in idle cycles between a field's
+configuration take                                first column and column 1, where no shadow write can fall.
+tile ``tile_config`` offset-enable decode         The top writes all five words in order, and the last write
+inverted                                          computes the offset from the two new words. The offset is
+                                                  read only at a field's first column, two lines later.
+tile ``u_reciprocal.remainder_carry_g3[4]``       The flip changes the quotient for 21 weight sums between 256
+inverted                                          and 32,767 (the reciprocal alone, simulated for every sum).
+                                                  None of them is among the 557 sums that R = 3 can produce.
+================================================  ============================================================
