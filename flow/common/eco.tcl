@@ -329,7 +329,40 @@ proc add_driver {net loads x y} {
     return $output
 }
 
-proc drive_long_nets {} {
+# Name the nets of the failing setup paths that carry a load more than 300 um from their driver
+# The resizer times a net that it has touched on its own estimate from placement. In run boxfish_dof-r15 it
+# left the 700 um net from _32339_ (sg13g2_nor3_2) to u_decoder.g_layer[0].take_q[3] at 0.19 pF and a
+# 1.86 ns slew through four rounds, reading it about 0.04 ns better than its extracted wire, and the round
+# ended 0.19 ns short each time. Such nets are listed on the extracted wires, before any repair.
+proc far_setup_nets {} {
+    set names {}
+    in_scan_modes {
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+            foreach point [lrange [get_property $path_end points] 1 end] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} continue
+                set net [get_nets -quiet -of_objects $pin]
+                if {$net eq ""} continue
+                set dbnet [sta::sta_to_db_net $net]
+                if {[$dbnet getName] in $names || [$dbnet getSigType] ne "SIGNAL" || [llength [$dbnet getBTerms]]} continue
+                set driver [$dbnet getFirstOutput]
+                if {$driver eq "NULL"} continue
+                lassign [$driver getAvgXY] found driver_x driver_y
+                foreach iterm [$dbnet getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    lassign [$iterm getAvgXY] found x y
+                    if {abs($x - $driver_x) + abs($y - $driver_y) > 300000} {
+                        lappend names [$dbnet getName]
+                        break
+                    }
+                }
+            }
+        }
+    }
+    return $names
+}
+
+proc drive_long_nets {{far_nets {}}} {
     global block
     set names [dict create]
     foreach {check scene} {max_slew slow max_capacitance slow max_slew fast max_capacitance fast} {
@@ -346,9 +379,19 @@ proc drive_long_nets {} {
             }
         }
     }
+    foreach name $far_nets {
+        if {![dict exists $names $name]} {
+            dict set names $name ""
+        }
+    }
     set driven 0
     dict for {name net} $names {
-        set dbnet [sta::sta_to_db_net $net]
+        if {$net eq ""} {
+            set dbnet [$block findNet $name]
+            if {$dbnet eq "NULL"} continue
+        } else {
+            set dbnet [sta::sta_to_db_net $net]
+        }
         if {[$dbnet getSigType] ne "SIGNAL" || [$dbnet isSpecial] || [$dbnet isDoNotTouch]} continue
         set driver [$dbnet getFirstOutput]
         if {$driver eq "NULL" || [llength [$dbnet getBTerms]]} continue
@@ -493,6 +536,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     # Read the parasitics again, because taking the fill out leaves the estimates stale and stops the resizer
     load_parasitics $spef
+    set far_nets [far_setup_nets]
     set pins_before [net_pins]
     hold_clocks 1
     set masters [dict create]
@@ -528,7 +572,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # Drive the nets that repair left over their limits, after every resizer step, which would stop with
     # EST-0104 on nets that the database gained outside it
     timed drive_long_nets {
-        puts "eco: round $round adds [drive_long_nets] buffers beside weak drivers and far loads"
+        puts "eco: round $round lists [llength $far_nets] nets of failing setup paths with far loads"
+        puts "eco: round $round adds [drive_long_nets $far_nets] buffers beside weak drivers and far loads"
     }
 
     # Feed late clock branches from earlier nets, buffer far clock sinks and, where the level asks, delay early
@@ -618,7 +663,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set gained [expr {[dict get $figures violations] < [dict get $previous violations]
         || [dict get $figures setup] > [dict get $previous setup] + 0.01
         || [dict get $figures hold] > [dict get $previous hold] + 0.01 || $clock_edits > 0}]
-    if {!$gained} {
+    # Go on after a round that gained nothing while it leaves violations of its own making
+    # The antenna diodes of a round's routes load their nets anew: round 3 of attempt a30 left a fanout of 11
+    # (three diodes among them) and a 412 um net at a 2.67 ns slew, which no round had seen before.
+    if {!$gained && ([dict get $figures violations] == 0 || $changed == 0)} {
         puts "eco: round $round gained nothing, no further round"
         break
     }
