@@ -552,24 +552,24 @@ clock path. In its first two rounds it may resize a line's stages or buffers,
 in a session of its own on the extracted wires, to bring the line towards its
 due time.
 
-The distribution has not yet been signed off in a clean run. Its latest
-routed run, attempt a29 of the run record (the tile of run dof_tile-t7 under
-it, not a clean run), gives from the project's clock report without derates:
+The distribution has not yet been signed off. The clean run boxfish_dof-r15,
+whose sign-off failed on one setup path that its repair stage left and on
+nothing of the clock, gives from the project's clock report without derates:
 
 =======================  ===================  ===================
 registers                slow corner (ns)     fast corner (ns)
 =======================  ===================  ===================
-all top registers        3.43 to 3.88         1.48 to 1.67
-mean                     3.64                 1.57
-SRAM clock pins          2.87 to 3.00         1.23 to 1.30
+all top registers        3.43 to 3.84         1.48 to 1.68
+mean                     3.63                 1.57
+SRAM clock pins          2.91 to 3.08         1.25 to 1.31
 tile clock pins          1.52 to 1.56         0.63 to 0.67
-tile registers, mean     3.63 to 3.67         1.53 to 1.56
+tile registers, mean     3.63 to 3.67         1.52 to 1.56
 =======================  ===================  ===================
 
 The tile figures add the tile's mean insertion with its pin driven by an
 ``sg13g2_buf_16`` (2.107 ns slow, 0.894 ns fast) to each tile pin's arrival;
-flat timing of both levels puts each tile's registers 0.033 to 0.123 ns after
-the top's mean at the slow corner and 0.021 ns before to 0.029 ns after it at
+flat timing of both levels puts each tile's registers 0.049 to 0.138 ns after
+the top's mean at the slow corner and 0.017 ns before to 0.034 ns after it at
 the fast corner. Release 1.1's tree, from the west pin by the tree builder
 with chains of ``sg13g2_dlygate4sd3_1`` and corrections after routing, put
 the registers at 6.14 to 7.20 ns at the slow corner (mean 6.56 ns, run
