@@ -65,3 +65,4 @@ boxfish_dof-a29f,2026-12-27,boxfish_dof,sign-off (timing group),3,,,,0.183,0.000
 dof_tile-r15,2026-12-27,dof_tile,sign-off,3,42850,651341,63.9,0.519,0.000,0.051,0,0,"clean make -j2 signoff SIGNOFF_FLAGS=--record of commit ef0a4b6 in a fresh clone with an empty build folder; final database and views the same byte for byte as dof_tile-t7; SIGNOFF PASS (28 passed, record written); clock network 6.98 mW, power 16.92 mW on the workload"
 boxfish_dof-r15,2026-12-27,boxfish_dof,sign-off,3,36141,677196,58.2,-0.152,-0.152,0.022,0,0,"same clean run as dof_tile-r15; the same as boxfish_dof-a29 through the antenna stage; repair stage of 5 rounds ended at setup -0.153 ns on the 700 um net from _32339_ to u_decoder.g_layer[0].take_q[3] (record Clock distribution, section Clean run r15); SIGNOFF FAIL (29 passed; failed slack: setup -0.152 ns func slow); own checks pass but flat timing (func slow setup -0.228 ns, same path); mean insertion 3.63 ns slow, port skew 0.207 ns, clock skew 0.403 ns, power 150.86 mW, IR 0.086%; 237 minutes to the end of the own checks"
 boxfish_dof-a30,2026-12-27,boxfish_dof,sign-off (timing group),3,,,,0.180,0.000,0.016,0,,"repair stage of commit b44507c (far nets of failing setup paths driven; before its rule for going on) on boxfish_dof-r15's antenna database in a copy of its build, not a clean run; 3 rounds, 131 far nets listed in round 1; ended with 10 slew and fanout misses of its third round; signoff --only timing: SIGNOFF FAIL (7 passed; failed electrical), setup +0.180 ns slow, hold +0.016 ns fast (record Clock distribution, section Clean run r15 and far nets on failing paths)"
+boxfish_dof-a30b,2026-12-27,boxfish_dof,sign-off,3,36425,683238,58.2,0.177,0.000,0.017,0,0,"one more round of the repair stage of commit b44507c on boxfish_dof-a30's repaired database (the round that its rule for going on would run), in a copy of r15's build, not a clean run: 9 cells, 0 violations; SIGNOFF FAIL (30 passed; failed record only: area and power against release 1.1's figures); DRC 0, LVS clean, port skew 0.174 ns, power 150.94 mW, IR 0.085%; flat timing and clock report pass"
