@@ -57,6 +57,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=realign",
+      "+test=realign_lost",
       "+test=config",
       "+test=blanking",
       "+test=reset",

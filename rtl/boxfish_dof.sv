@@ -82,6 +82,9 @@ module boxfish_dof (
     logic         x_zero;
     logic         x_last;
     logic         y_last;
+    logic [10:0]  lines_done;
+    logic [10:0]  width_last;
+    logic [9:0]   height_last;
     logic         start_allowed;
     logic         hold_off;
     logic         join_error;
@@ -250,6 +253,9 @@ module boxfish_dof (
         .x_zero        (x_zero),
         .x_last        (x_last),
         .y_last        (y_last),
+        .lines_done    (lines_done),
+        .width_last    (width_last),
+        .height_last   (height_last),
         .start_allowed (start_allowed),
         .hold_off      (hold_off),
         .fire          (fire),
@@ -271,6 +277,9 @@ module boxfish_dof (
         .x_zero         (x_zero),
         .x_last         (x_last),
         .y_last         (y_last),
+        .lines_done     (lines_done),
+        .width_last     (width_last),
+        .height_last    (height_last),
         .start_allowed  (start_allowed),
         .hold_off       (hold_off),
         .pending_last_x (pending_last_x),

@@ -13,6 +13,9 @@ module field_sequencer #(
     output logic        x_zero,
     output logic        x_last,
     output logic        y_last,
+    output logic [10:0] lines_done,
+    output logic [10:0] width_last,
+    output logic [9:0]  height_last,
     output logic        start_allowed,
     output logic        hold_off,
 
@@ -83,6 +86,10 @@ module field_sequencer #(
     assign x_zero = x_zero_q;
     assign x_last = x_last_q;
     assign y_last = y_q == {1'b0, last_y_q};
+    // lines of the open field joined in full, W - 1 and H - 1 of the field
+    assign lines_done = y_q + {10'd0, x_zero_q};
+    assign width_last = last_x_q;
+    assign height_last = last_y_q;
     assign start_allowed = ~gap_active & flush_lines_q == 2'd0 & ~feeding_q;
     assign hold_off = flush_lines_q != 2'd0 | feeding_q;
     assign field_open = field_open_q;

@@ -12,6 +12,9 @@ module layer_join (
     input  logic       x_zero,
     input  logic       x_last,
     input  logic       y_last,
+    input  logic [10:0] lines_done,
+    input  logic [10:0] width_last,
+    input  logic [9:0]  height_last,
     input  logic       start_allowed,
     input  logic       hold_off,
 
@@ -31,12 +34,16 @@ module layer_join (
     localparam logic [3:0] LOST_NEXT = 4'd6;
     localparam logic [3:0] LOST_DONE = 4'd7;
     localparam logic [3:0] LOST_LINE = 4'd8;
+    localparam logic [3:0] SKIPFIELD = 4'd9;
 
     logic [3:0] ready;
     logic [3:0] holding;
     logic [3:0] permit;
     logic [3:0] discard;
     logic [3:0] second_eol;
+    logic [3:0] unstarted;
+    logic [10:0] seek_eols [4];
+    logic [10:0] lead;
     logic [3:0] layer_error;
     logic       field_lost;
     logic       final_pixel;
@@ -53,8 +60,11 @@ module layer_join (
         input logic       holds_sof,
         input logic       supplies,
         input logic       stray,
+        input logic       split,
+        input logic       sof_next,
         input logic       drop,
         input logic       sixteenth,
+        input logic       far,
         input logic       eol,
         input logic       lost,
         input logic       last_pixel,
@@ -78,22 +88,22 @@ module layer_join (
                     next = eol ? PADLINE : LINE;
             LINE, PADLINE:
                 if (stray)
-                    next = PADFIELD;
+                    next = split ? SKIPFIELD : PADFIELD;
                 else if (take & last_pixel)
                     next = eol ? PADLINE : TAIL;
                 else if (take)
                     next = eol ? PADLINE : LINE;
             TAIL:
                 if (stray)
-                    next = PADFIELD;
+                    next = split ? SKIPFIELD : PADFIELD;
                 else if (drop & sixteenth)
-                    next = LOST_NEXT;
+                    next = eol & far ? LOST_DONE : LOST_NEXT;
                 else if (drop & eol)
                     next = PADLINE;
             LOST_NEXT:
                 if (stray)
-                    next = PADFIELD;
-                else if (drop & eol)
+                    next = split ? SKIPFIELD : PADFIELD;
+                else if (drop & eol & far)
                     next = fired ? PADLINE : LOST_DONE;
                 else if (fired)
                     next = LOST_LINE;
@@ -102,9 +112,12 @@ module layer_join (
                     next = PADLINE;
             LOST_LINE:
                 if (stray)
-                    next = PADFIELD;
-                else if (drop & eol)
+                    next = split ? SKIPFIELD : PADFIELD;
+                else if (drop & eol & far)
                     next = PADLINE;
+            SKIPFIELD:
+                if (sof_next)
+                    next = PADFIELD;
             default:
                 next = state;
         endcase
@@ -122,39 +135,81 @@ module layer_join (
     // lose the field when a seeking layer passes two line ends
     assign field_lost = |second_eol;
 
+    // Line ends that the layer losing the field has discarded in seek before
+    // its last one, which the waiting layers will lag behind it once they seek
+    always_comb begin
+        lead = 11'd0;
+        for (int index = 3; index >= 0; index--)
+            if (second_eol[index])
+                lead = seek_eols[index];
+    end
+
     for (genvar layer = 0; layer < 4; layer++) begin : g_layer
-        logic [3:0] state_q;
-        logic [3:0] state_next;
-        logic [3:0] dropped_q;
-        logic       eol_seen_q;
-        logic       supply;
-        logic       stray;
-        logic       joins;
-        logic       take;
-        logic       drop;
-        logic       sixteenth;
+        logic [3:0]  state_q;
+        logic [3:0]  state_next;
+        logic [11:0] dropped_q;
+        logic        eol_seen_q;
+        logic [10:0] allow_q;
+        logic [10:0] seek_eols_q;
+        logic        counts;
+        logic        wait_eol;
+        logic        skip_q;
+        logic        started_q;
+        logic        eol_last_q;
+        logic        split_q;
+        logic [10:0] split_lines_q;
+        logic        supply;
+        logic        stray;
+        logic        split;
+        logic        sof_next;
+        logic        joins;
+        logic        take;
+        logic        drop;
+        logic        sixteenth;
+        logic        far;
+        logic        dropping;
 
         assign supply = head_pixel[layer] & ~head_sof[layer];
+        assign sof_next = head_pixel[layer] & head_sof[layer];
         assign joins = state_q == LINE | (state_q == PADLINE & line_wait);
-        assign stray = head_pixel[layer] & head_sof[layer]
-                     & (joins | state_q == TAIL | state_q == LOST_NEXT | state_q == LOST_LINE);
+        assign dropping = state_q == TAIL | state_q == LOST_NEXT | state_q == LOST_LINE;
+        assign stray = sof_next & (joins | dropping);
+
+        // A layer that started this field from an sof beat held inside the
+        // field before, and meets another sof beat in this field within H
+        // lines of the first, takes the first as a stray sof inside one
+        // source field: that source field belongs to this field, so the layer
+        // drops it and starts the next field from the sof after it.
+        assign split = split_q & ({1'b0, split_lines_q} + {1'b0, lines_done} <= {2'b0, height_last} + 12'd1);
 
         // A seeking layer that meets its sof beat holds it at once, so the
-        // field can start in that same cycle.
+        // field can start in that same cycle, unless the field it starts was
+        // lost before the layer reached it.
         assign ready[layer] = state_q == READY;
-        assign holding[layer] = ready[layer] | (state_q == SEEK & head_pixel[layer] & head_sof[layer]);
+        assign holding[layer] = ready[layer] | (state_q == SEEK & sof_next & ~skip_q);
 
         // A layer still dropping the beats of its padded line after a lost
         // eol holds the next line back until it reaches its eol.
         assign permit[layer] = joins ? supply | stray
                                      : state_q != TAIL & state_q != SEEK & ~(state_q == LOST_LINE & line_wait);
         assign take = fire & (holding[layer] | (joins & supply));
-        assign drop = supply & (state_q == TAIL | state_q == LOST_NEXT | state_q == LOST_LINE);
-        assign discard[layer] = supply & state_q == SEEK & ~hold_off;
-        assign sixteenth = state_q == TAIL & dropped_q == 4'd15;
-        assign second_eol[layer] = discard[layer] & head_eol[layer] & eol_seen_q;
+        assign drop = supply & (dropping | state_q == SKIPFIELD);
+        assign discard[layer] = head_pixel[layer] & (~head_sof[layer] | skip_q) & state_q == SEEK & ~hold_off;
+        assign sixteenth = state_q == TAIL & dropped_q == 12'd15;
+        // the beat dropped is the W-th or a later one since pixel W - 1
+        assign far = dropped_q >= {1'b0, width_last};
 
-        assign pop[layer] = take | drop | discard[layer] | (ready[layer] & field_lost);
+        // A layer that rule 7 sent to seek through the lost field may discard
+        // the lines that it lags behind the layer that lost the field while a
+        // wait goes on, before line ends count again; a layer that must also
+        // drop the lost field's sof beat counts only once it holds an sof.
+        assign wait_eol = discard[layer] & head_eol[layer] & |ready;
+        assign counts = allow_q == 11'd0;
+        assign second_eol[layer] = wait_eol & eol_seen_q & counts;
+        assign unstarted[layer] = state_q == SEEK & ~started_q & counts;
+        assign seek_eols[layer] = seek_eols_q;
+
+        assign pop[layer] = take | drop | discard[layer] | (ready[layer] & field_lost) | (stray & split);
         assign pad[layer] = ~(holding[layer] | (joins & supply));
 
         // flag the input format errors
@@ -163,26 +218,74 @@ module layer_join (
                                   | (drop & state_q == TAIL & (head_eol[layer] | sixteenth));
 
         // Work out both outcomes so that the late join decision only picks one.
-        assign state_next = fire ? advance(state_q, 1'b1, holding[layer], joins & supply, stray, drop,
-                                           sixteenth, head_eol[layer], field_lost, x_last, final_pixel)
-                                 : advance(state_q, 1'b0, holding[layer], joins & supply, stray, drop,
-                                           sixteenth, head_eol[layer], field_lost, x_last, final_pixel);
+        assign state_next = fire ? advance(state_q, 1'b1, holding[layer], joins & supply, stray, split, sof_next,
+                                           drop, sixteenth, far, head_eol[layer], field_lost, x_last, final_pixel)
+                                 : advance(state_q, 1'b0, holding[layer], joins & supply, stray, split, sof_next,
+                                           drop, sixteenth, far, head_eol[layer], field_lost, x_last, final_pixel);
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 state_q <= SEEK;
-                dropped_q <= 4'd0;
+                dropped_q <= 12'd0;
                 eol_seen_q <= 1'b0;
+                allow_q <= 11'd0;
+                seek_eols_q <= 11'd0;
+                skip_q <= 1'b0;
+                started_q <= 1'b0;
+                eol_last_q <= 1'b1;
+                split_q <= 1'b0;
+                split_lines_q <= 11'd0;
             end else begin
                 state_q <= state_next;
-                if (state_q != TAIL)
-                    dropped_q <= 4'd0;
-                else if (drop)
-                    dropped_q <= dropped_q + 4'd1;
+
+                // beats dropped since pixel W - 1
+                if (~dropping)
+                    dropped_q <= 12'd0;
+                else if (drop & dropped_q != 12'hfff)
+                    dropped_q <= dropped_q + 12'd1;
+
                 if (~|ready | field_lost)
                     eol_seen_q <= 1'b0;
-                else if (discard[layer] & head_eol[layer])
+                else if (wait_eol & counts)
                     eol_seen_q <= 1'b1;
+
+                // line ends discarded since the layer entered seek
+                if (state_q != SEEK)
+                    seek_eols_q <= 11'd0;
+                else if (discard[layer] & head_eol[layer] & seek_eols_q != 11'h7ff)
+                    seek_eols_q <= seek_eols_q + 11'd1;
+
+                // Rule 7 sends the waiting layers to seek through the rest of
+                // the lost field, and makes a seeking layer that has not yet
+                // begun the lost field drop its sof beat.
+                if (ready[layer] & field_lost)
+                    allow_q <= lead;
+                else if (unstarted[layer] & field_lost | stray & split)
+                    allow_q <= 11'h7ff;
+                else if (holding[layer])
+                    allow_q <= 11'd0;
+                else if (wait_eol & ~counts & allow_q != 11'h7ff)
+                    allow_q <= allow_q - 11'd1;
+                if (unstarted[layer] & field_lost)
+                    skip_q <= 1'b1;
+                else if (discard[layer] & head_sof[layer])
+                    skip_q <= 1'b0;
+
+                // a seeking layer has begun a field once it discards the first
+                // beat of a line
+                if (state_q != SEEK)
+                    started_q <= 1'b0;
+                else if (discard[layer] & eol_last_q)
+                    started_q <= 1'b1;
+                if (pop[layer])
+                    eol_last_q <= head_eol[layer];
+
+                if (stray & ~split) begin
+                    split_q <= 1'b1;
+                    split_lines_q <= lines_done;
+                end else if (stray & split | ready[layer] & field_lost
+                             | fire & final_pixel & state_q != PADFIELD)
+                    split_q <= 1'b0;
             end
         end
     end

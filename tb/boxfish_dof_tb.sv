@@ -30,7 +30,8 @@ package dof_scoreboard;
     LINE,
     TAIL,
     LOST,
-    PADFIELD
+    PADFIELD,
+    SKIPFIELD
   } layer_state_t;
 
   localparam int Y_MIN = -64;
@@ -39,6 +40,9 @@ package dof_scoreboard;
   localparam int C_MAX = 511;
   localparam int K_MAX = 1023;
   localparam bit [29:0] PAD_PIXEL = {10'd0, 10'd512, 10'd64};
+
+  // line ends that a layer which must not count for a lost field may pass, which the join holds in 11 bits
+  localparam int ALLOW_ALL = 2047;
 
   // Integer helpers
 
@@ -67,6 +71,13 @@ package dof_scoreboard;
     return longint'(signed'(word));
   endfunction
 
+  // one joined field as each layer supplied it
+  class joined_field;
+    int        width;
+    int        lines;
+    bit [29:0] raw [4][];
+  endclass
+
   class dof_model;
 
     int reach;
@@ -87,6 +98,13 @@ package dof_scoreboard;
     int           eol_seen [4];
     int           wait_mark [4][4];
     bit           after_reset [4];
+    int           allow [4];
+    int           seek_eols [4];
+    bit           skip [4];
+    bit           started [4];
+    bit           eol_last [4];
+    bit           split [4];
+    int           split_lines [4];
     bit           stray_counted;
     bit           in_field;
     bit           line_open;
@@ -97,6 +115,8 @@ package dof_scoreboard;
     int           field_count;
     int           fields_lost;
     longint       coef [4][5];
+    bit           keep_fields;
+    joined_field  kept [$];
 
     // Field store
     bit [29:0] raw [4][];
@@ -124,6 +144,7 @@ package dof_scoreboard;
       now = 0;
       field_count = 0;
       fields_lost = 0;
+      keep_fields = 0;
       reset();
     endfunction
 
@@ -143,6 +164,15 @@ package dof_scoreboard;
         eol_seen[l] = 0;
         for (int m = 0; m < 4; m++) wait_mark[l][m] = 0;
         after_reset[l] = 1;
+        allow[l] = 0;
+        seek_eols[l] = 0;
+        skip[l] = 0;
+        started[l] = 0;
+        split[l] = 0;
+        split_lines[l] = 0;
+
+        // reset takes the last beat as a line end
+        eol_last[l] = 1;
       end
       pend_width = 1920;
       pend_lines = 540;
@@ -250,6 +280,7 @@ package dof_scoreboard;
       beat_t beat;
       beat = inbox[l].pop_front();
       pixel_leaves(l);
+      eol_last[l] = beat.eol;
       return beat;
     endfunction
 
@@ -262,20 +293,31 @@ package dof_scoreboard;
       progress = 0;
       for (int l = 0; l < 4; l++) begin
         while (state[l] == SEEK && inbox[l].size() > 0 && !inbox[l][0].cfg) begin
-          if (inbox[l][0].sof) begin
+          if (inbox[l][0].sof && !skip[l]) begin
             begin_wait(l);
             progress = 1;
           end else begin
+
+            // a discarded beat that follows a line end begins a field
+            if (eol_last[l]) started[l] = 1;
             beat = take(l);
             progress = 1;
+            if (beat.sof) skip[l] = 0;
             if (!after_reset[l] && !stray_counted) begin
               error("stray pixels", l);
               stray_counted = 1;
             end
-            if (beat.eol) begin
-              eol_seen[l]++;
-              check_lost_field(l);
+
+            // count line ends during a wait, once the allowance is used up
+            if (beat.eol && waiting()) begin
+              if (allow[l] == 0) begin
+                eol_seen[l]++;
+                check_lost_field(l);
+              end else if (allow[l] != ALLOW_ALL) begin
+                allow[l]--;
+              end
             end
+            if (beat.eol) seek_eols[l]++;
           end
         end
       end
@@ -292,13 +334,30 @@ package dof_scoreboard;
       if (verbose) $display("[%0d] model: layer %0d waits at its field start", now, l);
       state[l] = READY;
       after_reset[l] = 0;
+      allow[l] = 0;
       for (int m = 0; m < 4; m++) wait_mark[l][m] = eol_seen[m];
     endfunction
 
-    // lose the field when a seeking layer passes two line ends during a wait
+    function void enter_seek(int l);
+      state[l] = SEEK;
+      started[l] = 0;
+      seek_eols[l] = 0;
+    endfunction
+
+    function bit waiting();
+      for (int l = 0; l < 4; l++) if (state[l] == READY) return 1;
+      return 0;
+    endfunction
+
+    // Lose the field when a seeking layer passes two line ends during a wait. The waiting layers drop their sof
+    // beats and may pass as many line ends uncounted as the seeker passed before its last, because they will
+    // lag it by that many lines. A seeking layer that has not begun the lost field drops the sof beat that it
+    // meets next and does not count until it holds an sof beat.
     function void check_lost_field(int seeker);
       bit fire;
+      int lead;
       fire = 0;
+      lead = seek_eols[seeker];
       for (int l = 0; l < 4; l++)
         if (l != seeker && state[l] == READY && eol_seen[seeker] - wait_mark[l][seeker] >= 2) fire = 1;
       if (!fire) return;
@@ -307,7 +366,13 @@ package dof_scoreboard;
       for (int l = 0; l < 4; l++) begin
         if (state[l] == READY) begin
           void'(take(l));
-          state[l] = SEEK;
+          enter_seek(l);
+          allow[l] = lead;
+          split[l] = 0;
+        end else if (state[l] == SEEK && !started[l] && allow[l] == 0) begin
+          skip[l] = 1;
+          allow[l] = ALLOW_ALL;
+          if (verbose) $display("[%0d] model: layer %0d drops its next field start", now, l);
         end
       end
     endfunction
@@ -350,6 +415,8 @@ package dof_scoreboard;
       bit progress;
       bit can_start;
       progress = 0;
+      for (int l = 0; l < 4; l++)
+        if (state[l] == SKIPFIELD) progress |= skip_beats(l);
       if (!line_open) begin
         for (int l = 0; l < 4; l++)
           if (state[l] == TAIL || state[l] == LOST) progress |= drop_beats(l);
@@ -363,15 +430,19 @@ package dof_scoreboard;
         progress = 1;
       end
       while (in_field && line_open) begin
-        for (int l = 0; l < 4; l++)
+        for (int l = 0; l < 4; l++) begin
           if (state[l] == LOST) progress |= drop_beats(l);
+          if (state[l] == SKIPFIELD) progress |= skip_beats(l);
+        end
         if (!join_pixel()) break;
         progress = 1;
       end
       return progress;
     endfunction
 
-    // drop beats past the width up to the line end
+    // Drop beats past the width up to the line end. On the 16th dropped beat the line end counts as lost, and
+    // the drop then ends at the first line end that is the W-th or a later beat dropped since pixel W - 1, which
+    // ends the layer's next line.
     function bit drop_beats(int l);
       bit progress;
       beat_t beat;
@@ -380,15 +451,14 @@ package dof_scoreboard;
         progress = 1;
         if (inbox[l][0].sof) begin
           if (state[l] == TAIL && dropped[l] > 0) error("long line", l);
-          state[l] = PADFIELD;
-          error("early field start", l);
+          stray_sof(l);
           break;
         end
         beat = take(l);
+        dropped[l]++;
         if (state[l] == TAIL) begin
-          dropped[l]++;
           if (dropped[l] == 16) begin
-            state[l] = LOST;
+            state[l] = (beat.eol && dropped[l] >= width) ? LINE : LOST;
             lost_line[l] = line;
             pad_through[l] = line;
             error("lost line end", l);
@@ -396,9 +466,42 @@ package dof_scoreboard;
             state[l] = LINE;
             error("long line", l);
           end
-        end else if (beat.eol) begin
+        end else if (beat.eol && dropped[l] >= width) begin
           state[l] = LINE;
         end
+      end
+      return progress;
+    endfunction
+
+    // An sof beat inside a field pads the layer for the rest of the field and starts the next one. When the
+    // field that it started meets another sof beat of the layer within H lines of the first, the first was a
+    // stray inside one source field, so the layer drops this one and skips to the sof beat after it.
+    function void stray_sof(int l);
+      error("early field start", l);
+      if (split[l] && split_lines[l] + line <= lines) begin
+        void'(take(l));
+        state[l] = SKIPFIELD;
+        allow[l] = ALLOW_ALL;
+        split[l] = 0;
+        if (verbose) $display("[%0d] model: layer %0d skips to its next field start", now, l);
+      end else begin
+        state[l] = PADFIELD;
+        split[l] = 1;
+        split_lines[l] = line;
+      end
+    endfunction
+
+    // drop the beats of a skipped source field up to its next sof beat
+    function bit skip_beats(int l);
+      bit progress;
+      progress = 0;
+      while (state[l] == SKIPFIELD && inbox[l].size() > 0 && !inbox[l][0].cfg) begin
+        progress = 1;
+        if (inbox[l][0].sof) begin
+          state[l] = PADFIELD;
+          break;
+        end
+        void'(take(l));
       end
       return progress;
     endfunction
@@ -415,10 +518,7 @@ package dof_scoreboard;
       for (int l = 0; l < 4; l++) begin
         if (!is_real(l)) continue;
         if (inbox[l].size() == 0 || inbox[l][0].cfg) return 0;
-        if (inbox[l][0].sof && !(line == 0 && column == 0)) begin
-          state[l] = PADFIELD;
-          error("early field start", l);
-        end
+        if (inbox[l][0].sof && !(line == 0 && column == 0)) stray_sof(l);
       end
       index = line * width + column;
       latest = -1;
@@ -462,15 +562,24 @@ package dof_scoreboard;
     endfunction
 
     function void end_field();
+      joined_field copy;
       while (next_out_line < lines) begin
         void'(emit_line(next_out_line, 0));
         next_out_line++;
+      end
+      if (keep_fields) begin
+        copy = new();
+        copy.width = width;
+        copy.lines = lines;
+        for (int l = 0; l < 4; l++) copy.raw[l] = raw[l];
+        kept.push_back(copy);
       end
       for (int l = 0; l < 4; l++) begin
         if (state[l] == PADFIELD) begin
           begin_wait(l);
         end else begin
-          state[l] = SEEK;
+          enter_seek(l);
+          split[l] = 0;
         end
         dropped[l] = 0;
       end
@@ -721,7 +830,8 @@ module boxfish_dof_tb;
     NO_EOL,
     EARLY_SOF,
     EXTRA_LINES,
-    NO_SOF
+    NO_SOF,
+    MID_SOF
   } fault_kind_t;
 
   typedef struct {
@@ -842,6 +952,9 @@ module boxfish_dof_tb;
   int     resets = 0;
 
   int     err_pulses = 0;
+  int     out_fields = 0;
+  int     quiet_from = -1;
+  int     quiet_pulses = 0;
   longint compared = 0;
   longint mismatches = 0;
   longint activity = 0;
@@ -1001,6 +1114,7 @@ module boxfish_dof_tb;
     // sample the output port
     if (o_valid) begin
       observed.push_back('{data: o_data, sof: o_sof, eol: o_eol, cycle: cycle});
+      if (o_sof) out_fields++;
       last_data = o_data;
       last_sof = o_sof;
       last_eol = o_eol;
@@ -1011,6 +1125,7 @@ module boxfish_dof_tb;
     end
     if (o_err && checks_on) begin
       err_pulses++;
+      if (quiet_from >= 0 && sb.field_count >= quiet_from) quiet_pulses++;
       if (sb.verbose) $display("[%0d] o_err", cycle);
     end
     compare_outputs();
@@ -1246,12 +1361,14 @@ module boxfish_dof_tb;
     return 0;
   endfunction
 
-  // queue one field on every layer, as fast as the port takes it where start and period are 0
+  // Queue one field on every layer, as fast as the port takes it where start and period are 0. A paced layer
+  // starts late cycles after start and holds valid low until then.
   function automatic void queue_field(int width, int lines, longint start = 0, int period = 0,
-                                      int skew [4] = '{0, 0, 0, 0}, int gap = 0);
+                                      int skew [4] = '{0, 0, 0, 0}, int gap = 0, int late [4] = '{0, 0, 0, 0});
     int  count;
     int  amount;
     int  stop;
+    int  mid_sof;
     bit  eol_flag;
     longint when;
     for (int l = 0; l < 4; l++) begin
@@ -1264,11 +1381,13 @@ module boxfish_dof_tb;
         if (has_fault(l, y, SHORT_LINE, amount)) count = width - amount;
         if (has_fault(l, y, LONG_LINE, amount)) count = width + amount;
         if (has_fault(l, y, NO_EOL, amount)) eol_flag = 1'b0;
+        mid_sof = has_fault(l, y, MID_SOF, amount) ? amount : -1;
         for (int x = 0; x < count; x++) begin
           when = 0;
-          if (x == 0 && start > 0) when = start + longint'(y) * period;
-          queue_beat(l, 0, x == 0 && y == 0 && !has_fault(l, 0, NO_SOF, amount), eol_flag && x == count - 1,
-                     content(l, x, y % lines), when, x == 0 ? gap + skew[l] : 0, y >= lines);
+          if (x == 0 && start > 0) when = start + late[l] + longint'(y) * period;
+          queue_beat(l, 0, (x == 0 && y == 0 && !has_fault(l, 0, NO_SOF, amount)) || x == mid_sof,
+                     eol_flag && x == count - 1, content(l, x, y % lines), when, x == 0 ? gap + skew[l] : 0,
+                     y >= lines);
         end
       end
     end
@@ -1686,6 +1805,309 @@ module boxfish_dof_tb;
     content_seed = 28;
     queue_field(32, 8);
     phase_end(0);
+  endtask
+
+  // Joined fields against their sources
+
+  // pixel x of line y of layer l in the source field queued with the given seed
+  function automatic bit [29:0] source_pixel(int seed, int l, int x, int y);
+    int saved;
+    bit [29:0] value;
+    saved = content_seed;
+    content_seed = seed;
+    value = content(l, x, y);
+    content_seed = saved;
+    return value;
+  endfunction
+
+  // Check line y of layer l in the k-th field kept in the phase: columns below pad_from hold source line
+  // source_y from column shift on, the rest is padding. A source_y of -1 pads the whole line.
+  function automatic void check_joined_line(int k, int l, int y, int seed, int source_y, int shift = 0,
+                                            int pad_from = -1);
+    joined_field field;
+    bit [29:0] want;
+    bit [29:0] got;
+    int bad;
+    if (k >= sb.kept.size()) return;
+    field = sb.kept[k];
+    if (pad_from < 0) pad_from = field.width;
+    if (source_y < 0) pad_from = 0;
+    bad = -1;
+    for (int x = field.width - 1; x >= 0; x--) begin
+      want = (x < pad_from) ? source_pixel(seed, l, x + shift, source_y) : PAD_PIXEL;
+      got = field.raw[l][y * field.width + x];
+      if (got != want) bad = x;
+    end
+    if (bad >= 0) begin
+      if (source_y < 0)
+        fail($sformatf("joined field %0d, layer %0d, line %0d is not padded at x %0d", k, l, y, bad));
+      else
+        fail($sformatf("joined field %0d, layer %0d, line %0d is not line %0d of source field %0d at x %0d",
+                       k, l, y, source_y, seed, bad));
+    end
+  endfunction
+
+  // check that every layer of the k-th kept field comes whole from the source field of one seed
+  function automatic void check_joined_field(int k, int seed, int except = -1);
+    if (k >= sb.kept.size()) return;
+    for (int l = 0; l < 4; l++)
+      if (l != except)
+        for (int y = 0; y < sb.kept[k].lines; y++) check_joined_line(k, l, y, seed, y);
+  endfunction
+
+  // start counting what the phase joins and lets out
+  int lost_mark;
+  int out_mark;
+  int pulse_mark;
+  int fail_mark;
+
+  function automatic void outcome_begin(int quiet_after);
+    lost_mark = sb.fields_lost;
+    out_mark = out_fields;
+    pulse_mark = err_pulses;
+    fail_mark = failures;
+    sb.kept.delete();
+    sb.keep_fields = 1'b1;
+    quiet_pulses = 0;
+    quiet_from = quiet_after < 0 ? -1 : sb.field_count + quiet_after;
+  endfunction
+
+  // Judge the outcome: fields lost, fields joined and sent, o_err pulses in the phase and none once the quiet
+  // field has started. Where whole is set, each joined field must come from the source field of its seed on
+  // every layer but except.
+  function automatic void outcome_end(int lost, int seeds [$], int pulses_min, int pulses_max, int except = -1,
+                                      bit whole = 1'b1);
+    int pulses;
+    pulses = err_pulses - pulse_mark;
+    if (sb.fields_lost - lost_mark != lost)
+      fail($sformatf("%0d fields lost, not %0d", sb.fields_lost - lost_mark, lost));
+    if (sb.kept.size() != seeds.size())
+      fail($sformatf("%0d fields joined, not %0d", sb.kept.size(), seeds.size()));
+    if (out_fields - out_mark != seeds.size())
+      fail($sformatf("%0d fields left the output, not %0d", out_fields - out_mark, seeds.size()));
+    if (whole) foreach (seeds[k]) check_joined_field(k, seeds[k], except);
+    if (quiet_from >= 0 && quiet_pulses > 0)
+      fail($sformatf("o_err pulsed %0d times once the fields were back in step", quiet_pulses));
+    if (pulses < pulses_min || pulses > pulses_max)
+      fail($sformatf("o_err pulsed %0d times, not %0d to %0d", pulses, pulses_min, pulses_max));
+    $display("[%0d] %s: %0d fields joined, %0d sent, %0d lost, %0d o_err pulses, %0d failures", cycle, phase_name,
+             sb.kept.size(), out_fields - out_mark, sb.fields_lost - lost_mark, pulses, failures - fail_mark);
+    sb.keep_fields = 1'b0;
+    quiet_from = -1;
+  endfunction
+
+  // Lost field starts, stray field starts and lost line ends
+
+  // Lose the field start of one layer in field 1 while every source offers a beat in every cycle that its ready
+  // allows. The waiting layers then trail the lost layer by two lines, which must not lose the next field as
+  // well.
+  task automatic lost_start_offered(coef_t coef [4], int width, int layer, int seed);
+    int seeds [$];
+    phase_begin($sformatf("lost field start, sources always offering, W %0d", width));
+    outcome_begin(2);
+    for (int field = 0; field < 7; field++) begin
+      content_seed = seed + field;
+      queue_packets(coef, width, 5);
+      if (field == 1) faults.push_back('{layer: layer, line: 0, kind: NO_SOF, amount: 0});
+      queue_field(width, 5);
+      if (field != 1) seeds.push_back(seed + field);
+    end
+    phase_end(1);
+    outcome_end(1, seeds, 2, 2);
+  endtask
+
+  // Reset in the cycle after layer 0's field start was taken while the others held valid low on theirs.
+  // Layer 0 goes on with pixel 1, and the others present their field start offset cycles after ready rises.
+  task automatic reset_after_start(coef_t coef [4], int width, int offset [3], int seed);
+    int     position [4];
+    int     remaining;
+    int     seeds [$];
+    longint rise;
+    phase_begin($sformatf("reset after the field start of layer 0, W %0d, others %0d, %0d and %0d cycles late",
+                          width, offset[0], offset[1], offset[2]));
+    outcome_begin(2);
+    content_seed = seed;
+    queue_packets(coef, width, 5);
+    queue_field(width, 5);
+    seeds.push_back(seed);
+    content_seed = seed + 1;
+    queue_packets(coef, width, 5);
+    for (int l = 0; l < 4; l++) position[l] = send_q[l].size();
+    queue_field(width, 5);
+    for (int l = 1; l < 4; l++) send_q[l][position[l]].not_before = 64'h7fffffffffff;
+    for (int field = 2; field < 6; field++) begin
+      content_seed = seed + field;
+      queue_packets(coef, width, 5);
+      queue_field(width, 5);
+      seeds.push_back(seed + field);
+    end
+    remaining = send_q[0].size() - position[0];
+
+    // wait for the drive of layer 0's field start, then reset right after the edge that takes it
+    do begin
+      @(negedge clk_core);
+      #(period_ns * 0.1 * 1ns);
+    end while (!(send_q[0].size() == remaining && drive_valid[0] && ready_seen[0]));
+    reset_pulse(2);
+
+    // ready rises on the third edge after the release, which the bench sees two cycles later
+    rise = cycle + 5;
+    for (int l = 1; l < 4; l++) begin
+      if (!(send_q[l][0].sof && !send_q[l][0].cfg)) fail($sformatf("layer %0d does not hold its field start", l));
+      send_q[l][0].not_before = rise + offset[l - 1];
+    end
+    wait_cycles(24);
+    for (int l = 1; l < 4; l++)
+      if (sof_cycle[l] != rise + offset[l - 1])
+        fail($sformatf("the field start of layer %0d was taken %0d cycles after ready rose", l, sof_cycle[l] - rise));
+    phase_end(1);
+    outcome_end(1, seeds, 1, 1);
+  endtask
+
+  // Give one layer an sof beat inside its field 1, on pixel W/2 of line 2. Its source did not start a field,
+  // so field 2 joins the rest of that source field and field 3 is in step again. Where lost is given, that layer
+  // then loses its field start in field 4, and where idle is given as well, the source of that layer sends its
+  // field 4 H + 6 line periods late. Field 4 is then lost and the later fields are in step.
+  task automatic sof_inside_source_field(coef_t coef [4], int width, int layer, int seed, int lost = -1,
+                                         int idle = -1);
+    longint start;
+    int     period;
+    int     late [4];
+    int     seeds [$];
+    period = width + 15;
+    if (lost < 0) phase_begin($sformatf("sof inside a source field, W %0d", width));
+    else if (idle < 0) phase_begin($sformatf("sof inside a source field, then lost field start on layer %0d, W %0d",
+                                             lost, width));
+    else phase_begin($sformatf("sof inside a source field, then lost field start while layer %0d is idle, W %0d",
+                               idle, width));
+    outcome_begin(lost < 0 ? 4 : 5);
+    start = cycle + 20;
+    for (int field = 0; field < (lost < 0 ? 5 : 7); field++) begin
+      content_seed = seed + field;
+      late = '{0, 0, 0, 0};
+      queue_packets(coef, width, 5);
+      if (field == 1) faults.push_back('{layer: layer, line: 2, kind: MID_SOF, amount: width / 2});
+      if (field == 4 && lost >= 0) faults.push_back('{layer: lost, line: 0, kind: NO_SOF, amount: 0});
+      if (field == 4 && idle >= 0) late[idle] = 11 * period;
+      queue_field(width, 5, start + longint'(field) * 9 * period, period, '{0, 0, 0, 0}, 0, late);
+      if (!(field == 4 && lost >= 0)) seeds.push_back(seed + field);
+    end
+    phase_end(1);
+
+    // padded from the stray sof on, then the rest of the source field and padding from its next sof
+    for (int y = 0; y < 5; y++) begin
+      check_joined_line(0, layer, y, seed, y);
+      check_joined_line(1, layer, y, seed + 1, y < 3 ? y : -1, 0, y == 2 ? width / 2 : -1);
+      for (int k = 3; k < seeds.size(); k++) check_joined_line(k, layer, y, seeds[k], y);
+    end
+    check_joined_line(2, layer, 0, seed + 1, 2, width / 2, width / 2);
+    check_joined_line(2, layer, 1, seed + 1, 3);
+    check_joined_line(2, layer, 2, seed + 1, 4);
+    check_joined_line(2, layer, 3, seed + 1, -1);
+    check_joined_line(2, layer, 4, seed + 1, -1);
+    if (lost < 0) outcome_end(0, seeds, 4, 4, layer);
+    else outcome_end(1, seeds, 6, 6, layer);
+  endtask
+
+  // Lose the field start of one layer while another layer's source sends its field 1 H + 6 line periods late.
+  task automatic lost_start_idle_layer(coef_t coef [4], int width, int lost, int idle_layer, int seed);
+    longint start;
+    int     period;
+    int     late [4];
+    int     seeds [$];
+    period = width + 15;
+    phase_begin($sformatf("lost field start while a layer is idle, W %0d", width));
+    outcome_begin(2);
+    start = cycle + 20;
+    for (int field = 0; field < 5; field++) begin
+      content_seed = seed + field;
+      late = '{0, 0, 0, 0};
+      queue_packets(coef, width, 5);
+      if (field == 1) begin
+        faults.push_back('{layer: lost, line: 0, kind: NO_SOF, amount: 0});
+        late[idle_layer] = 11 * period;
+      end
+      queue_field(width, 5, start + longint'(field) * 9 * period, period, '{0, 0, 0, 0}, 0, late);
+      if (field != 1) seeds.push_back(seed + field);
+    end
+    phase_end(1);
+    outcome_end(1, seeds, 2, 2);
+  endtask
+
+  // Lines 17 and W - 1 beats too long at W 40, and a lost line end at W 16, each in line 2 of one layer. Line 3
+  // of that layer is padded and lines 4 to 7 come from its source lines 4 to 7.
+  task automatic lost_line_end_realign(coef_t coef [4], int width, int seed);
+    int seeds [$];
+    int layer [2];
+    int extra [2];
+    layer = (width == 16) ? '{0, 1} : '{1, 2};
+    extra = '{17, width - 1};
+    if (width == 16) phase_begin("lost line end at W 16");
+    else phase_begin($sformatf("lines 17 and %0d beats too long, W %0d", width - 1, width));
+    outcome_begin(-1);
+    for (int field = 0; field < 4; field++) begin
+      content_seed = seed + field;
+      queue_packets(coef, width, 8);
+      if (field % 2 == 0 && width == 16)
+        faults.push_back('{layer: layer[field / 2], line: 2, kind: NO_EOL, amount: 0});
+      else if (field % 2 == 0)
+        faults.push_back('{layer: layer[field / 2], line: 2, kind: LONG_LINE, amount: extra[field / 2]});
+      queue_field(width, 8);
+      seeds.push_back(seed + field);
+    end
+    phase_end(1, 1'b1);
+    for (int field = 0; field < 4; field++) begin
+      for (int l = 0; l < 4; l++) begin
+        for (int y = 0; y < 8; y++) begin
+          if (field % 2 == 0 && l == layer[field / 2] && y == 3)
+            check_joined_line(field, l, y, seed + field, -1);
+          else
+            check_joined_line(field, l, y, seed + field, y);
+        end
+      end
+    end
+    outcome_end(0, seeds, 2, 2, -1, 1'b0);
+  endtask
+
+  function automatic void realign_coef(output coef_t coef [4]);
+    coef[0] = make_coef(500, 0, 0, 500, 0);
+    coef[1] = make_coef(300, 256, 0, 320, 1 << 14);
+    coef[2] = make_coef(100, 0, 0, 90, 1 << 17);
+    coef[3] = make_coef(-200 & 'hffffff, 0, 0, 0, 1 << 15);
+  endfunction
+
+  // Reset, empty the sources and restart the progress watch, so that a case that fails leaves nothing to the next.
+  task automatic restart();
+    reset_pulse(2);
+    clear_sources();
+    activity = cycle;
+  endtask
+
+  // Each case starts from a reset, so that no layer carries state from the one before.
+  task automatic test_realign_lost();
+    coef_t coef [4];
+    start_run(400000);
+    style = STYLE_RANDOM;
+    realign_coef(coef);
+    lost_start_offered(coef, 16, 2, 100);
+    restart();
+    lost_start_offered(coef, 34, 0, 110);
+    restart();
+    reset_after_start(coef, 16, '{0, 5, 11}, 120);
+    restart();
+    reset_after_start(coef, 34, '{11, 0, 6}, 130);
+    restart();
+    sof_inside_source_field(coef, 24, 1, 140);
+    restart();
+    lost_start_idle_layer(coef, 24, 3, 1, 150);
+    restart();
+    sof_inside_source_field(coef, 24, 1, 160, 1);
+    restart();
+    sof_inside_source_field(coef, 24, 1, 170, 3, 1);
+    restart();
+    lost_line_end_realign(coef, 40, 180);
+    restart();
+    lost_line_end_realign(coef, 16, 190);
   endtask
 
   // Send a packet on one layer and its sof beat right behind it, while the other layers already wait at their
@@ -2125,6 +2547,7 @@ module boxfish_dof_tb;
       "workload": test_workload();
       "random": test_random(seed);
       "realign": test_realign();
+      "realign_lost": test_realign_lost();
       "config": test_config();
       "blanking": test_blanking();
       "reset": test_reset();
