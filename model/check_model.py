@@ -322,6 +322,7 @@ def check_packet_rules():
         ("config_range", words[:5] + [stream.config_word(5, 2050).data] + words[6:]),
         ("config_range", words[:6] + [stream.config_word(6, 3, last=True).data]),
         ("config_range", words[:6] + [stream.config_word(6, 1025, last=True).data]),
+        ("config_range", words[:5] + [stream.config_word(5, 15).data, stream.config_word(6, 2, last=True).data]),
     ]
     for cause, sent in malformed:
         causes = Counter()
@@ -334,6 +335,10 @@ def check_packet_rules():
             return "%s: pending %s W %d H %d, causes %s" % (cause, decoder.coefficients, decoder.width,
                                                             decoder.lines, dict(causes))
 
+        # expect one pulse for a bad size, which is checked at word 6
+        if cause == "config_range" and dict(causes) != {cause: 1}:
+            return "%s: causes %s, expected one" % (cause, dict(causes))
+
     # words 5 and 6 on another layer are ignored, even out of range
     causes = Counter()
     decoder = stream.PacketDecoder(1, lambda name: causes.update([name]))
@@ -344,6 +349,11 @@ def check_packet_rules():
     return None
 
 
+def beats(pixels, first=False, eol=True):
+    return [stream.Beat(0, int(first and x == 0), int(eol and x == len(pixels) - 1), pixel)
+            for x, pixel in enumerate(pixels)]
+
+
 def check_realign():
     generator = random.Random(15)
     width, height = 24, 10
@@ -352,10 +362,6 @@ def check_realign():
     pictures = [random_picture(generator, width, height) for _ in range(4)]
     lines = pictures[2]
     pad = [model.KEY_ZERO_PIXEL] * width
-
-    def beats(pixels, first=False, eol=True):
-        return [stream.Beat(0, int(first and x == 0), int(eol and x == len(pixels) - 1), pixel)
-                for x, pixel in enumerate(pixels)]
 
     # build the defective layer and the picture the join must make of it
     extra = generator.randrange(1 << 30)
@@ -406,6 +412,180 @@ def check_realign():
     return None
 
 
+def check_lost_eol():
+    generator = random.Random(18)
+    height = 8
+    inputs = [
+        (34, 17, "line 2 is 17 beats too long"),
+        (34, 33, "line 2 is W - 1 beats too long"),
+        (48, 17, "line 2 is 17 beats too long"),
+        (48, 47, "line 2 is W - 1 beats too long"),
+        (16, None, "line 2 has no eol"),
+        (16, 16, "line 2 is 16 beats too long"),
+    ]
+    for width, extra, text in inputs:
+        print("  W %d H %d, %s" % (width, height, text), flush=True)
+        pictures = [random_picture(generator, width, height) for _ in range(4)]
+        next_field = random_picture(generator, width, height)
+        lines = pictures[1]
+        pad = [model.KEY_ZERO_PIXEL] * width
+
+        # build layer 1 with the defective line 2
+        sent = beats(lines[0], first=True) + beats(lines[1])
+        if extra is None:
+            sent += beats(lines[2], eol=False)
+        else:
+            sent += beats(lines[2] + [generator.randrange(1 << 30) for _ in range(extra)])
+        for y in range(3, height):
+            sent += beats(lines[y])
+        sent += stream.picture_beats(next_field)
+
+        # expect line 3 padded, and at W 16 a line 16 beats too long read as a lost eol
+        if width == 16 and extra == 16:
+            expected = lines[:3] + [pad] + lines[3:height - 1]
+            wanted = {"lost_eol": 1, "discard_before_sof": 1}
+        else:
+            expected = lines[:3] + [pad] + lines[4:]
+            wanted = {"lost_eol": 1}
+
+        streams = []
+        for layer in range(4):
+            streams.append(stream.packet_beats(model.make_coefficients(), width if layer == 0 else None,
+                                               height if layer == 0 else None))
+            if layer == 1:
+                streams[layer] += sent
+            else:
+                streams[layer] += stream.picture_beats(pictures[layer]) + stream.picture_beats(next_field)
+        result = stream.run_block(streams, model.DEFAULT_REACH)
+        if len(result.fields) != 2 or result.incomplete:
+            return "W %d, %s: %d fields joined" % (width, text, len(result.fields))
+        joined = result.fields[0].pictures[1]
+        wrong = [y for y in range(height) if joined[y] != expected[y]]
+        if wrong:
+            return "W %d, %s: lines %s joined wrongly" % (width, text, wrong)
+        if result.fields[1].pictures[1] != next_field or result.fields[1].errors:
+            return "W %d, %s: the next field is not joined whole" % (width, text)
+        if dict(result.fields[0].errors) != wanted:
+            return "W %d, %s: errors %s, expected %s" % (width, text, dict(result.fields[0].errors), wanted)
+    return None
+
+
+def split_streams(generator, width, height, fields, layer_beats):
+    """Streams of clean fields with a packet before each, and one layer's pixel beats from layer_beats."""
+    sets = [[model.make_coefficients(c0=generator.randrange(-4000, 4000), focus=0, aperture=generator.randrange(1 << 12))
+             for _ in range(4)] for _ in range(fields)]
+    pictures = [[random_picture(generator, width, height) for _ in range(4)] for _ in range(fields)]
+    streams = [[] for _ in range(4)]
+    for field in range(fields):
+        for layer in range(4):
+            streams[layer] += stream.packet_beats(sets[field][layer], width if layer == 0 else None,
+                                                  height if layer == 0 else None)
+            if layer == 1:
+                streams[layer] += layer_beats(field, pictures[field][layer])
+            else:
+                streams[layer] += stream.picture_beats(pictures[field][layer])
+    return streams, sets, pictures
+
+
+def stray_sof(field, picture):
+    """Beats of a field, with sof on pixel W/2 of line 2 in field 1."""
+    sent = stream.picture_beats(picture)
+    if field == 1:
+        index = 2 * len(picture[0]) + len(picture[0]) // 2
+        sent[index] = sent[index]._replace(sof=1)
+    return sent
+
+
+def check_split_field():
+    generator = random.Random(19)
+    width, height, fields = 24, 5, 5
+    pad = [model.KEY_ZERO_PIXEL] * width
+    print("  layer 1 with an sof at pixel %d of line 2 in field 1, %dx%d" % (width // 2, width, height), flush=True)
+    streams, sets, pictures = split_streams(generator, width, height, fields, stray_sof)
+    result = stream.run_block(streams, model.DEFAULT_REACH)
+    if len(result.fields) != fields or result.incomplete:
+        return "split field: %d fields joined" % len(result.fields)
+    source = [pictures[field][1] for field in range(fields)]
+    expected = [
+        source[0],
+        source[1][:2] + [source[1][2][:width // 2] + pad[width // 2:], pad, pad],
+        [source[1][2][width // 2:] + pad[width // 2:]] + source[1][3:] + [pad, pad],
+        source[3],
+        source[4],
+    ]
+    wanted = [{}, {"early_sof": 1}, {"short_line": 1, "early_sof": 1, "discard_before_sof": 1}, {}, {}]
+    for field, joined in enumerate(result.fields):
+        if joined.pictures[1] != expected[field]:
+            return "split field: field %d of layer 1 joined wrongly" % field
+        if joined.coefficients[1] != sets[1 if field == 2 else field][1]:
+            return "split field: field %d of layer 1 has the wrong coefficients" % field
+        if any(joined.pictures[layer] != pictures[field][layer] for layer in (0, 2, 3)):
+            return "split field: field %d of another layer joined wrongly" % field
+    for field, joined in enumerate(result.fields):
+        if dict(joined.errors) != wanted[field]:
+            return "split field: field %d errors %s, expected %s" % (field, dict(joined.errors), wanted[field])
+
+    # send every field of layer 1 one line short, and one more at the end
+    print("  layer 1 with every field one line short, %dx%d" % (width, height), flush=True)
+
+    def short_field(field, picture):
+        sent = stream.picture_beats(picture[:-1])
+        if field == fields - 1:
+            sent += stream.picture_beats(picture[:-1])
+        return sent
+
+    streams, sets, pictures = split_streams(generator, width, height, fields, short_field)
+    result = stream.run_block(streams, model.DEFAULT_REACH)
+    if len(result.fields) != fields or result.incomplete:
+        return "short fields: %d fields joined" % len(result.fields)
+    for field, joined in enumerate(result.fields):
+        if joined.pictures[1] != pictures[field][1][:-1] + [pad]:
+            return "short fields: field %d of layer 1 joined wrongly" % field
+        if dict(joined.errors) != {"early_sof": 1}:
+            return "short fields: field %d errors %s" % (field, dict(joined.errors))
+    return None
+
+
+def check_lost_field():
+    generator = random.Random(20)
+    width, height, fields = 24, 5, 4
+
+    # drop sof from pixel 0 of line 0 in layer 1's field 1
+    print("  layer 1 without sof in field 1", flush=True)
+
+    def missing_sof(field, picture):
+        sent = stream.picture_beats(picture)
+        if field == 1:
+            sent[0] = sent[0]._replace(sof=0)
+        return sent
+
+    result = stream.run_block(split_streams(generator, width, height, fields, missing_sof)[0], model.DEFAULT_REACH)
+    marked = [field.undecided for field in result.fields]
+    if marked != [False, True, False]:
+        return "missing sof: undecided fields %s" % marked
+
+    # add one or two lines after layer 1's field 0
+    for extra in (1, 2):
+        print("  layer 1 with %d line(s) after field 0" % extra, flush=True)
+
+        def extra_lines(field, picture):
+            return stream.picture_beats(picture) + (beats(picture[0]) * extra if field == 0 else [])
+
+        result = stream.run_block(split_streams(generator, width, height, fields, extra_lines)[0],
+                                  model.DEFAULT_REACH)
+        marked = [field.undecided for field in result.fields]
+        if marked != [False, extra == 2, False, False]:
+            return "%d extra lines: undecided fields %s" % (extra, marked)
+
+    # expect no mark where a split field excuses the seek
+    print("  layer 1 skipping the source field after a split", flush=True)
+    result = stream.run_block(split_streams(generator, width, height, 5, stray_sof)[0], model.DEFAULT_REACH)
+    marked = [field.undecided for field in result.fields]
+    if any(marked) or len(marked) != 5:
+        return "split field: undecided fields %s" % marked
+    return None
+
+
 def check_cases():
     folder = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
     names = sorted(name for name in os.listdir(folder) if os.path.isdir(os.path.join(folder, name)))
@@ -437,6 +617,9 @@ CHECKS = [
     ("cut_packet", check_cut_packet),
     ("packet_rules", check_packet_rules),
     ("realign", check_realign),
+    ("lost_eol", check_lost_eol),
+    ("split_field", check_split_field),
+    ("lost_field", check_lost_field),
     ("cases", check_cases),
 ]
 
@@ -504,6 +687,29 @@ def lasting_packets(decoder_class):
     return LastingDecoder
 
 
+def early_drop_end(layer_class):
+    class EarlyLayer(layer_class):
+        def drop_line(self, dropped, width):
+            return super().drop_line(dropped, 0)
+    return EarlyLayer
+
+
+def held_strays(layer_class):
+    class HoldingLayer(layer_class):
+        def stray(self, lines_done, height):
+            self.record("early_sof")
+            return True
+    return HoldingLayer
+
+
+def unexcused_seeks(layer_class):
+    class UnexcusedLayer(layer_class):
+        def seek(self):
+            self.excused = False
+            return super().seek()
+    return UnexcusedLayer
+
+
 FAULTS = {
     "div1023": ("div1023 truncates toward zero", lambda: setattr(model, "div1023", truncating_div1023)),
     "reciprocal": ("q is truncated", lambda: setattr(model, "reciprocal", truncating_reciprocal)),
@@ -518,6 +724,12 @@ FAULTS = {
                    lambda: setattr(stream, "PacketDecoder", lasting_packets(stream.PacketDecoder))),
     "packet_rules": ("widths up to 4095 are taken", lambda: setattr(stream, "WIDTH_RANGE", (16, 4095))),
     "realign": ("an eol is taken as lost after 17 dropped beats", lambda: setattr(stream, "LOST_EOL_BEATS", 17)),
+    "lost_eol": ("the drop after a lost eol ends at the next eol",
+                 lambda: setattr(stream, "LayerInput", early_drop_end(stream.LayerInput))),
+    "split_field": ("every sof inside a field is held",
+                    lambda: setattr(stream, "LayerInput", held_strays(stream.LayerInput))),
+    "lost_field": ("a seek after a split field is not excused",
+                   lambda: setattr(stream, "LayerInput", unexcused_seeks(stream.LayerInput))),
     "cases": ("Cmiss rounds down", lambda: setattr(model, "chroma_444", low_chroma_444)),
 }
 

@@ -92,13 +92,13 @@ class PacketDecoder:
             return self.discard("config_index")
         if (last and index not in (4, 6)) or (index == 6 and not last):
             return self.discard("config_last")
-        if self.layer == 0 and index == 5:
-            width = payload & 0xFFF
-            if width % 2 or not WIDTH_RANGE[0] <= width <= WIDTH_RANGE[1]:
-                return self.discard("config_range")
+
+        # check layer 0's width and line count together at word 6
         if self.layer == 0 and index == 6:
+            width = self.staged[5] & 0xFFF
             lines = payload & 0x7FF
-            if not LINES_RANGE[0] <= lines <= LINES_RANGE[1]:
+            width_good = width % 2 == 0 and WIDTH_RANGE[0] <= width <= WIDTH_RANGE[1]
+            if not width_good or not LINES_RANGE[0] <= lines <= LINES_RANGE[1]:
                 return self.discard("config_range")
 
         # stage the word and copy a complete packet to pending
@@ -127,6 +127,9 @@ class LayerInput:
         self.position = 0
         self.record = record
         self.decoder = PacketDecoder(layer, record)
+        self.split_lines = None
+        self.excused = False
+        self.seek_eols = 0
 
     def head(self):
         """Next pixel beat, after passing every configuration beat before it to the decoder."""
@@ -144,6 +147,7 @@ class LayerInput:
     def seek(self):
         """Discard pixel beats up to the next sof beat. Return False at the end of the stream."""
         discarded = False
+        eols = 0
         while True:
             beat = self.head()
             if beat is None:
@@ -151,40 +155,56 @@ class LayerInput:
             if beat.sof:
                 if discarded:
                     self.record("discard_before_sof")
+
+                # keep the eol count that rule 7 could act on
+                self.seek_eols = 0 if self.excused else eols
+                self.excused = False
                 return True
             self.take()
             discarded = True
+            eols += beat.eol
+
+    def stray(self, lines_done, height):
+        """Meet an sof beat inside the field. Return True when the layer holds it for the next field."""
+        self.record("early_sof")
+
+        # A second sof within H lines of a held one shows that the held one was a
+        # stray inside one source field. This one starts the source field that
+        # belongs to the field being joined, so drop it and let the seek after the
+        # field discard that source field.
+        if self.split_lines is not None and self.split_lines + lines_done <= height:
+            self.take()
+            self.split_lines = None
+            self.excused = True
+            return False
+        self.split_lines = lines_done
+        return True
+
+    def end_field(self, picture, held=False):
+        if not held:
+            self.split_lines = None
+        return picture
+
+    def drop_line(self, dropped, width):
+        """Drop beats up to an eol on the W-th or a later beat dropped since pixel W - 1.
+        Return "eol" when the drop ends, "sof" at an sof beat and None at the end of the stream."""
+        while True:
+            beat = self.head()
+            if beat is None:
+                return None
+            if beat.sof:
+                return "sof"
+            self.take()
+            dropped += 1
+            if beat.eol and dropped >= width:
+                return "eol"
 
     def join_field(self, width, height):
         """This layer's joined picture of one field, or None when the stream ends inside it."""
-        picture = []
-        padding = False
-        drop_line = False
-        for y in range(height):
-            line = [model.KEY_ZERO_PIXEL] * width
-            picture.append(line)
-            if padding:
-                continue
-
-            # pad a line whose beats are dropped after a lost eol
-            if drop_line:
-                drop_line = False
-
-                # leave the beats after the last line to seek
-                if y == height - 1:
-                    continue
-                while True:
-                    beat = self.head()
-                    if beat is None:
-                        return None
-                    if beat.sof:
-                        self.record("early_sof")
-                        padding = True
-                        break
-                    self.take()
-                    if beat.eol:
-                        break
-                continue
+        picture = [[model.KEY_ZERO_PIXEL] * width for _ in range(height)]
+        y = 0
+        while y < height:
+            line = picture[y]
 
             # join the line
             beat = None
@@ -193,15 +213,14 @@ class LayerInput:
                 if beat is None:
                     return None
                 if beat.sof and (x, y) != (0, 0):
-                    self.record("early_sof")
-                    padding = True
-                    break
+                    return self.end_field(picture, self.stray(y, height))
                 self.take()
                 line[x] = beat.data
                 if beat.eol and x < width - 1:
                     self.record("short_line")
                     break
-            if padding or beat.eol or y == height - 1:
+            if beat.eol or y == height - 1:
+                y += 1
                 continue
 
             # drop the tail of a long line
@@ -211,22 +230,27 @@ class LayerInput:
                 if beat is None:
                     return None
                 if beat.sof:
-                    self.record("early_sof")
-                    padding = True
-                    break
+                    return self.end_field(picture, self.stray(y + 1, height))
                 self.take()
                 dropped += 1
+                if dropped == LOST_EOL_BEATS or beat.eol:
+                    break
+            if dropped < LOST_EOL_BEATS:
+                self.record("long_line")
+                y += 1
+                continue
 
-                # Take the eol as lost on the 16th dropped beat even when that beat carries it,
-                # because a line 16 beats too long is handled like a lost eol.
-                if dropped == LOST_EOL_BEATS:
-                    self.record("lost_eol")
-                    drop_line = True
-                    break
-                if beat.eol:
-                    self.record("long_line")
-                    break
-        return picture
+            # Take the eol as lost on the 16th dropped beat even when that beat
+            # carries it. At W 16 that beat ends the next line, which is padded.
+            self.record("lost_eol")
+            if not (beat.eol and dropped >= width):
+                ending = self.drop_line(dropped, width)
+                if ending is None:
+                    return None
+                if ending == "sof":
+                    return self.end_field(picture, self.stray(y + 1, height))
+            y += 2
+        return self.end_field(picture)
 
 
 # Block
@@ -240,6 +264,7 @@ class Field:
         self.pictures = None
         self.pixels = []
         self.errors = Counter()
+        self.undecided = False
 
 
 class BlockResult:
@@ -270,6 +295,7 @@ def run_block(streams, reach=model.DEFAULT_REACH):
         control = layers[0].decoder
         field = Field(len(result.fields), control.width, control.lines,
                       [layer.decoder.coefficients for layer in layers])
+        field.undecided = any(layer.seek_eols >= 2 for layer in layers)
         errors[0] = field.errors
 
         # join and composite
