@@ -10,8 +10,9 @@ was changed to take the top's clock-gate enables from registers beside their
 gates, and one more pass over that change added case 12. A pass over the
 top's clock distribution after release 1.1 added cases 13 to 15. The table gives each
 failing case, its severity, the fix and the test or run that covers it. Bench
-runs are named by their plusargs (``test=realign``), golden cases by their
-folder under ``tests/cases``, and flow runs by their name and run record.
+runs are named by their plusargs (``+test=realign``) and their phases by the
+name that the bench prints, golden cases by their folder under ``tests/cases``,
+and flow runs by their name and run record.
 
 Findings
 --------
@@ -32,7 +33,7 @@ Findings
      - The join realigns at every line end and field start. Beats past the
        width are dropped, a short line is padded with key-0 pixels, and
        ``o_err`` pulses. Width and lines are settings of the whole block.
-     - bench ``test=realign``, case ``realign``
+     - bench ``+test=realign``, case ``realign``
    * - 2
      - Cb of 300 at full key premultiplies to −212. Saturating every result
        to 0 to 1023 clips it to 0, so the output Cb is 512. Luma below black
@@ -41,7 +42,7 @@ Findings
      - Signed internal ranges (Y′ −64 to 959, C′ −512 to 511, key 0 to 1023),
        each saturating to its own range. Only output codes saturate to 0 to
        1023.
-     - bench ``test=arith``, case ``subblack_chroma``
+     - bench ``+test=arith``, case ``subblack_chroma``
    * - 3
      - A line that ends at pixel 999 leaves addresses 500 to 959 of its slot
        holding line y − 4, which later lines read at full weight. A line past
@@ -50,7 +51,7 @@ Findings
      - Short lines are padded with key-0 pixels that are written to the line
        buffer, beats past the width are dropped, and the width is at most
        2,048.
-     - bench ``test=realign``, case ``realign``
+     - bench ``+test=realign``, case ``realign``
    * - 4
      - The seven configuration words move one at a time, so the first columns
        of a field see a new slope with an old offset. A packet cut off by a
@@ -61,7 +62,7 @@ Findings
        whole. The pending set is written into the tile's shadow set in the
        first input lines, and moves to the active set in one cycle at the
        tile's first column. Width and lines change at the input field start.
-     - bench ``test=config``, case ``config_switch``
+     - bench ``+test=config``, case ``config_switch``
    * - 5
      - An offset of 8,000,000 with a slope of 208 per pixel wraps z at
        x = 1,869 from far to near. z − focus in 24 bits wraps a plane that is
@@ -70,7 +71,7 @@ Findings
      - Full-width products and sum, z saturated to 24 bits, z − focus in 25
        bits, and the product with the aperture saturated before the clamp to
        R.
-     - bench ``test=arith``, case ``depth_saturation``
+     - bench ``+test=arith``, case ``depth_saturation``
    * - 6
      - At an opaque key edge with r = 1.0, Y and key use taps −1 to +1 while
        C uses even taps only, so shaped C is 149 codes off the value its key
@@ -79,7 +80,7 @@ Findings
      - Chroma is brought to 4:4:4 at window entry and each tap is
        premultiplied by its own key. C uses the same taps, weights and
        reciprocal as Y and key.
-     - bench ``test=arith``, case ``key_edge``
+     - bench ``+test=arith``, case ``key_edge``
    * - 7
      - Spare width put into the bank strips spreads the banks to a 1,468 um
        pitch against a 960 um tile pitch. Either the channels between tiles
@@ -107,7 +108,7 @@ Findings
      - The minimum vertical blanking is two line periods. Pixel beats are
        held off from the last line end until the second flush line has been
        fed, while configuration beats are still taken.
-     - bench ``test=blanking``
+     - bench ``+test=blanking``
    * - 10
      - The ``cells`` limits are twice the estimates, so the size check passes
        a design up to three times the planned size.
@@ -140,7 +141,7 @@ Findings
        next head, so each word is still written in the cycle in which it
        leaves the buffer. A packet whose last word leaves in the cycle
        before the field start applies to that field.
-     - bench ``test=config``, the phases that close a packet on each layer
+     - bench ``+test=config``, the phases that close a packet on each layer
        directly before the field start
    * - R1
      - ``l0_sof`` enters its skid buffer, the other layers have not yet sent
@@ -151,9 +152,18 @@ Findings
        ``sof`` does the same.
      - high
      - While one layer waits at its ``lN_sof``, a layer that discards its
-       second ``lN_eol`` makes the waiting layers drop that field too, so all
-       four start at the next ``lN_sof`` (the join's rule 7).
-     - bench ``test=reset``
+       second ``lN_eol`` makes the waiting layers drop that field too, and a
+       layer that has not yet begun that field drops its ``lN_sof``. The
+       layers that this sends through the lost field may discard the lines by
+       which they lag before their line ends count again, so one field is
+       lost, with ``o_err``, and all four start together at the next one (the
+       join's rule 7).
+     - bench ``+test=reset``, phases "reset loses one field start" and
+       "reset with skewed field starts", bench ``+test=realign``, phase
+       "lost field start", and bench ``+test=realign_lost``, phases "lost field
+       start, sources always offering", "reset after the field start of layer
+       0", "lost field start while a layer is idle" and the three phases "sof
+       inside a source field" (each at two widths where the name gives one)
    * - R2
      - One lost ``lN_eol`` makes that layer one line late for the rest of the
        field. At the field end the others wait for it until its next
@@ -162,10 +172,13 @@ Findings
        field is lost.
      - high
      - After 16 beats dropped past the width, the layer's line end is taken as
-       lost and its next line is padded, so it is back in step one line later
-       (rule 3). The flush period is the shortest line interval of the field,
-       which a stall never shortens.
-     - bench ``test=realign``
+       lost and its next line is padded. The layer drops beats up to the first
+       ``lN_eol`` that is at least the W-th beat dropped, which ends that next
+       line, and joins the line after in step (rule 3). The flush period is
+       the shortest line interval of the field, which a stall never shortens.
+     - bench ``+test=realign``, phases "lost line end" and "lines 15 and 16
+       beats too long", and bench ``+test=realign_lost``, phases "lines 17
+       and 39 beats too long, W 40" and "lost line end at W 16"
    * - R3
      - The tile computes the weight sum but its ports do not mark the lines
        below the picture. With key-0 pixels sent for them, the last line of an
@@ -174,7 +187,7 @@ Findings
      - A registered 5-bit tile input ``col_rows``, aligned with ``col_taps``,
        marks which of the five lines lie inside the field. It masks the taps
        and the weight sum alike.
-     - case ``edges``, bench ``test=arith``
+     - case ``edges``, bench ``+test=arith``
    * - 13
      - A root gate on a tile with a registered enable: column 0 of output line
        0 arrives with ``col_sof`` in cycle t, but a registered enable can rise
@@ -186,7 +199,7 @@ Findings
      - high
      - No root gate in the tile. Its gates stay where they are, each enabled
        from its port or from a register of the stage before it.
-     - bench ``test=workload`` and ``test=config`` as they stand; the tile's
+     - bench ``+test=workload`` and ``+test=config`` as they stand; the tile's
        RTL and gates are those of release 1.1, and both runs pass in the
        sign-off of run dof_tile-r14
    * - 14
@@ -201,7 +214,7 @@ Findings
        valid is low (gather, reciprocal, normalize, flags, output). The
        window, the position steppers, the chroma history and the coefficient
        sets keep their own enables.
-     - bench ``test=random`` and ``test=realign`` on any changed gating; no
+     - bench ``+test=random`` and ``+test=realign`` on any changed gating; no
        gate has been shared since release 1.1, and both pass in the sign-off
        of runs dof_tile-r14 and boxfish_dof-r14
    * - 15

@@ -49,7 +49,9 @@ port                   dir   width  meaning
 ``scan_in``            in    2      scan chain inputs
 ``scan_out``           out   2      scan chain outputs
 ``col_taps``           in    150    five 30-bit pixels of one column, newest line in 29:0
-``col_rows``           in    5      bit k: line i − k of the column lies inside the field
+``col_rows``           in    5      bit k: line i − k of the column lies inside the field,
+                                    the same for every column of a line, with bit 2
+                                    always set
 ``col_valid``          in    1      column valid
 ``col_sof``            in    1      first column of output line 0
 ``col_sol``            in    1      first column of an output line
@@ -64,7 +66,8 @@ port                   dir   width  meaning
 ``px_eol``             out   1      last pixel of an output line
 =====================  ====  =====  =================================================
 
-Every tile port is registered on the tile's side.
+Every tile port is registered on the tile's side. The tile needs no idle cycle
+between lines or fields.
 
 Configuration packet
 --------------------
@@ -81,17 +84,17 @@ bits       meaning
 29:28      reserved, must be 0
 =========  ================================================================
 
-=======  ==================  ============  ==================================
-index    word                format        meaning
-=======  ==================  ============  ==================================
-0        ``c0``              signed Q24    depth at x = 0, y = 0
-1        ``slope_x`` (A)     signed Q16.8  depth step per pixel
-2        ``slope_y`` (B)     signed Q16.8  depth step per field line
-3        ``focus``           signed Q24    depth in focus
-4        ``aperture``        Q4.20         radius in pixels per depth unit
-5        ``width``           bits 11:0     active width W, layer 0 only
-6        ``lines``           bits 10:0     lines per field H, layer 0 only
-=======  ==================  ============  ==================================
+=======  ==================  ==============  ==================================
+index    word                format          meaning
+=======  ==================  ==============  ==================================
+0        ``c0``              signed Q24      depth at x = 0, y = 0
+1        ``slope_x`` (A)     signed Q16.8    depth step per pixel
+2        ``slope_y`` (B)     signed Q16.8    depth step per field line
+3        ``focus``           signed Q24      depth in focus
+4        ``aperture``        unsigned Q4.20  radius in pixels per depth unit
+5        ``width``           bits 11:0       active width W, layer 0 only
+6        ``lines``           bits 10:0       lines per field H, layer 0 only
+=======  ==================  ==============  ==================================
 
 A packet is a run of configuration beats with word indices 0, 1, 2 and so on,
 without gaps, whose last word is word 4 or word 6. Packets on layers 1 to 3
@@ -103,10 +106,13 @@ and ``o_err`` pulses, when:
   with the rest, even when it is a word 0),
 * the last-word bit is set on a word other than 4 or 6, or is missing on word 6,
 * a reserved bit is set,
-* layer 0 gives a width that is odd, below 16 or above 2048, or a line count
-  below 4 or above 1024,
+* layer 0's width is odd, below 16 or above 2048, or its line count is below
+  4 or above 1024, which are checked when word 6 arrives,
 * a pixel beat of the same layer leaves its skid buffer while the packet is
   partly staged (a packet cut off by a field start is one case).
+
+``o_err`` pulses for every word that a rule discards, so the later words of a
+discarded packet, which are then unexpected, pulse too.
 
 Registers
 ---------
@@ -146,16 +152,19 @@ give one pulse. It pulses for:
 cause                       seen as
 ==========================  ===============================================================
 short line                  ``lN_eol`` joined before pixel W − 1
-long line                   beats dropped after pixel W − 1 before ``lN_eol``
+long line                   more than W beats before ``lN_eol``, a line of W + 1 beats
+                            included
 lost line end               16 beats dropped after pixel W − 1 without ``lN_eol``
 early field start           a pixel beat with ``lN_sof`` inside a field
-stray pixels                pixel beats discarded while a layer seeks ``lN_sof``, once a field
+stray pixels                pixel beats discarded while a layer seeks ``lN_sof``, at the first
+                            discarded beat, once a field
 lost field                  a field dropped by the join's rule 7
 bad packet                  any discard rule of the configuration packet
 ==========================  ===============================================================
 
 It never pulses for clean traffic, nor for the beats that an input discards
-after reset before its first ``lN_sof``.
+after reset before its first ``lN_sof``. A field that rule 7 loses pulses
+``o_err``, also after a reset.
 
 Requests on one resource
 ------------------------
@@ -180,8 +189,24 @@ packet and the input field start                a layer's beats leave its buffer
 field start during the flush lines              the ``lN_sof`` beat waits at the head of its buffer
                                                 until the second flush line has been fed
 ``lN_sof`` on one layer inside a field          that layer is padded with key-0 pixels for the
-                                                rest of the field and starts the next field in step
+                                                rest of the field, and its ``lN_sof`` beat starts
+                                                the next field, in step where it started a new
+                                                source field. When it started none, the next
+                                                field gets the rest of the layer's source field,
+                                                and the layer is padded from its next ``lN_sof``
+                                                on. It drops the source field that this next
+                                                ``lN_sof`` starts and joins the field after in
+                                                step. The join takes the first ``lN_sof`` for
+                                                such a stray when the lines that the layer joined
+                                                in full before it and before the next one, each
+                                                in its own field, add up to H or fewer. A source
+                                                that sends fields of H/2 lines or fewer back to
+                                                back therefore loses one of them in every second
+                                                field
 layers out of step within a line                short lines are padded, beats past W are dropped,
-                                                and all layers start the next line together
+                                                and all layers start the next line together. A
+                                                layer that has dropped 16 beats past pixel W − 1
+                                                takes its ``lN_eol`` as lost, is padded for its
+                                                next line and joins the line after in step
 reset during a transfer                         the beat is lost, each input seeks ``lN_sof``
 ==============================================  ===================================================

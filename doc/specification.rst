@@ -301,14 +301,39 @@ seek          discards pixel beats until a beat with ``lN_sof``, then waits
               with that beat at the head of its buffer (after reset and after
               each field)
 ready         at the field start: holds its ``lN_sof`` beat until all four do
-line          its beats are joined; a beat with ``lN_eol`` ends its line
+line          its beats are joined, and a beat with ``lN_eol`` ends its line
 tail          the joined line has reached W pixels but the layer has not sent
-              ``lN_eol``: beats are dropped up to and including the ``lN_eol``
-              beat
+              ``lN_eol``. Beats are dropped up to and including the ``lN_eol``
+              beat, or as rule 3 gives once 16 have been dropped
 padline       the layer is padded for the rest of the joined line
-padfield      the layer sent ``lN_sof`` inside the field: it is padded for the
+padfield      the layer sent ``lN_sof`` inside the field. It is padded for the
               rest of the field and holds its ``lN_sof`` beat
+skipfield     the layer's ``lN_sof`` inside the field starts a source field
+              that the join drops (rule 4). It is padded for the rest of the
+              field and drops its pixel beats up to its next ``lN_sof``, which
+              it holds as in padfield
 ============  ==================================================================
+
+Each layer also keeps these flags and counts for rules 4 and 7.
+
+==========  ====================================================================
+name        meaning
+==========  ====================================================================
+started     since it last entered seek, the layer has discarded a beat that
+            follows an ``lN_eol`` beat, so it has begun a field. After reset
+            its first discarded beat counts.
+skip        the layer discards its next ``lN_sof`` beat in seek like any other
+            beat
+seek ends   the ``lN_eol`` beats that the layer has discarded since it last
+            entered seek
+allowance   the ``lN_eol`` beats that the layer may still discard during a wait
+            before rule 7 counts its line ends again. It is cleared whenever
+            the layer holds an ``lN_sof`` beat, and all ones means that the
+            layer takes no part in rule 7 until then.
+split       the layer started the field from an ``lN_sof`` beat that it held
+            inside the previous field, and keeps the number of lines of that
+            field joined in full before the beat came
+==========  ====================================================================
 
 The rules, in the order in which they apply:
 
@@ -319,28 +344,59 @@ The rules, in the order in which they apply:
    rest of the line (a short line, ``o_err`` pulses). One whose beat W − 1 has
    no ``lN_eol`` enters tail. When tail ends at an ``lN_eol`` beat after
    dropping beats, ``o_err`` pulses (a long line).
-3. A layer in tail that has dropped 16 beats takes its ``lN_eol`` as lost: the
-   dropped beats belong to its next line. That line is padded for the layer,
-   which goes on dropping beats up to its next ``lN_eol`` and is then back in
-   step. ``o_err`` pulses. A line that is 16 or more beats too long is taken
-   the same way.
+3. A layer in tail that has dropped 16 beats takes its ``lN_eol`` as lost, and
+   ``o_err`` pulses. Its next line is padded, and it goes on dropping beats up
+   to the first ``lN_eol`` beat that is the W-th or a later beat dropped since
+   pixel W − 1, which ends that next line. An ``lN_eol`` beat dropped earlier
+   is passed over, so a line 16 to W − 1 beats too long costs the layer its
+   next line in the same way. A line W or more beats too long is read as a
+   lost ``lN_eol``, and the layer's later lines of that field are joined one
+   line late.
 4. A layer whose next pixel beat carries ``lN_sof`` inside a field is padded
-   for the rest of the field (padfield, ``o_err`` pulses). A beat with
+   for the rest of the field and holds that beat, which starts the next field
+   (padfield, ``o_err`` pulses), and it sets split. When it meets another
+   ``lN_sof`` inside the field started that way, and the lines joined in full
+   before this beat and the count kept with split add up to H or fewer, the
+   first ``lN_sof`` is taken for a stray inside one source field, and this one
+   for the start of the source field that belongs to the field being joined.
+   The layer drops this beat (``o_err`` pulses), enters skipfield and its
+   allowance is set to all ones. If the field ends before its next ``lN_sof`` comes, it seeks as
+   usual. Where the sum is above H, the beat is held as in padfield and split
+   is set with the new count. Split is otherwise cleared at that test, when a
+   field ends with the layer in any state but padfield, and when rule 7 drops
+   the layer's held beat. Apart from this case and rule 7, a beat with
    ``lN_sof`` is never dropped, in tail included. When all four layers are
    padding, the rest of the field is joined at one pixel per cycle.
-5. The next line starts only when every layer has ended the previous one, that
-   is, none is in tail unless it is taking its ``lN_eol`` as lost.
+5. The next line starts only when every layer has ended the previous one. A
+   layer in tail has not. A layer that takes its ``lN_eol`` as lost lets its
+   padded line start at once, and holds the line after it until its drop has
+   ended.
 6. After line H − 1 each layer seeks its next ``lN_sof`` at once, so beats of
    line H − 1 past pixel W − 1 are discarded by seek and not by tail. Pixel
    beats before ``lN_sof`` are discarded, and ``o_err`` pulses once per field
    when any are.
-7. While one layer in ready holds its ``lN_sof`` beat and another layer in seek
-   discards its second ``lN_eol`` beat since that wait began, the waiting
-   layers drop their ``lN_sof`` beats and seek too. The field is lost, all four
-   layers start at the next ``lN_sof``, and ``o_err`` pulses. This keeps a
-   reset, or a lost ``lN_sof``, from leaving the layers one field apart.
+7. While one layer in ready holds its ``lN_sof`` beat (a wait), each
+   ``lN_eol`` beat that a layer in seek discards either uses up one of its
+   allowance or, with none left, counts. When a layer discards its second
+   counted ``lN_eol`` beat since the wait began, the field is lost and
+   ``o_err`` pulses. The layers in ready drop their ``lN_sof`` beats and seek,
+   with an allowance equal to the seek ends of the layer that lost the field,
+   taken before its last ``lN_eol``. They lag that layer by one line more than
+   that, so when it waits at the next ``lN_sof`` they can finish the lost field
+   without losing the next one too. Every layer in seek with no allowance that
+   has not started sets skip, because its next ``lN_sof`` starts the lost
+   field, and its allowance is set to all ones. The ``lN_sof`` beat that a
+   layer with skip discards counts as a stray pixel beat (rule 6). One field
+   is lost, and all four layers start together at the next one. This keeps a
+   reset, or a lost ``lN_sof``, from leaving the layers one field apart. Where
+   the layer in ready was in fact a field ahead of the others, as after a
+   reset that cut their field, its line ends run past its allowance while the
+   others wait at that field's start, and a second field is lost before the
+   four start together.
 
-A layer that slips a beat is therefore back in step at the next line.
+A layer that slips a beat is therefore back in step at the next line, one that
+loses an ``lN_eol`` at the line after it, and one that sends a stray ``lN_sof``
+at the second field after it.
 
 Line end gap and blanking
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -357,13 +413,15 @@ Flush lines
 The sequencer measures the line period as the shortest interval between the
 starts of two consecutive input lines of the field (pixel 0 joined). A stall
 lengthens an interval and never shortens one, so a slow line does not stretch
-the flush. Flush line H starts one measured period after the start of input
-line H − 1, and flush line H + 1 one period after that. Each feeds W columns at
-one per cycle, then R pad columns. From the end of input line H − 1 until the
-second flush line has been fed, the join takes no pixel beat, so each
-``lN_ready`` falls once its buffer is full of pixel beats. Configuration beats
-are still taken. An early field start therefore waits instead of colliding
-with the flush. The minimum vertical blanking is two line periods.
+the flush. Each flush line starts one measured period after the start of the
+line before it, and never before that line's line end gap has passed. It feeds
+W columns at one per cycle, then R pad columns. From the end of input line
+H − 1 until the W columns of the second flush line have been fed, the join
+takes no pixel beat, so each ``lN_ready`` falls once its buffer is full of
+pixel beats. Configuration beats are still taken. The R pad columns of the
+second flush line follow in its line end gap, which a field start also waits
+for. An early field start therefore waits instead of colliding with the flush.
+The minimum vertical blanking is two line periods.
 
 Line buffers
 ~~~~~~~~~~~~
