@@ -15,8 +15,8 @@ include flow/common/clock_baseline.mk
 CI_OUT = build/ci
 TOP_BUILD = $(or $(BOXFISH_DOF_BUILD),build/boxfish_dof)
 
-# Every landing: the model's self-checks, lock, design, bench, coverage and mutants at both levels, the tile through global placement, early sign-off, floorplan check, self-tests of the own checks, reset check on the RTL
-ci: ci-model ci-bench-tile ci-bench-top ci-early-tile ci-early-top dof_tile-check layout-checks-selftest reset-x reset-x-selftest
+# Every landing: the model's self-checks, lock, design, bench, coverage and mutants at both levels, the tile through global placement, early sign-off, the tile's floorplan check, self-tests of the own checks, reset check on the RTL
+ci: ci-model ci-bench-tile ci-bench-top ci-early-tile ci-early-top dof_tile-check dof_tile-check-selftest layout-checks-selftest reset-x reset-x-selftest
 	@echo "ci: every check passed"
 
 # Self-checks of the reference model and the golden cases it wrote
@@ -43,12 +43,16 @@ ci-early-top: boxfish_dof-synth
 dof_tile-check: $(TILE_BUILD)/7_global_place.odb
 	CHECK_DB=$< openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
+# Self-test of the floorplan check on bad copies of the placed tile
+dof_tile-check-selftest: $(TILE_BUILD)/7_global_place.odb
+	THREADS=$(THREADS) scripts/layout_checks/floorplan_selftest.sh build/layoutchecks/floorplan_dof_tile dof_tile $<
+
 # List the main targets
 help:
 	@awk '/^# / {text = substr($$0, 3)} /^[a-z][a-z_-]*:/ && text {sub(/:.*/, ""); printf "make %-22s %s\n", $$0, text} !/^# / {text = ""}' \
 		Makefile flow/dof_tile/dof_tile.mk flow/boxfish_dof/boxfish_dof.mk $(wildcard flow/common/*_checks.mk)
 
-.PHONY: help ci ci-model ci-bench-tile ci-bench-top ci-early-tile ci-early-top dof_tile-check
+.PHONY: help ci ci-model ci-bench-tile ci-bench-top ci-early-tile ci-early-top dof_tile-check dof_tile-check-selftest
 
 # Whole sign-off of the tile, then of the top, each into build/signoff/NAME, then the project's own checks
 # The own checks run whatever the sign-off found, and the target fails if either failed.

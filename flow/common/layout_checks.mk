@@ -98,11 +98,22 @@ tm2-spacing: $(LAYOUT_TOP_GDS)
 	@mkdir -p $(TOP_BUILD)/reports
 	$(LAYOUT_KLAYOUT_PYTHON) scripts/tm2_spacing.py $(LAYOUT_TOP_GDS) --cell boxfish_dof --out $(TOP_BUILD)/reports/tm2_spacing.rpt
 
+# Floorplan and scan targets of the placed top
+boxfish_dof-floorplan-check: $(TOP_BUILD)/8_detail_place.odb
+	@mkdir -p $(TOP_BUILD)/reports
+	CHECK_DB=$< $(LAYOUT_OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(TOP_BUILD)/reports/floorplan_check.rpt
+
+# Self-test of the floorplan check on bad copies of the placed top, such as one with two layer buses swapped
+boxfish_dof-floorplan-check-selftest: $(TOP_BUILD)/8_detail_place.odb
+	THREADS=$(THREADS) scripts/layout_checks/floorplan_selftest.sh build/layoutchecks/floorplan_boxfish_dof boxfish_dof $<
+
 # Every layout check of both levels (make -k runs the rest after a failure)
-layout-checks: dof_tile-slices-check flat-timing clock-report ir-sum tm2-spacing
+layout-checks: dof_tile-slices-check flat-timing clock-report ir-sum tm2-spacing dof_tile-check boxfish_dof-floorplan-check \
+	boxfish_dof-floorplan-check-selftest
 
 # Self-tests of the layout checks on small cases, in which every bad input must fail
 layout-checks-selftest:
 	THREADS=$(THREADS) scripts/layout_checks/selftest.sh build/layoutchecks/selftest
 
-.PHONY: flat-timing dof_tile-slices-check clock-report ir-sum tm2-spacing layout-checks layout-checks-selftest
+.PHONY: flat-timing dof_tile-slices-check clock-report ir-sum tm2-spacing layout-checks layout-checks-selftest \
+	boxfish_dof-floorplan-check boxfish_dof-floorplan-check-selftest
