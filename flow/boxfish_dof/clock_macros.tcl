@@ -14,6 +14,11 @@ proc before_tree {} {
     }
     puts "clocks: [llength $::line_buffers] line buffer clock pins taken off the net"
     clone_gates
+
+    # Legalize the moved gates and enable registers before the tree is built
+    # Two enable registers moved to one point left both clock pins unconnected after the builder's latency
+    # balancing (CTS-0179), because the builder takes sinks that share a location as one.
+    detailed_placement
 }
 
 # Split the loads of each clock gate into compact groups, each behind a copy of the gate placed at its centre
