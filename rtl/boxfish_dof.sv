@@ -82,7 +82,7 @@ module boxfish_dof (
     logic         x_zero;
     logic         x_last;
     logic         y_last;
-    logic [10:0]  lines_done;
+    logic [10:0]  line_count;
     logic [10:0]  width_last;
     logic [9:0]   height_last;
     logic         start_allowed;
@@ -253,7 +253,7 @@ module boxfish_dof (
         .x_zero        (x_zero),
         .x_last        (x_last),
         .y_last        (y_last),
-        .lines_done    (lines_done),
+        .line_count    (line_count),
         .width_last    (width_last),
         .height_last   (height_last),
         .start_allowed (start_allowed),
@@ -277,7 +277,7 @@ module boxfish_dof (
         .x_zero         (x_zero),
         .x_last         (x_last),
         .y_last         (y_last),
-        .lines_done     (lines_done),
+        .line_count     (line_count),
         .width_last     (width_last),
         .height_last    (height_last),
         .start_allowed  (start_allowed),

@@ -13,7 +13,7 @@ module field_sequencer #(
     output logic        x_zero,
     output logic        x_last,
     output logic        y_last,
-    output logic [10:0] lines_done,
+    output logic [10:0] line_count,
     output logic [10:0] width_last,
     output logic [9:0]  height_last,
     output logic        start_allowed,
@@ -86,8 +86,8 @@ module field_sequencer #(
     assign x_zero = x_zero_q;
     assign x_last = x_last_q;
     assign y_last = y_q == {1'b0, last_y_q};
-    // lines of the open field joined in full, W - 1 and H - 1 of the field
-    assign lines_done = y_q + {10'd0, x_zero_q};
+    // line number, W - 1 and H - 1 of the field
+    assign line_count = y_q;
     assign width_last = last_x_q;
     assign height_last = last_y_q;
     assign start_allowed = ~gap_active & flush_lines_q == 2'd0 & ~feeding_q;

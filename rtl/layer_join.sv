@@ -12,7 +12,7 @@ module layer_join (
     input  logic       x_zero,
     input  logic       x_last,
     input  logic       y_last,
-    input  logic [10:0] lines_done,
+    input  logic [10:0] line_count,
     input  logic [10:0] width_last,
     input  logic [9:0]  height_last,
     input  logic       start_allowed,
@@ -48,10 +48,14 @@ module layer_join (
     logic       field_lost;
     logic       final_pixel;
     logic       line_wait;
+    logic [10:0] lines_done;
     logic       discard_seen_q;
     logic       error_q;
 
     assign line_wait = field_open & x_zero;
+
+    // lines of the open field joined in full
+    assign lines_done = line_count + {10'd0, x_zero};
 
     // return the next state for a given join decision
     function automatic logic [3:0] advance(
@@ -157,7 +161,7 @@ module layer_join (
         logic        started_q;
         logic        eol_last_q;
         logic        split_q;
-        logic [10:0] split_lines_q;
+        logic [10:0] split_budget_q;
         logic        supply;
         logic        stray;
         logic        split;
@@ -180,7 +184,9 @@ module layer_join (
         // lines of the first, takes the first as a stray sof inside one
         // source field: that source field belongs to this field, so the layer
         // drops it and starts the next field from the sof after it.
-        assign split = split_q & ({1'b0, split_lines_q} + {1'b0, lines_done} <= {2'b0, height_last} + 12'd1);
+        // The budget is H less the full lines before the first sof, kept so
+        // that the test on the join's late path is a compare of registers.
+        assign split = split_q & (x_zero ? line_count < split_budget_q : line_count <= split_budget_q);
 
         // A seeking layer that meets its sof beat holds it at once, so the
         // field can start in that same cycle, unless the field it starts was
@@ -234,7 +240,7 @@ module layer_join (
                 started_q <= 1'b0;
                 eol_last_q <= 1'b1;
                 split_q <= 1'b0;
-                split_lines_q <= 11'd0;
+                split_budget_q <= 11'd0;
             end else begin
                 state_q <= state_next;
 
@@ -282,7 +288,7 @@ module layer_join (
 
                 if (stray & ~split) begin
                     split_q <= 1'b1;
-                    split_lines_q <= lines_done;
+                    split_budget_q <= {1'b0, height_last} + 11'd1 - lines_done;
                 end else if (stray & split | ready[layer] & field_lost
                              | fire & final_pixel & state_q != PADFIELD)
                     split_q <= 1'b0;
