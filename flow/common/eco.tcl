@@ -362,6 +362,42 @@ proc far_setup_nets {} {
     return $names
 }
 
+# Give the data pins of the hold misses on the extracted wires, with the net that each is on
+# The resizer times the nets that it touches on its placement estimate. In run boxfish_dof-r15 it read the port
+# net of l2_data[20] at 0.12 pF against 0.05 pF extracted and left that input's register 0.03 ns short of its
+# margin; in a development run of the repaired join ten registers of g_layer[3].u_skid behind their input ports
+# stayed at -0.023 ns through three rounds. Such endpoints are listed on the extracted wires, before any repair.
+proc hold_endpoints {} {
+    set endpoints [dict create]
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max $::hold_margin] {
+        set pin [get_property $path_end endpoint]
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        dict set endpoints [get_full_name $pin] [get_full_name $net]
+    }
+    return $endpoints
+}
+
+# Put a delay cell ahead of each listed endpoint that the resizer left on its net, where setup has room
+# The cell adds about 0.1 ns at the fast corner and 0.4 ns at the slow one, so an endpoint needs 1 ns of setup
+# slack.
+proc delay_hold_endpoints {endpoints} {
+    set added 0
+    dict for {name net_name} $endpoints {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [get_full_name $net] ne $net_name} continue
+        set setup [get_property $pin slack_max]
+        if {$setup eq "" || $setup < 1.0} continue
+        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net $net -load_pins $pin \
+            -buffer_name hold_delay_[incr ::hold_delay_count] -net_name hold_delay_${::hold_delay_count}_net
+        incr added
+    }
+    return $added
+}
+
 proc drive_long_nets {{far_nets {}}} {
     global block
     set names [dict create]
@@ -508,6 +544,7 @@ proc hold_clocks {value} {
 
 # Judge the input on its extracted wires
 set round 0
+set hold_delay_count 0
 set step_seconds [dict create]
 set cells_before [logic_cells]
 set spef $build/11_eco.round0.spef
@@ -537,6 +574,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # Read the parasitics again, because taking the fill out leaves the estimates stale and stops the resizer
     load_parasitics $spef
     set far_nets [far_setup_nets]
+    set hold_pins [hold_endpoints]
     set pins_before [net_pins]
     hold_clocks 1
     set masters [dict create]
@@ -566,6 +604,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     timed repair_hold {
         repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+    }
+    timed hold_delays {
+        puts "eco: round $round adds [delay_hold_endpoints $hold_pins] delay cells ahead of hold misses of the extracted wires"
     }
     hold_clocks 0
 
