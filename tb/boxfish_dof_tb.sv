@@ -1370,22 +1370,37 @@ module boxfish_dof_tb;
     int  stop;
     int  mid_sof;
     bit  eol_flag;
+    bit  sof_flag;
+    bit  found;
     longint when;
+
+    // Call has_fault only as a statement. A call inside an expression costs the simulator's C++ one lambda for
+    // each inlined copy, and one function that holds too many of them no longer assembles.
     for (int l = 0; l < 4; l++) begin
       stop = lines;
-      for (int y = 0; y < lines; y++) if (has_fault(l, y, EARLY_SOF, amount)) stop = y;
-      if (has_fault(l, 0, EXTRA_LINES, amount)) stop = lines + amount;
+      for (int y = 0; y < lines; y++) begin
+        found = has_fault(l, y, EARLY_SOF, amount);
+        if (found) stop = y;
+      end
+      found = has_fault(l, 0, EXTRA_LINES, amount);
+      if (found) stop = lines + amount;
+      found = has_fault(l, 0, NO_SOF, amount);
+      sof_flag = !found;
       for (int y = 0; y < stop; y++) begin
         count = width;
         eol_flag = 1'b1;
-        if (has_fault(l, y, SHORT_LINE, amount)) count = width - amount;
-        if (has_fault(l, y, LONG_LINE, amount)) count = width + amount;
-        if (has_fault(l, y, NO_EOL, amount)) eol_flag = 1'b0;
-        mid_sof = has_fault(l, y, MID_SOF, amount) ? amount : -1;
+        found = has_fault(l, y, SHORT_LINE, amount);
+        if (found) count = width - amount;
+        found = has_fault(l, y, LONG_LINE, amount);
+        if (found) count = width + amount;
+        found = has_fault(l, y, NO_EOL, amount);
+        if (found) eol_flag = 1'b0;
+        found = has_fault(l, y, MID_SOF, amount);
+        mid_sof = found ? amount : -1;
         for (int x = 0; x < count; x++) begin
           when = 0;
           if (x == 0 && start > 0) when = start + late[l] + longint'(y) * period;
-          queue_beat(l, 0, (x == 0 && y == 0 && !has_fault(l, 0, NO_SOF, amount)) || x == mid_sof,
+          queue_beat(l, 0, (x == 0 && y == 0 && sof_flag) || x == mid_sof,
                      eol_flag && x == count - 1, content(l, x, y % lines), when, x == 0 ? gap + skew[l] : 0,
                      y >= lines);
         end
@@ -1975,11 +1990,14 @@ module boxfish_dof_tb;
     int     late [4];
     int     seeds [$];
     period = width + 15;
-    if (lost < 0) phase_begin($sformatf("sof inside a source field, W %0d", width));
-    else if (idle < 0) phase_begin($sformatf("sof inside a source field, then lost field start on layer %0d, W %0d",
-                                             lost, width));
-    else phase_begin($sformatf("sof inside a source field, then lost field start while layer %0d is idle, W %0d",
-                               idle, width));
+    if (lost < 0)
+      phase_begin($sformatf("sof inside a source field on layer %0d, W %0d", layer, width));
+    else if (idle < 0)
+      phase_begin($sformatf("sof inside a source field on layer %0d, then lost field start on layer %0d, W %0d",
+                            layer, lost, width));
+    else
+      phase_begin($sformatf({"sof inside a source field on layer %0d, then lost field start while layer %0d is idle,",
+                             " W %0d"}, layer, idle, width));
     outcome_begin(lost < 0 ? 4 : 5);
     start = cycle + 20;
     for (int field = 0; field < (lost < 0 ? 5 : 7); field++) begin
@@ -2016,7 +2034,7 @@ module boxfish_dof_tb;
     int     late [4];
     int     seeds [$];
     period = width + 15;
-    phase_begin($sformatf("lost field start while a layer is idle, W %0d", width));
+    phase_begin($sformatf("lost field start on layer %0d while layer %0d is idle, W %0d", lost, idle_layer, width));
     outcome_begin(2);
     start = cycle + 20;
     for (int field = 0; field < 5; field++) begin
@@ -2069,6 +2087,97 @@ module boxfish_dof_tb;
     outcome_end(0, seeds, 2, 2, -1, 1'b0);
   endtask
 
+  // Send four fields one line short on one layer, then a whole one. Each sof beat of that layer comes in line H - 1
+  // and is held for the next field, because the lines of two fields add up to more than H. The layer's last line is
+  // padded in the first four fields.
+  task automatic short_source_fields(coef_t coef [4], int width, int layer, int seed);
+    int seeds [$];
+    phase_begin($sformatf("source fields one line short on layer %0d, W %0d", layer, width));
+    outcome_begin(-1);
+    for (int field = 0; field < 5; field++) begin
+      content_seed = seed + field;
+      queue_packets(coef, width, 5);
+      if (field < 4) faults.push_back('{layer: layer, line: 4, kind: EARLY_SOF, amount: 0});
+      queue_field(width, 5);
+      seeds.push_back(seed + field);
+    end
+    phase_end(1, 1'b1);
+    foreach (seeds[field])
+      for (int y = 0; y < 5; y++) check_joined_line(field, layer, y, seeds[field], (field < 4 && y == 4) ? -1 : y);
+    outcome_end(0, seeds, 4, 4, layer);
+  endtask
+
+  // Pace the lines so that the next line cannot start yet when a layer drops the 16th beat of its long line 2.
+  // The drop must then go on through the next line while nothing fires. In field k layer k sends that line, 17 beats
+  // too long in even fields and W - 1 in odd ones.
+  task automatic lost_line_end_paced(coef_t coef [4], int width, int seed);
+    longint start;
+    int     period;
+    int     seeds [$];
+    period = width + 40;
+    phase_begin($sformatf("lines 17 and %0d beats too long on each layer, paced, W %0d", width - 1, width));
+    outcome_begin(-1);
+    start = cycle + 20;
+    for (int field = 0; field < 4; field++) begin
+      content_seed = seed + field;
+      queue_packets(coef, width, 8);
+      faults.push_back('{layer: field, line: 2, kind: LONG_LINE, amount: field % 2 == 0 ? 17 : width - 1});
+      queue_field(width, 8, start + longint'(field) * 11 * period, period);
+      seeds.push_back(seed + field);
+    end
+    phase_end(1, 1'b1);
+    foreach (seeds[field]) begin
+      check_joined_field(field, seeds[field], field);
+      for (int y = 0; y < 8; y++) check_joined_line(field, field, y, seeds[field], y == 3 ? -1 : y);
+    end
+    outcome_end(0, seeds, 4, 4, -1, 1'b0);
+  endtask
+
+  // After a reset, the idle layer and the layer after it hold their sof beat of field 1 at once, while the other
+  // two first send the last three lines of a cut field. Field 1 is lost when those two pass two line ends, and
+  // again when the layer ahead, allowed one line end, passes three more while they wait at their own sof beat. The
+  // idle layer sends the rest of its line 0 only after the second loss. It dropped its sof beat of field 1 at the
+  // first loss, so it must hold its next one and not skip it.
+  task automatic skewed_start_idle_layer(coef_t coef [4], int width, int idle_layer, int seed);
+    longint start;
+    int     period;
+    int     ahead;
+    int     position;
+    int     late [4];
+    int     seeds [$];
+    ahead = (idle_layer + 1) % 4;
+    period = width + 2 * REACH + 40;
+    phase_begin($sformatf("skewed field starts after a reset, layer %0d idle after its field start, W %0d",
+                          idle_layer, width));
+    outcome_begin(1);
+    start = cycle + 10;
+    content_seed = seed;
+
+    // queue the last three lines of the cut field on the layers behind
+    for (int l = 0; l < 4; l++) begin
+      late[l] = 0;
+      if (l != idle_layer && l != ahead) begin
+        late[l] = 3 * period;
+        for (int beat = 0; beat < 3 * width; beat++)
+          queue_beat(l, 0, 0, beat % width == width - 1, content(l, beat % width, beat / width + 3),
+                     beat % width == 0 ? start + (beat / width) * period : 0);
+      end
+    end
+
+    // hold back the rest of line 0 of field 1 on the idle layer
+    for (int field = 0; field < 3; field++) begin
+      content_seed = seed + field;
+      queue_packets(coef, width, 6);
+      position = send_q[idle_layer].size();
+      queue_field(width, 6, start + longint'(field) * 10 * period, period, '{0, 0, 0, 0}, 0, late);
+      if (field == 0) send_q[idle_layer][position + 1].not_before = start + 6 * period;
+      else seeds.push_back(seed + field);
+      late = '{0, 0, 0, 0};
+    end
+    phase_end(1);
+    outcome_end(2, seeds, 2, 2);
+  endtask
+
   function automatic void realign_coef(output coef_t coef [4]);
     coef[0] = make_coef(500, 0, 0, 500, 0);
     coef[1] = make_coef(300, 256, 0, 320, 1 << 14);
@@ -2083,9 +2192,24 @@ module boxfish_dof_tb;
     activity = cycle;
   endtask
 
-  // Each case starts from a reset, so that no layer carries state from the one before.
+  typedef struct {
+    int layer;
+    int lost;
+    int idle;
+    int seed;
+  } stray_case_t;
+
+  // Each case starts from a reset, so that no layer carries state from the one before. Each case task is called
+  // from one place, so that the simulator inlines it once.
   task automatic test_realign_lost();
-    coef_t coef [4];
+    coef_t       coef [4];
+    stray_case_t stray [$];
+    stray_case_t idle [$];
+    int          layers [$];
+    stray = '{'{1, -1, -1, 140}, '{1, 1, -1, 160}, '{1, 3, 1, 170},
+              '{0, -1, -1, 200}, '{2, -1, -1, 220}, '{3, -1, -1, 230}};
+    idle = '{'{-1, 3, 1, 150}, '{-1, 2, 0, 240}, '{-1, 0, 2, 260}, '{-1, 1, 3, 270}};
+    layers = '{0, 1, 2, 3};
     start_run(400000);
     style = STYLE_RANDOM;
     realign_coef(coef);
@@ -2096,18 +2220,32 @@ module boxfish_dof_tb;
     reset_after_start(coef, 16, '{0, 5, 11}, 120);
     restart();
     reset_after_start(coef, 34, '{11, 0, 6}, 130);
-    restart();
-    sof_inside_source_field(coef, 24, 1, 140);
-    restart();
-    lost_start_idle_layer(coef, 24, 3, 1, 150);
-    restart();
-    sof_inside_source_field(coef, 24, 1, 160, 1);
-    restart();
-    sof_inside_source_field(coef, 24, 1, 170, 3, 1);
+
+    // stray sof on each layer, and on layer 1 with a lost field start after it
+    foreach (stray[n]) begin
+      restart();
+      sof_inside_source_field(coef, 24, stray[n].layer, stray[n].seed, stray[n].lost, stray[n].idle);
+    end
+
+    // lost field start while each layer in turn is idle
+    foreach (idle[n]) begin
+      restart();
+      lost_start_idle_layer(coef, 24, idle[n].lost, idle[n].idle, idle[n].seed);
+    end
     restart();
     lost_line_end_realign(coef, 40, 180);
     restart();
     lost_line_end_realign(coef, 16, 190);
+    foreach (layers[n]) begin
+      restart();
+      short_source_fields(coef, 24, layers[n], 280 + 10 * n);
+    end
+    restart();
+    lost_line_end_paced(coef, 40, 320);
+    foreach (layers[n]) begin
+      restart();
+      skewed_start_idle_layer(coef, 32, layers[n], 330 + 10 * n);
+    end
   endtask
 
   // Send a packet on one layer and its sof beat right behind it, while the other layers already wait at their
