@@ -201,7 +201,7 @@ Findings
        from its port or from a register of the stage before it.
      - bench ``+test=workload`` and ``+test=config`` as they stand; the tile's
        RTL and gates are those of release 1.1, and both runs pass in the
-       sign-off of run dof_tile-r14
+       sign-off of runs dof_tile-r14 and dof_tile-r18
    * - 14
      - A gate shared by several stages clocks registers that must hold. With
        the position stepper under a merged entry gate, a one-cycle gap in
@@ -216,7 +216,7 @@ Findings
        sets keep their own enables.
      - bench ``+test=random`` and ``+test=realign`` on any changed gating; no
        gate has been shared since release 1.1, and both pass in the sign-off
-       of runs dof_tile-r14 and boxfish_dof-r14
+       of runs r14 and r18 at both levels
    * - 15
      - Power targets that assume the tile's tree toggles through blanking
        above its leaf gates. Nearly all of a tile's flops lie behind its 42

@@ -15,7 +15,7 @@ Outline and placement
 ---------------------
 
 =====================  ===================================================
-item                   value (run boxfish_dof-r4)
+item                   value (run boxfish_dof-r18)
 =====================  ===================================================
 outline                6274.56 x 2509.92 um (15.75 mm2), a 5:2 rectangle
 core                   (10.08, 11.34) to (6264.48, 2498.58) um
@@ -34,15 +34,19 @@ straps horizontal, the kit's direction for that layer, so it must not be
 rotated by 90 degrees. A mirrored placement moves the layer buses to the north
 edge or reverses their order along the edge, and it has not been checked.
 
-Apart from its pins and the port wires next to them, the block's shapes keep
+Apart from its pins and the port wires joined to them, the block's shapes keep
 at least 10.08 um from the west and east edges and 10.71 um from the south and
-north edges (run boxfish_dof-r4). Your cells can therefore abut the outline,
-and no halo is needed for the block's own rules. The abstract blocks every
-layer from Metal1 to TopMetal2 from the origin to (6264.48, 2499.21) um, which
-leaves an empty strip 10.08 um wide along the east edge and 10.71 um wide along
-the north edge outside its obstruction (abstract written from run
-boxfish_dof-r4 by the flow's command). Add a routing blockage of your own over
-the whole outline to avoid wires inside it.
+north edges (run boxfish_dof-r18). Your cells can therefore abut the outline,
+and no halo is needed for the block's own rules. Note that some port wires run
+along the edge inside these strips. The Metal2 wire of ``scan_out[1]`` runs
+425 um south from its pin, 0.96 um inside the west edge, and wires of the south
+pins run for up to 72 um along the south edge, 0.84 um inside it (centre
+lines). The abstract blocks every layer from Metal1 to TopMetal2 from the
+origin to (6264.48, 2499.21) um, which leaves an empty strip 10.08 um wide
+along the east edge and 10.71 um wide along the north edge outside its
+obstruction (abstract written from run boxfish_dof-r18 by the flow's command).
+Add a routing blockage of your own over the whole outline to avoid wires
+inside it.
 
 No routing layer is left free over the block. Its signals use Metal2 to Metal5,
 its cell rails Metal1, and its power grid TopMetal1 and TopMetal2 over the
@@ -52,7 +56,7 @@ Pins
 ----
 
 The 174 layer and output pins are on the south edge and the 28 clock, reset
-and test pins on the west edge. The routed layout of run boxfish_dof-r4 holds
+and test pins on the west edge. The routed layout of run boxfish_dof-r18 holds
 these 202 signal pins and the two supply pins, and no others. Every signal pin
 is a single rectangle that touches the outline.
 
@@ -65,7 +69,7 @@ west           Metal3   4.20 um   1.0 x 0.26 um  16 inputs, 12 outputs
 
 Both pitches are ten routing tracks. Each layer bus lies under the strip that
 carries it north into the block, and the output bus lies in the east region
-(pin centres of run boxfish_dof-r4).
+(pin centres of run boxfish_dof-r18).
 
 =======  ====  =====================  =============================================
 bus      pins  x (um)                 order, west to east
@@ -102,7 +106,7 @@ VSS    42      4.0 um    24.34 to 28.34         2484.34 to 2488.34
 VDD    41      4.0 um    54.34 to 58.34         2454.34 to 2458.34
 =====  ======  ========  =====================  =====================
 
-The straps of one net are 60 um apart (run boxfish_dof-r4). Below them the
+The straps of one net are 60 um apart (run boxfish_dof-r18). Below them the
 block has TopMetal1 straps 3 um wide at the same pitch, running north to
 south, so your grid can reach the block only in TopMetal2. Join every strap to
 your grid at both ends, at the west and the east edge. A strap of yours that
@@ -117,19 +121,19 @@ TopMetal2 pin at the supply along its whole length, and measures:
 =====  ================  ================  =====  ==============
 level  VDD               VSS               limit  run
 =====  ================  ================  =====  ==============
-tile   0.83 mV, 0.069%   0.88 mV, 0.073%   1.5%   dof_tile-r14
-top    1.30 mV, 0.108%   1.28 mV, 0.106%   1.5%   boxfish_dof-r14
-sum    2.13 mV, 0.177%   2.16 mV, 0.180%   3%     boxfish_dof-r14
+tile   0.66 mV, 0.055%   0.61 mV, 0.051%   1.5%   dof_tile-r18
+top    0.97 mV, 0.081%   0.96 mV, 0.080%   1.5%   boxfish_dof-r18
+sum    1.63 mV, 0.136%   1.57 mV, 0.131%   3%     boxfish_dof-r18
 =====  ================  ================  =====  ==============
 
 The sum is the project's own check, which adds the worst drop of the tile to
-the worst drop of the top. On these figures, 2.82% of the 3% per rail is left
-for your grid up to and along the block's straps (runs dof_tile-r14 and
-boxfish_dof-r14). Note that the drop along the straps themselves is yours,
+the worst drop of the top. On these figures, 2.86% of the 3% per rail is left
+for your grid up to and along the block's straps (runs dof_tile-r18 and
+boxfish_dof-r18). Note that the drop along the straps themselves is yours,
 because sign-off holds each strap at the supply along its whole length. A
 strap is 22.7 ohm from end to end at the kit's 0.0145 ohm per square. With the
-workload's current of 151 mA spread evenly over the 41 VDD straps, the drop at
-the middle of the block is about 10 mV (0.9%) when every strap is fed at both
+workload's current of 127 mA spread evenly over the 41 VDD straps, the drop at
+the middle of the block is about 9 mV (0.7%) when every strap is fed at both
 ends, and four times that when it is fed at one end only. This is an
 estimate from the strap resistance, not a run.
 
@@ -137,13 +141,13 @@ The kit's rule TM2.bR keeps 5 um between TopMetal2 lines where one of them is
 wider than 5 um and they run side by side for more than 50 um. It applies to
 power straps and rings too. The block has no TopMetal2 line wider than 5 um,
 and its closest parallel lines are 26 um apart (the project's TopMetal2 check,
-run boxfish_dof-r4). Any wide TopMetal2 line of yours beside a block strap must
+run boxfish_dof-r18). Any wide TopMetal2 line of yours beside a block strap must
 keep the 5 um. The outermost straps lie 24.34 um inside the south edge and
 21.58 um inside the north edge, so lines outside the outline keep it there.
 
-The block takes 181.9 mW at the typical corner (1.20 V, 25 C) on the
-testbench's sustained workload at 100 MHz (sign-off, run boxfish_dof-r14). This
-includes 22.5 mW for each tile (run dof_tile-r14). The activity comes from a
+The block takes 152.8 mW at the typical corner (1.20 V, 25 C) on the
+testbench's sustained workload at 100 MHz (sign-off, run boxfish_dof-r18). This
+includes 16.9 mW for each tile (run dof_tile-r18). The activity comes from a
 simulation without cell delays, so glitch power is left out.
 
 Clock
@@ -155,33 +159,34 @@ same pin. The block's tree starts at the pin and reaches the top's registers,
 the 16 SRAM clocks and the four tiles (the specification, section Clocks,
 reset and test).
 
-The insertion delays below come from the project's clock report of release
-1.1 (run boxfish_dof-r14), without the constraints' derates. The typical
-figure is the mean arrival from that run's sign-off report.
+The insertion delays below come from the project's clock report (run
+boxfish_dof-r18), without the constraints' derates. The typical figure is the
+mean arrival from that run's sign-off report, and each tile's mean is the mean
+arrival at its registers in the project's flat timing of both levels.
 
 =======================  ==========================  ========  ========================
 corner                   top registers, min to max   mean      each tile, mean
 =======================  ==========================  ========  ========================
-slow, 1.08 V, 125 C      6.14 to 7.20 ns             6.56 ns   6.35 to 7.04 ns
-typical, 1.20 V, 25 C                                4.19 ns
-fast, 1.32 V, -40 C      2.68 to 3.21 ns             2.87 ns   2.80 to 3.11 ns
+slow, 1.08 V, 125 C      3.43 to 3.79 ns             3.60 ns   3.57 to 3.66 ns
+typical, 1.20 V, 25 C                                2.29 ns
+fast, 1.32 V, -40 C      1.48 to 1.69 ns             1.57 ns   1.53 to 1.61 ns
 =======================  ==========================  ========  ========================
 
 The Liberty views carry the insertion delay as the clock tree path of
 ``clk_core``, with the latency inside the tiles, which a clock tree tool can
-use to balance the pin. In the views of release 1.1 the rising edge's path
-runs from 4.94 to 6.53 ns at the slow corner, from 3.22 to 4.29 ns at the
-typical corner and from 2.28 to 3.03 ns at the fast corner (earliest to
-latest, run boxfish_dof-r14).
+use to balance the pin. In the views of run boxfish_dof-r18 the rising edge's
+path runs from 2.75 to 3.70 ns at the slow corner, from 1.73 to 2.39 ns at the
+typical corner and from 1.19 to 1.66 ns at the fast corner (earliest to
+latest).
 
 Every port budget of the block but the reset's is counted from the mean clock
 arrival at its registers, not from the clock pin. Balance your tree so that
 the edge at the block's pin leads the edge at the registers on the other side
-of each port path by the mean insertion delay (6.56 ns at the slow corner,
-4.19 ns at the typical corner and 2.87 ns at the fast one). The block's 341
-port registers lie within 0.427 ns of that mean at the slow corner, 0.260 ns
-at the typical corner and 0.168 ns at the fast corner (sign-off, run
-boxfish_dof-r14), against the sign-off's limit of 0.5 ns, and its setup and
+of each port path by the mean insertion delay (3.60 ns at the slow corner,
+2.29 ns at the typical corner and 1.57 ns at the fast one). The block's 342
+port registers lie within 0.180 ns of that mean at the slow corner, 0.119 ns
+at the typical corner and 0.090 ns at the fast corner (sign-off, run
+boxfish_dof-r18), against the sign-off's limit of 0.5 ns, and its setup and
 hold figures include this spread.
 
 Port budgets
@@ -212,7 +217,7 @@ after the reference edge at the latest, and may change it at that edge. An
 output budget of 4.0 ns leaves your side 4.0 ns from the pin to its capturing
 register, setup included, and the minimum of 0 ns means that the block holds
 its outputs past the reference edge without help from your wire. Every port
-meets a buffer inside the block (sign-off, run boxfish_dof-r4), and every
+meets a buffer inside the block (sign-off, run boxfish_dof-r18), and every
 output comes from a register. With the layer engine abutting, the short wires
 fit the 10 fF. Put a buffer of your own near any output pin whose route is
 long.
@@ -226,12 +231,12 @@ one check is their recovery check under the 5 ns bound. The views give it as a
 setup arc of ``rst_n`` against ``clk_core`` whose value is the clock period
 less the slack that the block's SDC leaves from an arrival at the clock edge,
 which is the wire delay plus the recovery time plus 5 ns. Your tool then lets
-the reset arrive up to 4.45 ns after the clock edge at the pin at the slow
-corner (setup 5.55 ns), as the block's own sign-off does (run
-boxfish_dof-r14). There is no hold arc. The value holds for the 10 ns period
+the reset arrive up to 4.42 ns after the clock edge at the pin at the slow
+corner (setup 5.58 ns), as the block's own sign-off does (run
+boxfish_dof-r18). There is no hold arc. The value holds for the 10 ns period
 only. The timing model alone writes the recovery check against the
-synchronizer's clock latency (-5.56 ns), which would let the reset arrive up to
-15.6 ns after the edge.
+synchronizer's clock latency (-3.15 ns), which would let the reset arrive up to
+13.1 ns after the edge.
 
 Reset
 -----
@@ -257,22 +262,30 @@ every clock gate. ``test_mode`` bypasses the reset synchronizer, so that
 ``rst_n`` drives the reset directly, and it disables the line-buffer SRAMs.
 Their BIST port is tied off, so the SRAMs have no test access from the pins.
 
-===========================  =========  ==================================  ==============
+===========================  =========  ==================================  ===============
 ``scan_in``, ``scan_out``    flops      chain                               run
-===========================  =========  ==================================  ==============
-0, 1, 2                      1,337      top, bands from south to north      boxfish_dof-r4
-3                            1,336      top, northmost band                 boxfish_dof-r4
-4 and 5                      1,967      ``u_tile_0``, west and east half    dof_tile-r4
-6 and 7                      1,967      ``u_tile_1``, west and east half    dof_tile-r4
-8 and 9                      1,967      ``u_tile_2``, west and east half    dof_tile-r4
-10 and 11                    1,967      ``u_tile_3``, west and east half    dof_tile-r4
-===========================  =========  ==================================  ==============
+===========================  =========  ==================================  ===============
+0, 1, 2                      1,382      top, bands from south to north      boxfish_dof-r18
+3                            1,381      top, northmost band                 boxfish_dof-r18
+4 and 5                      1,967      ``u_tile_0``, west and east half    dof_tile-r18
+6 and 7                      1,967      ``u_tile_1``, west and east half    dof_tile-r18
+8 and 9                      1,967      ``u_tile_2``, west and east half    dof_tile-r18
+10 and 11                    1,967      ``u_tile_3``, west and east half    dof_tile-r18
+===========================  =========  ==================================  ===============
 
 The longest chain takes 1,967 shift cycles, 78.7 us at 25 MHz. The project's
-scan shift simulation passes through all 12 chains and 21,083 scan flops (run
-boxfish_dof-r4). The capture cycle, with ``test_mode`` high and ``scan_en``
+scan shift simulation passes through all 12 chains and 21,263 scan flops (run
+boxfish_dof-r18). The capture cycle, with ``test_mode`` high and ``scan_en``
 low, has no mode of its own. Its data paths are those of ``func``, but the
 reset path through the synchronizer bypass is not timed.
+
+In ``func`` each ``scan_out`` follows the last register of its chain. Chain 2
+of the top ends on a column-stack tap register of layer 0
+(``g_layer[0].u_stack.taps_2_q[30]``), which loads line-buffer words. In a
+gate-level simulation ``scan_out[2]`` therefore goes unknown for a cycle
+wherever a word that has not been written since power-up is read, while the
+block's other outputs stay known (at 1250 ns in the project's netlist reset
+check, run boxfish_dof-r18). Ignore or mask ``scan_out`` outside test.
 
 Time the shift mode with the functional Liberty views. They are written with
 ``scan_en`` held at 0, but the scan data checks of the kit's scan flops do not
@@ -291,15 +304,15 @@ clock, and the hold arcs of the fast view time shift hold at the fast corner.
 ================  =====  ==============  ==============
 pin               check  slow            fast
 ================  =====  ==============  ==============
-``scan_in[0]``    setup  -3.707, -3.708  -1.783, -1.766
-``scan_in[0]``    hold   4.657, 4.712    2.229, 2.253
-``scan_in[11]``   setup  -2.172, -2.161  -0.950, -0.939
-``scan_in[11]``   hold   3.502, 3.539    1.604, 1.626
-``scan_out[0]``   clock  6.779, 6.699    3.018, 2.990
+``scan_in[0]``    setup  -1.909, -1.924  -0.799, -0.813
+``scan_in[0]``    hold   2.610, 2.653    1.130, 1.148
+``scan_in[11]``   setup  -0.129, -0.093  0.037, 0.058
+``scan_in[11]``   hold   1.151, 1.165    0.468, 0.480
+``scan_out[0]``   clock  4.461, 4.427    2.011, 2.000
 ================  =====  ==============  ==============
 
 The first figure of each pair is for a rising and the second for a falling
-edge, in ns, from the views of release 1.1 (run boxfish_dof-r14).
+edge, in ns, from the views of run boxfish_dof-r18.
 ``scan_in[0]`` feeds a chain of the top and ``scan_in[11]`` one of
 ``u_tile_3``, and the clock-to-output is taken at 10 fF. Constrain these
 yourself:
@@ -336,61 +349,55 @@ Each input's setup and hold constraints in the Liberty views are timed as the
 block's sign-off times them, with the constraints' 5% derates inside the block.
 Hold is taken at an ideal input edge and setup at an input slew of 0.4 ns, and
 each input states 0.4 ns as its ``max_transition``. Hold every net into the
-block to that slew. An ``sg13g2_buf_2`` at the pin gives at most 0.22 ns on the
-layer inputs at the slow corner (median 0.08 ns), because the block's own wire
-from a pin to its first cell is up to about 360 um long. That leaves about 60
-fF for your wire. The wires behind the scan inputs are up to 880 um long and
-take an ``sg13g2_buf_2`` to 0.57 ns, so drive ``scan_in`` with an
-``sg13g2_buf_4`` (0.30 ns) or larger (routed top of commit 6dae640 before its
-repair stage). The clock-to-output arcs and the clock tree path of ``clk_core``
-are written without derates, because your flow derates a macro's arcs itself.
-The reset's arc follows its constraint in the SDC (section Port budgets).
+block to that slew. An ``sg13g2_buf_2`` at the pin gives at most 0.27 ns on the
+layer inputs at the slow corner (median 0.10 ns), because the block's own wire
+from a pin to its first cell is up to about 620 um long. The wires behind
+``scan_in[6]`` and ``scan_in[7]`` are about 800 um long and take an
+``sg13g2_buf_2`` to 0.55 ns, so drive ``scan_in`` with an ``sg13g2_buf_4``
+(0.29 ns) or larger (run boxfish_dof-r18). The clock-to-output arcs and the
+clock tree path of ``clk_core`` are written without derates, because your flow
+derates a macro's arcs itself. The reset's arc follows its constraint in the
+SDC (section Port budgets).
 
-The timing model alone leaves out the derates and takes an ideal edge. In
-release 1.1 (run boxfish_dof-r14) its constraints and the views' are, in ns
-(rise, fall):
+The timing model alone leaves out the derates and takes an ideal edge. In run
+boxfish_dof-r18 its constraints and the views' are, in ns (rise, fall):
 
 ===============  =====  ======  ==============  ==============
 pin              check  corner  timing model    view
 ===============  =====  ======  ==============  ==============
-``l0_data[0]``   setup  slow    -2.924, -2.296  -2.318, -1.665
-``l0_data[0]``   hold   slow    4.142, 4.210    4.485, 4.561
-``l2_data[24]``  setup  slow    -2.921, -2.687  -2.271, -2.002
-``l2_data[24]``  hold   slow    4.371, 4.349    4.761, 4.741
-``scan_in[0]``   setup  slow    -4.237, -4.260  -3.707, -3.708
-``scan_in[0]``   hold   slow    4.316, 4.372    4.657, 4.712
-``l0_data[0]``   setup  fast    -1.582, -1.356  -1.299, -1.068
-``l0_data[0]``   hold   fast    1.995, 2.033    2.153, 2.190
-``rst_n``        setup  slow    -5.560          5.551
+``l0_data[0]``   setup  slow    0.453, 0.529    0.966, 1.043
+``l0_data[0]``   hold   slow    2.540, 2.521    2.750, 2.733
+``l2_data[24]``  setup  slow    0.095, 0.120    0.618, 0.668
+``l2_data[24]``  hold   slow    2.573, 2.555    2.791, 2.775
+``scan_in[0]``   setup  slow    -2.306, -2.317  -1.909, -1.924
+``scan_in[0]``   hold   slow    2.384, 2.429    2.610, 2.653
+``l0_data[0]``   setup  fast    0.029, 0.040    0.265, 0.270
+``l0_data[0]``   hold   fast    1.071, 1.086    1.160, 1.172
+``rst_n``        setup  slow    -3.148          5.585
 ===============  =====  ======  ==============  ==============
 
 Over the 148 inputs with checks, the reset apart, the views' setup constraints
-are 0.36 to 0.71 ns and their hold constraints 0.21 to 0.42 ns larger than
-the model's at the slow corner, 0.25 to 0.49 ns and 0.14 to 0.27 ns at the
-typical corner, and 0.17 to 0.35 ns and 0.10 to 0.18 ns at the fast corner.
+are 0.24 to 0.57 ns and their hold constraints 0.08 to 0.24 ns larger than
+the model's at the slow corner, 0.17 to 0.40 ns and 0.05 to 0.15 ns at the
+typical corner, and 0.12 to 0.29 ns and 0.03 to 0.10 ns at the fast corner.
 
 Sign-off status
 ---------------
 
-Release 1.1 is signed off at both levels. The pins and straps above are
-placed by the flow's scripts from the outline, so they move only if the
-outline does.
+Both levels pass sign-off in runs dof_tile-r18 and boxfish_dof-r18. The pins
+and straps above are placed by the flow's scripts from the outline, so they
+move only if the outline does.
 
 ===============  ================  ========  ==========  ==========  ======  =========
 level            run               verdict   setup       hold        IR      DRC, LVS
 ===============  ================  ========  ==========  ==========  ======  =========
-``dof_tile``     dof_tile-r14      PASS      +0.147 ns   +0.028 ns   0.073%  0, clean
-``boxfish_dof``  boxfish_dof-r14   PASS      +0.024 ns   +0.036 ns   0.108%  0, clean
+``dof_tile``     dof_tile-r18      PASS      +0.519 ns   +0.051 ns   0.055%  0, clean
+``boxfish_dof``  boxfish_dof-r18   PASS      +0.110 ns   +0.051 ns   0.081%  0, clean
 ===============  ================  ========  ==========  ==========  ======  =========
 
-Both runs come from one clean ``make signoff`` of commit e3bc87c, the code of
-release 1.1, and ``signoff run --release`` passes on both. Setup is the worst
-slack in ``func`` at the slow corner and hold the worst at the fast corner.
-The top meets setup, hold, slew, capacitance, fanout and the port register
-skew (0.427 ns against 0.5 ns at the slow corner) at every corner in both
-modes, passes antenna, DRC and LVS, and passes the project's flat timing
-across both levels (+0.024 ns setup, +0.028 ns hold). ``make handoff`` reads
-the views of both levels back against the GDS and the routed databases of
-that run (run record *Hand-off views*, section *Release 1.1*). Release 1.0
-signed off the tile only. Its top failed on the port register skew
-(0.596 ns).
+Both runs come from one clean ``make signoff`` of commit 8642735. Setup is
+the worst slack in ``func`` at the slow corner and hold the worst at the fast
+corner. The top meets setup, hold, slew, capacitance, fanout and the port
+register skew (0.180 ns against 0.5 ns at the slow corner) at every corner in
+both modes, passes antenna, DRC and LVS, and passes the project's flat timing
+across both levels (+0.113 ns setup, +0.051 ns hold).

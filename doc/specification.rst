@@ -556,8 +556,8 @@ north. Each chain snakes across its share in stripes (30 um wide in the tile,
 of its ports. No chain ends on the first stage of the reset synchronizer.
 
 The tile's timing views carry the tile's insertion delay as the clock tree
-path of ``clk_core`` (2.09 ns at the slow corner and 0.95 ns at the fast one,
-latest rising arrival, in run dof_tile-r14 of release 1.1). Each corner's view is written on
+path of ``clk_core`` (2.20 ns at the slow corner and 0.95 ns at the fast one,
+latest rising arrival, in run dof_tile-r18). Each corner's view is written on
 the extraction scaled as sign-off scales it at that corner. Each input's setup
 and hold constraints in the views are timed with the constraints' 5% derates,
 hold at an ideal input edge and setup at an input slew of 0.4 ns, and each
@@ -610,28 +610,27 @@ clock path. In its first two rounds it may resize a line's stages or buffers,
 in a session of its own on the extracted wires, to bring the line towards its
 due time.
 
-The distribution has not yet been signed off. The clean run boxfish_dof-r15,
-whose sign-off failed on one setup path that its repair stage left and on
-nothing of the clock, gives from the project's clock report without derates:
+The distribution is signed off in run boxfish_dof-r18. The project's clock
+report of that run gives, without derates:
 
 =======================  ===================  ===================
 registers                slow corner (ns)     fast corner (ns)
 =======================  ===================  ===================
-all top registers        3.43 to 3.84         1.48 to 1.68
-mean                     3.63                 1.57
-SRAM clock pins          2.91 to 3.08         1.25 to 1.31
-tile clock pins          1.52 to 1.56         0.63 to 0.67
-tile registers, mean     3.63 to 3.67         1.52 to 1.56
+all top registers        3.43 to 3.79         1.48 to 1.69
+mean                     3.60                 1.57
+SRAM clock pins          2.84 to 2.95         1.22 to 1.31
+tile clock pins          1.41 to 1.50         0.61 to 0.69
+tile registers, mean     3.52 to 3.60         1.50 to 1.58
 =======================  ===================  ===================
 
 The tile figures add the tile's mean insertion with its pin driven by an
-``sg13g2_buf_16`` (2.107 ns slow, 0.894 ns fast) to each tile pin's arrival;
-flat timing of both levels puts each tile's registers 0.049 to 0.138 ns after
-the top's mean at the slow corner and 0.017 ns before to 0.034 ns after it at
-the fast corner. Release 1.1's tree, from the west pin by the tree builder
-with chains of ``sg13g2_dlygate4sd3_1`` and corrections after routing, put
-the registers at 6.14 to 7.20 ns at the slow corner (mean 6.56 ns, run
-boxfish_dof-r14).
+``sg13g2_buf_16`` (2.107 ns slow, 0.894 ns fast) to each tile pin's arrival.
+Flat timing of both levels puts each tile's registers from 0.031 ns before to
+0.053 ns after the top's mean at the slow corner, and within 0.043 ns of it at
+the fast corner (run boxfish_dof-r18). Release 1.1's tree, from the west pin
+by the tree builder with chains of ``sg13g2_dlygate4sd3_1`` and corrections
+after routing, put the registers at 6.14 to 7.20 ns at the slow corner (mean
+6.56 ns, run boxfish_dof-r14).
 
 Floorplan
 ---------

@@ -66,3 +66,8 @@ dof_tile-r15,2026-12-27,dof_tile,sign-off,3,42850,651341,63.9,0.519,0.000,0.051,
 boxfish_dof-r15,2026-12-27,boxfish_dof,sign-off,3,36141,677196,58.2,-0.152,-0.152,0.022,0,0,"same clean run as dof_tile-r15; the same as boxfish_dof-a29 through the antenna stage; repair stage of 5 rounds ended at setup -0.153 ns on the 700 um net from _32339_ to u_decoder.g_layer[0].take_q[3] (record Clock distribution, section Clean run r15); SIGNOFF FAIL (29 passed; failed slack: setup -0.152 ns func slow); own checks pass but flat timing (func slow setup -0.228 ns, same path); mean insertion 3.63 ns slow, port skew 0.207 ns, clock skew 0.403 ns, power 150.86 mW, IR 0.086%; 237 minutes to the end of the own checks"
 boxfish_dof-a30,2026-12-27,boxfish_dof,sign-off (timing group),3,,,,0.180,0.000,0.016,0,,"repair stage of commit b44507c (far nets of failing setup paths driven; before its rule for going on) on boxfish_dof-r15's antenna database in a copy of its build, not a clean run; 3 rounds, 131 far nets listed in round 1; ended with 10 slew and fanout misses of its third round; signoff --only timing: SIGNOFF FAIL (7 passed; failed electrical), setup +0.180 ns slow, hold +0.016 ns fast (record Clock distribution, section Clean run r15 and far nets on failing paths)"
 boxfish_dof-a30b,2026-12-27,boxfish_dof,sign-off,3,36425,683238,58.2,0.177,0.000,0.017,0,0,"one more round of the repair stage of commit b44507c on boxfish_dof-a30's repaired database (the round that its rule for going on would run), in a copy of r15's build, not a clean run: 9 cells, 0 violations; SIGNOFF FAIL (30 passed; failed record only: area and power against release 1.1's figures); DRC 0, LVS clean, port skew 0.174 ns, power 150.94 mW, IR 0.085%; flat timing and clock report pass"
+dof_tile-r16,2026-12-28,dof_tile,sign-off,3,42850,651341,63.9,0.519,0.000,0.051,0,0,"clean make -j2 signoff SIGNOFF_FLAGS=--record of commit a199374 in a fresh clone with an empty build folder; SIGNOFF PASS (28 passed, record written, no figure changed); the same figures as dof_tile-r15"
+boxfish_dof-r16,2026-12-28,boxfish_dof,repair (stopped),3,,,,-0.386,,-0.030,0,,"same clean run as dof_tile-r16; repair stage before -1.321 ns setup and -0.069 ns hold, round 1 -0.540/-0.012, round 2 -0.386/-0.030, then stopped: the worst path ran from u_sequencer.x_zero through the join's split test and pop to u_decoder.g_layer[0].take_q[0]; hold misses left on endpoints that the resizer timed as met on its own estimate; mended by commits 7fcfc67 and 42c17b5; no sign-off and no own checks"
+boxfish_dof-r17,2026-12-28,boxfish_dof,sign-off,3,38215,713174,58.4,0.110,0.000,0.051,0,0,"top of commit 42c17b5 from synthesis in the build of run r16, on the tile of dof_tile-r16, not a clean run; repair stage before -1.281 ns setup and -0.099 ns hold with 510 violations, 5 rounds, 0 violations after; signoff run at commit 8642735 (RTL and flow as 42c17b5): SIGNOFF FAIL, 29 passed, failed levels only (the tile's sign-off of r16 predates the top's RTL files), record open on its pending row; port register skew 0.180 ns, clock skew 0.361 ns, power 152.76 mW, IR 0.081%, DRC 0, LVS clean"
+dof_tile-r18,2026-12-28,dof_tile,sign-off,3,42850,651341,63.9,0.519,0.000,0.051,0,0,"clean make -j2 signoff SIGNOFF_FLAGS=--record of commit 8642735 in a fresh clone with an empty build folder; final database, netlist, LEF and Liberty views the same byte for byte as those of dof_tile-r16, GDS and SPEF apart from their time stamps; SIGNOFF PASS (28 passed, record written, no figure changed); clock network 6.98 mW, power 16.92 mW, IR 0.055%"
+boxfish_dof-r18,2026-12-28,boxfish_dof,sign-off,3,38215,713174,58.4,0.110,0.000,0.051,0,0,"same clean run as dof_tile-r18, top's sign-off with the empty pending list of commit 07a7c16; final database, netlist and DEF the same byte for byte as those of boxfish_dof-r17, GDS and SPEF apart from time stamps; repair stage 5 rounds from -1.281/-0.099 ns to +0.110/+0.051 ns; SIGNOFF PASS (30 passed, record written); port register skew 0.180 ns, clock skew 0.361 ns, mean insertion 3.60 ns slow, power 152.76 mW, IR 0.081%; own checks pass but the netlist reset check (scan_out[2] unknown at 1250 ns); 324 minutes to the end of the own checks"

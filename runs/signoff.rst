@@ -407,6 +407,146 @@ the fast corner +3.249 ns setup and +0.028 ns hold; shift at the slow corner
 is the one that sign-off reports at the top, from
 ``g_layer[3].u_skid.head_q[32]`` to ``u_decoder.g_layer[2].take_q[1]``.
 
+.. image:: boxfish_dof_r14_routed.png
+   :width: 600
+
+The routed top of run boxfish_dof-r14, release 1.1.
+
+Main line, runs r16 to r18
+--------------------------
+
+Run r16 was a clean ``make -j2 signoff SIGNOFF_FLAGS=--record`` of commit
+a199374, the first with the join's mended realignment, in a fresh clone with
+an empty build folder. It signed off the tile again (dof_tile-r16, SIGNOFF
+PASS, 28 passed, the figures of dof_tile-r15) and was stopped in the top's
+repair stage after two rounds. The stage began at -1.321 ns setup and
+-0.069 ns hold and ended its rounds at -0.540 and -0.012 ns, then -0.386 and
+-0.030 ns. The worst setup path ran from the sequencer's ``x_zero`` through
+the join's split test, which added the line counts of two fields and compared
+the sum with H, and the pop of the held beat into
+``u_decoder.g_layer[0].take_q[0]``. The hold misses that were left lay on
+endpoints whose nets the resizer timed on its own placement estimate, where
+they met. Commit 7fcfc67 compares the line count with a register set at the
+first stray ``lN_sof`` instead, and commit 42c17b5 puts an
+``sg13g2_dlygate4sd1_1`` ahead of every endpoint that the extracted wires
+leave under 0.05 ns of hold after the resizer's own repair, where setup has
+1 ns to spare.
+
+Run boxfish_dof-r17 built the top of commit 42c17b5 from synthesis in the
+build folder of r16, on the tile of dof_tile-r16, so it was not a clean run.
+``signoff run signoff/boxfish_dof.toml -j 4`` at commit 8642735, whose RTL
+and flow are those of 42c17b5, judged it in a folder of its own: SIGNOFF
+FAIL, 29 passed, failed ``levels`` only, because the tile's sign-off of r16
+had read the top's earlier RTL files, and ``record`` open on its pending row.
+``make -k sim-checks layout-checks`` on it gave the same own-check results as
+r18 below.
+
+Run r18 is the clean ``make -j2 signoff SIGNOFF_FLAGS=--record`` of commit
+8642735 in a fresh clone, ``build`` being a link to a new folder under
+``/var/cache``. It took 324 minutes, the own checks included, with the
+sign-off of r17 and a CI run, each of four threads, beside it for part of the
+time. ``make signoff`` ended with an error, from the netlist reset check
+below. The
+tile's figures repeat those of dof_tile-r15 and r16, so the ``--record`` run
+left the tile's rows of ``runs/signoff.csv`` unchanged. While the top's repair
+stage ran, the checkout was moved to commit 07a7c16, which only empties
+``signoff/pending``. Its one row, the top's ``record``, would have had nothing
+failing under it in a ``--record`` run, and sign-off fails such a row, as a
+short ``signoff run signoff/boxfish_dof.toml --only lock,bench,record
+--record`` showed on r17's checkout. No stage key reads the pending list, so
+no stage ran again. The
+final databases, netlists and DEF of both levels are the same byte for byte
+as those of dof_tile-r16 and boxfish_dof-r17, and their GDS and SPEF differ
+only in time stamps (GDS compared record by record with the time stamps of
+the library and structure headers left out).
+
+===========  ===============================================
+level        ``--record`` run
+===========  ===============================================
+dof_tile     dof_tile-r18: SIGNOFF PASS, 28 passed
+boxfish_dof  boxfish_dof-r18: SIGNOFF PASS, 30 passed
+===========  ===============================================
+
+Not applicable at both levels: ``frozen`` (the configuration freezes
+nothing), ``rebuilt`` (no rebuilt view is listed) and ``faults`` (no fault is
+listed), and in the tile ``macros`` and ``levels``. ``record`` is not
+applicable in a ``--record`` run, which writes the figures rather than
+compares them.
+
+The top's repair stage (``flow/common/eco.tcl``) ran five rounds on the
+extracted wires. The figures are the stage's own, at the slow corner for
+setup and the worse corner for hold:
+
+=======  ==========  ==========  ==========================================
+round    setup       hold        cells added
+=======  ==========  ==========  ==========================================
+before   -1.281 ns   -0.099 ns   (510 violations of slew, load, fanout)
+1        -0.819 ns   -0.016 ns   744, of them 119 delay cells, 517 buffers
+2        +0.107 ns   +0.024 ns   170, of them 42 delay cells, 104 buffers
+3        +0.114 ns   +0.017 ns   17
+4        +0.111 ns   +0.051 ns   6
+5        +0.110 ns   +0.051 ns   3, no violation left
+=======  ==========  ==========  ==========================================
+
+=============================  ==========================  ==========================
+figure                         dof_tile-r18                boxfish_dof-r18
+=============================  ==========================  ==========================
+setup slack (func, slow)       +0.519 ns                   +0.110 ns
+hold slack (fast)              +0.051 ns                   +0.051 ns
+placed cells                   42,850 (37,442 logic)       38,215 (22,657 logic)
+cell area, utilization         651,341 um2, 63.9%          713,174 um2, 58.4% with macros
+clock latency, mean (slow)     2.35 ns                     3.60 ns
+clock skew between registers   0.280 ns                    0.361 ns
+port register skew             0.150 ns                    0.180 ns (limit 0.5 ns)
+clock slew at registers        137 ps                      102 ps
+power on the workload          16.9 mW, clock 7.0 mW       152.8 mW, clock 17.4 mW
+static drop, worst rail        0.055%                      0.081%
+coverage, lines and branches   99.0%, 97.3%                98.1%, 93.4%
+mutants, all and control       93.3%, 75.0%                96.7%, 90.0%
+DRC, LVS, antenna              0, clean, pass              0, clean, pass
+=============================  ==========================  ==========================
+
+The own checks of that run, by ``make signoff`` after the sign-off. The
+self-tests of the layout checks and of the tile's floorplan check run in
+``make ci``, the top's floorplan self-test in ``make signoff``:
+
+============================  ==========================================  ==================
+check                         run r18                                     self-test
+============================  ==========================================  ==================
+scan shift, tile              PASS, chains 1967 and 1967                  PASS (cut, swap)
+scan shift, top               PASS, 12 chains, 21,263 scan flops          as above
+reset, four-state, RTL        PASS                                        PASS
+reset, four-state, netlist    FAIL, ``scan_out[2]`` unknown at 1250 ns    as above
+slices after routing          PASS, 908 of 908 in place                   in ``make ci``
+flat timing                   PASS, func slow setup +0.113 ns             in ``make ci``
+clock report                  PASS                                        in ``make ci``
+IR drop per rail, summed      PASS, 0.136% VDD, 0.131% VSS                in ``make ci``
+TopMetal2 spacing (TM2.bR)    PASS, no line wider than 5 um               in ``make ci``
+floorplan, tile and top       PASS, 11 and 13 items                       PASS, 9 bad tops
+============================  ==========================================  ==================
+
+Flat timing: func at the slow corner +0.113 ns setup and +0.098 ns hold, at
+the fast corner +3.20 ns setup and +0.051 ns hold, and each tile's registers
+within 0.053 ns of the top's mean arrival at the slow corner and 0.043 ns at
+the fast corner. The clock report gives the top's registers at 3.43 to
+3.79 ns at the slow corner (mean 3.60 ns) and 1.48 to 1.69 ns at the fast
+corner (mean 1.57 ns), and the tile's at 1.96 to 2.24 ns and 0.82 to 0.96 ns.
+
+The netlist reset check fails on the top's scan chain 2. Its last register,
+``g_layer[0].u_stack.taps_2_q[30]``, drives ``scan_out[2]`` through a buffer
+and loads bit 0 of the stacked line of age 1, which the column stack takes
+from the line buffer. In the check's first field the stack reads words that
+the line buffer has not written since power-up, and the SRAM model gives them
+as unknown. A probe of the same simulation, outside the repository, printed
+the read data of the layer's four macros each cycle from 1210 to 1280 ns:
+two or more of them were unknown in the cycles before the register went
+unknown at 1250 ns, and the register was known again at 1270 ns. Every other
+output stayed known, and ``o_data`` was known in all 64 valid cycles. The
+scan stitch orders each chain by placement. The earlier layouts passed this
+check on the same stream, and which register ended their chain 2 was not
+looked up. The check is left as it is, and its failure
+stands as an open item of the main line.
+
 Surviving mutants
 -----------------
 
@@ -424,15 +564,29 @@ at every port. No port differed in any run, though the mutated register did.
 These runs and the random-reset bench are not in the repository, and no
 survivor has a test that kills it.
 
+In run boxfish_dof-r18 the top's check caught 29 of 30 mutants (control 18 of
+20) and set mutant 6 aside by its rule for a RAM's idle pins. Its survivors
+are ``u_sequencer.column_slot_q``, ``u_tile_2.a_valid`` and
+``g_layer[1].u_bank.read_done_q``, each never reset. Run boxfish_dof-r17,
+on the same RTL and netlist, set mutant 104 (``read_done_q``) aside instead
+and caught 19 of 20 control mutants, so the set that the check draws and sets
+aside differs from run to run. The reasons given below for ``column_slot_q``
+and ``read_done_q`` come from the RTL alone, and no run of those mutated RTL
+files was made.
+
 ================================================  ============================================================
 survivor                                          why no port shows it
 ================================================  ============================================================
-tile ``u_gate_out.enable``, ``cfg_we_q``; top     Each loads on every free-running clock edge from a register
-``u_tile_2.a_valid`` (never reset)                that reset holds at 0. The synchronized reset releases on the
-                                                  second edge after ``rst_n`` rises, and ``rst_n`` is low for
-                                                  at least two cycles, so each is 0 before reset ends. Only a
+tile ``u_gate_out.enable``, ``cfg_we_q``; top     Each loads on every free-running clock edge from registers
+``u_tile_2.a_valid``,                             that reset holds at 0. The synchronized reset releases on the
+``g_layer[1].u_bank.read_done_q``                 second edge after ``rst_n`` rises, and ``rst_n`` is low for
+(never reset)                                     at least two cycles, so each is 0 before reset ends. Only a
                                                   reset shorter than one clock, which the specification
                                                   forbids, shows ``u_gate_out.enable``.
+top ``u_sequencer.column_slot_q`` (never reset)   It loads on the same gated edge that sets ``column_valid_q``,
+                                                  at every column, and the column stack reads it only with
+                                                  that valid bit, so no value from before the first column
+                                                  after reset is read.
 tile ``u_miss.chroma_last``,                      The first column after any reset is a field's first column
 ``u_position.index_last`` (never reset)           (``col_sof``), which sets the index to 0 and takes the right
                                                   neighbour's chroma. The stale value is overwritten at column
