@@ -58,6 +58,7 @@
       "+test=random +seed=2",
       "+test=realign",
       "+test=realign_lost",
+      "+test=realign_fields",
       "+test=config",
       "+test=blanking",
       "+test=reset",

@@ -151,19 +151,25 @@ Findings
        apart with the wrong interlace parity, and nothing flags it. A lost
        ``sof`` does the same.
      - high
-     - While one layer waits at its ``lN_sof``, a layer that discards its
-       second ``lN_eol`` makes the waiting layers drop that field too, and a
-       layer that has not yet begun that field drops its ``lN_sof``. The
-       layers that this sends through the lost field may discard the lines by
-       which they lag before their line ends count again, so one field is
-       lost, with ``o_err``, and all four start together at the next one (the
-       join's rule 7).
+     - Each layer counts the lines that it begins in seek since the last
+       field end or reset. A layer that holds its ``lN_sof`` while another
+       has begun two or more lines more loses that field: the layers that
+       hold drop their ``lN_sof``, and a layer that meets the lost field's
+       ``lN_sof`` later, up to H/2 lines after its start, drops it too. One
+       field is lost, with ``o_err``, and all four start together at the next
+       one, whatever the speeds and pauses of the sources, because only the
+       lines begun count and not when (the join's rule 7).
      - bench ``+test=reset``, phases "reset loses one field start" and
        "reset with skewed field starts", bench ``+test=realign``, phase
-       "lost field start", and bench ``+test=realign_lost``, phases "lost field
+       "lost field start", bench ``+test=realign_lost``, phases "lost field
        start, sources always offering", "reset after the field start of layer
-       0", "lost field start while a layer is idle" and the three phases "sof
-       inside a source field" (each at two widths where the name gives one)
+       0", "lost field start while a layer is idle", the three phases "sof
+       inside a source field" and "skewed field starts after a reset" (each at
+       two widths where the name gives one), and bench
+       ``+test=realign_fields``, phases "reset after the field start of layers
+       0 and 3", "lost field start on layer a, three stray beats on layer b",
+       "lost field start on layer a, the others withhold valid" (50%, 20% and
+       5% of cycles) and "reset in field 2, then layer n withholds valid"
    * - R2
      - One lost ``lN_eol`` makes that layer one line late for the rest of the
        field. At the field end the others wait for it until its next

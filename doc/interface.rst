@@ -155,10 +155,13 @@ short line                  ``lN_eol`` joined before pixel W − 1
 long line                   more than W beats before ``lN_eol``, a line of W + 1 beats
                             included
 lost line end               16 beats dropped after pixel W − 1 without ``lN_eol``
-early field start           a pixel beat with ``lN_sof`` inside a field
+early field start           a pixel beat with ``lN_sof`` inside a field, or one that rule 4
+                            drops in seek
 stray pixels                pixel beats discarded while a layer seeks ``lN_sof``, at the first
                             discarded beat, once a field
-lost field                  a field dropped by the join's rule 7
+lost field                  a field dropped by the join's rule 7, and an ``lN_sof`` beat that
+                            a layer behind the others drops two or more lines from the lost
+                            field's start
 bad packet                  any discard rule of the configuration packet
 ==========================  ===============================================================
 
@@ -194,19 +197,29 @@ field start during the flush lines              the ``lN_sof`` beat waits at the
                                                 source field. When it started none, the next
                                                 field gets the rest of the layer's source field,
                                                 and the layer is padded from its next ``lN_sof``
-                                                on. It drops the source field that this next
-                                                ``lN_sof`` starts and joins the field after in
-                                                step. The join takes the first ``lN_sof`` for
+                                                on, or seeks past it where that comes at the
+                                                field end. It drops the source field that this
+                                                next ``lN_sof`` starts and joins the field after
+                                                in step. The join takes the first ``lN_sof`` for
                                                 such a stray when the lines that the layer joined
                                                 in full before it and before the next one, each
-                                                in its own field, add up to H or fewer. A source
-                                                that sends fields of H/2 lines or fewer back to
-                                                back therefore loses one of them in every second
-                                                field
+                                                in its own field, add up to exactly H; any other
+                                                sum keeps both as real field starts. A stray in a
+                                                source field that also has a line more or less
+                                                than H, and two real field starts whose lines add
+                                                up to exactly H, leave the layer one field behind
+                                                or ahead until the next reset
 layers out of step within a line                short lines are padded, beats past W are dropped,
                                                 and all layers start the next line together. A
                                                 layer that has dropped 16 beats past pixel W − 1
                                                 takes its ``lN_eol`` as lost, is padded for its
                                                 next line and joins the line after in step
-reset during a transfer                         the beat is lost, each input seeks ``lN_sof``
+reset during a transfer                         the beat is lost, each input seeks ``lN_sof``. The
+                                                join counts the lines that each layer begins
+                                                from the reset; where they differ by two or more
+                                                when an ``lN_sof`` is held, that field is lost
+                                                (rule 7) and all four start together at the next
+                                                one, whatever the speeds of the sources. A layer
+                                                two lines to H/2 lines behind the others costs
+                                                one more ``o_err`` pulse
 ==============================================  ===================================================

@@ -319,21 +319,20 @@ Each layer also keeps these flags and counts for rules 4 and 7.
 ==========  ====================================================================
 name        meaning
 ==========  ====================================================================
-started     since it last entered seek, the layer has discarded a beat that
-            follows an ``lN_eol`` beat, so it has begun a field. After reset
-            its first discarded beat counts.
-skip        the layer discards its next ``lN_sof`` beat in seek like any other
-            beat
-seek ends   the ``lN_eol`` beats that the layer has discarded since it last
-            entered seek
-allowance   the ``lN_eol`` beats that the layer may still discard during a wait
-            before rule 7 counts its line ends again. It is cleared whenever
-            the layer holds an ``lN_sof`` beat, and all ones means that the
-            layer takes no part in rule 7 until then.
+position    the lines that the layer has begun in seek since the last field end
+            or reset: each discarded pixel beat that follows an ``lN_eol``
+            beat, and each ``lN_sof`` beat that rule 7 drops. After reset the
+            first discarded beat counts. An exempt layer does not count.
+exempt      the layer drops a source field by rule 4 and takes no part in rule
+            7 until it meets an ``lN_sof`` beat that it does not drop that way
 split       the layer started the field from an ``lN_sof`` beat that it held
             inside the previous field, and keeps the number of lines of that
             field joined in full before the beat came
+passed      the layer has dropped the lost field's ``lN_sof`` beat (rule 7)
 ==========  ====================================================================
+
+The join keeps one more position, the lost field's start, from a field lost by
+rule 7 until the next field starts.
 
 The rules, in the order in which they apply:
 
@@ -356,17 +355,22 @@ The rules, in the order in which they apply:
    for the rest of the field and holds that beat, which starts the next field
    (padfield, ``o_err`` pulses), and it sets split. When it meets another
    ``lN_sof`` inside the field started that way, and the lines joined in full
-   before this beat and the count kept with split add up to H or fewer, the
+   before this beat and the count kept with split add up to exactly H, the
    first ``lN_sof`` is taken for a stray inside one source field, and this one
    for the start of the source field that belongs to the field being joined.
-   The layer drops this beat (``o_err`` pulses), enters skipfield and its
-   allowance is set to all ones. If the field ends before its next ``lN_sof`` comes, it seeks as
-   usual. Where the sum is above H, the beat is held as in padfield and split
-   is set with the new count. Split is otherwise cleared at that test, when a
-   field ends with the layer in any state but padfield, and when rule 7 drops
-   the layer's held beat. Apart from this case and rule 7, a beat with
-   ``lN_sof`` is never dropped, in tail included. When all four layers are
-   padding, the rest of the field is joined at one pixel per cycle.
+   The layer drops this beat (``o_err`` pulses), enters skipfield and becomes
+   exempt. If the field ends before its next ``lN_sof`` comes, it seeks as
+   usual. The same holds in seek: when the count kept with split is 0, the
+   field started that way takes exactly H lines of the source field, so the
+   first ``lN_sof`` that the layer meets in seek after that field starts the
+   source field that belongs to it. The layer drops that beat (``o_err``
+   pulses), becomes exempt and holds the ``lN_sof`` after it. Where the sum is
+   not H, both beats are real field starts: this one is held as in padfield
+   and split is set with the new count. Split is otherwise cleared when the
+   layer holds an ``lN_sof`` in seek after the field started from its beat,
+   and when rule 7 drops the layer's held beat. Apart from this case and rule
+   7, a beat with ``lN_sof`` is never dropped, in tail included. When all four
+   layers are padding, the rest of the field is joined at one pixel per cycle.
 5. The next line starts only when every layer has ended the previous one. A
    layer in tail has not. A layer that takes its ``lN_eol`` as lost lets its
    padded line start at once, and holds the line after it until its drop has
@@ -375,28 +379,48 @@ The rules, in the order in which they apply:
    line H − 1 past pixel W − 1 are discarded by seek and not by tail. Pixel
    beats before ``lN_sof`` are discarded, and ``o_err`` pulses once per field
    when any are.
-7. While one layer in ready holds its ``lN_sof`` beat (a wait), each
-   ``lN_eol`` beat that a layer in seek discards either uses up one of its
-   allowance or, with none left, counts. When a layer discards its second
-   counted ``lN_eol`` beat since the wait began, the field is lost and
-   ``o_err`` pulses. The layers in ready drop their ``lN_sof`` beats and seek,
-   with an allowance equal to the seek ends of the layer that lost the field,
-   taken before its last ``lN_eol``. They lag that layer by one line more than
-   that, so when it waits at the next ``lN_sof`` they can finish the lost field
-   without losing the next one too. Every layer in seek with no allowance that
-   has not started sets skip, because its next ``lN_sof`` starts the lost
-   field, and its allowance is set to all ones. The ``lN_sof`` beat that a
-   layer with skip discards counts as a stray pixel beat (rule 6). One field
-   is lost, and all four layers start together at the next one. This keeps a
-   reset, or a lost ``lN_sof``, from leaving the layers one field apart. Where
-   the layer in ready was in fact a field ahead of the others, as after a
-   reset that cut their field, its line ends run past its allowance while the
-   others wait at that field's start, and a second field is lost before the
-   four start together.
+7. A layer that holds an ``lN_sof`` beat while another layer that is not
+   exempt has begun two or more lines more (position) has lost that field:
+   every such layer drops its ``lN_sof`` beat, which begins line 0 of the lost
+   field, and seeks (``o_err`` pulses once). The lost field starts at the
+   position of those beats, and the layers that dropped them are passed. A
+   layer that is not passed takes the next ``lN_sof`` beat that it holds or
+   meets at or before that start, or up to H/2 lines after it, for the lost
+   field's: it drops the beat and its position is set to the line after the
+   lost field's start, and it is passed. Where that beat lies two or more
+   lines from the start, the layer was behind the others in the lost field,
+   and ``o_err`` pulses once more, as for a second lost field. H is that of
+   the next field, as the packets have given it so far. A layer does not hold
+   its ``lN_sof`` for the field start while another layer has begun two or
+   more lines more. Every other ``lN_sof`` beat is held, so one field is lost
+   and all four layers start together at the next one. The decision rests only
+   on the lines that each layer has begun, never on when it began them, so it
+   holds for any speeds and pauses of the sources. This keeps a reset, or a
+   lost ``lN_sof``, from leaving the layers one field apart.
 
 A layer that slips a beat is therefore back in step at the next line, one that
 loses an ``lN_eol`` at the line after it, and one that sends a stray ``lN_sof``
 at the second field after it.
+
+The positions are counted from the last field end, where every layer ends line
+H − 1, or from reset, where each source may be anywhere in its field. After a
+reset the join therefore takes sources whose fields were less than two lines
+apart as in step. Where one was two lines to H/2 lines behind the others in
+the cut field, the others lose the next field when it passes two lines, and it
+drops its ``lN_sof`` of that field as the lost field's, so ``o_err`` pulses
+twice and the four start together at the field after. The following are not
+realigned, and are listed as limits:
+
+* A source whose stray ``lN_sof`` lies in a field that also has a line more or
+  less than H gives a sum other than H, so both beats are taken for real field
+  starts, and the layer is joined one field behind the others until the next
+  reset.
+* Two real field starts on one layer whose lines add up to exactly H are taken
+  for a stray: the layer drops the source field that the second starts and is
+  joined one field ahead of the others until the next reset. A source that
+  sends fields of H/2 lines back to back loses every other field.
+* After a reset, sources whose fields were about H/2 lines apart can be paired
+  either way, depending on which ``lN_sof`` beats are held first.
 
 Line end gap and blanking
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -546,6 +546,70 @@ def check_split_field():
     return None
 
 
+def stray_sof_line0(field, picture):
+    """Beats of a field, with sof on pixel W/2 of line 0 in field 1."""
+    sent = stream.picture_beats(picture)
+    if field == 1:
+        index = len(picture[0]) // 2
+        sent[index] = sent[index]._replace(sof=1)
+    return sent
+
+
+def early_starts(field, picture):
+    """Beats of a field, with fields 1 and 2 ended after two lines."""
+    return stream.picture_beats(picture[:2] if field in (1, 2) else picture)
+
+
+def check_split_line0():
+    generator = random.Random(23)
+    width, height, fields = 24, 5, 5
+    pad = [model.KEY_ZERO_PIXEL] * width
+    print("  layer 1 with an sof at pixel %d of line 0 in field 1, %dx%d" % (width // 2, width, height), flush=True)
+    streams, sets, pictures = split_streams(generator, width, height, fields, stray_sof_line0)
+    result = stream.run_block(streams, model.DEFAULT_REACH)
+    if len(result.fields) != fields or result.incomplete:
+        return "split in line 0: %d fields joined" % len(result.fields)
+    source = [pictures[field][1] for field in range(fields)]
+    expected = [
+        source[0],
+        [source[1][0][:width // 2] + pad[width // 2:]] + [pad] * (height - 1),
+        [source[1][0][width // 2:] + pad[width // 2:]] + source[1][1:],
+        source[3],
+        source[4],
+    ]
+    wanted = [{}, {"early_sof": 1}, {"short_line": 1, "early_sof": 1, "discard_before_sof": 1}, {}, {}]
+    for field, joined in enumerate(result.fields):
+        if joined.pictures[1] != expected[field]:
+            return "split in line 0: field %d of layer 1 joined wrongly" % field
+        if any(joined.pictures[layer] != pictures[field][layer] for layer in (0, 2, 3)):
+            return "split in line 0: field %d of another layer joined wrongly" % field
+        if dict(joined.errors) != wanted[field]:
+            return "split in line 0: field %d errors %s, expected %s" % (field, dict(joined.errors), wanted[field])
+    if any(joined.undecided for joined in result.fields):
+        return "split in line 0: an undecided field"
+    return None
+
+
+def check_early_starts():
+    generator = random.Random(24)
+    width, height, fields = 24, 6, 5
+    pad = [model.KEY_ZERO_PIXEL] * width
+    print("  layer 1 with fields 1 and 2 ended after two lines, %dx%d" % (width, height), flush=True)
+    streams, sets, pictures = split_streams(generator, width, height, fields, early_starts)
+    result = stream.run_block(streams, model.DEFAULT_REACH)
+    if len(result.fields) != fields or result.incomplete:
+        return "early starts: %d fields joined" % len(result.fields)
+    for field, joined in enumerate(result.fields):
+        want = pictures[field][1][:2] + [pad] * (height - 2) if field in (1, 2) else pictures[field][1]
+        if joined.pictures[1] != want:
+            return "early starts: field %d of layer 1 joined wrongly" % field
+        if any(joined.pictures[layer] != pictures[field][layer] for layer in (0, 2, 3)):
+            return "early starts: field %d of another layer joined wrongly" % field
+        if dict(joined.errors) != ({"early_sof": 1} if field in (1, 2) else {}):
+            return "early starts: field %d errors %s" % (field, dict(joined.errors))
+    return None
+
+
 def check_lost_field():
     generator = random.Random(20)
     width, height, fields = 24, 5, 4
@@ -619,6 +683,8 @@ CHECKS = [
     ("realign", check_realign),
     ("lost_eol", check_lost_eol),
     ("split_field", check_split_field),
+    ("split_line0", check_split_line0),
+    ("early_starts", check_early_starts),
     ("lost_field", check_lost_field),
     ("cases", check_cases),
 ]
@@ -702,6 +768,24 @@ def held_strays(layer_class):
     return HoldingLayer
 
 
+def unarmed_seeks(layer_class):
+    class UnarmedLayer(layer_class):
+        def end_field(self, picture, held=False):
+            picture = super().end_field(picture, held)
+            self.seek_split = False
+            return picture
+    return UnarmedLayer
+
+
+def sum_up_to_height(layer_class):
+    class UpToLayer(layer_class):
+        def stray(self, lines_done, height):
+            if self.split_lines is not None and self.split_lines + lines_done < height:
+                self.split_lines = height - lines_done
+            return super().stray(lines_done, height)
+    return UpToLayer
+
+
 def unexcused_seeks(layer_class):
     class UnexcusedLayer(layer_class):
         def seek(self):
@@ -728,6 +812,10 @@ FAULTS = {
                  lambda: setattr(stream, "LayerInput", early_drop_end(stream.LayerInput))),
     "split_field": ("every sof inside a field is held",
                     lambda: setattr(stream, "LayerInput", held_strays(stream.LayerInput))),
+    "split_line0": ("the first sof in seek after a field started in line 0 is held",
+                    lambda: setattr(stream, "LayerInput", unarmed_seeks(stream.LayerInput))),
+    "early_starts": ("a second sof is taken for a stray when the two counts add up to H or fewer",
+                     lambda: setattr(stream, "LayerInput", sum_up_to_height(stream.LayerInput))),
     "lost_field": ("a seek after a split field is not excused",
                    lambda: setattr(stream, "LayerInput", unexcused_seeks(stream.LayerInput))),
     "cases": ("Cmiss rounds down", lambda: setattr(model, "chroma_444", low_chroma_444)),

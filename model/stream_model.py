@@ -128,6 +128,8 @@ class LayerInput:
         self.record = record
         self.decoder = PacketDecoder(layer, record)
         self.split_lines = None
+        self.held_start = False
+        self.seek_split = False
         self.excused = False
         self.seek_eols = 0
 
@@ -152,6 +154,15 @@ class LayerInput:
             beat = self.head()
             if beat is None:
                 return False
+            if beat.sof and self.seek_split:
+                # the first sof after a field started from a stray in line 0
+                # starts the source field that belongs to that field (rule 4)
+                self.record("early_sof")
+                self.seek_split = False
+                self.excused = True
+                self.take()
+                discarded = True
+                continue
             if beat.sof:
                 if discarded:
                     self.record("discard_before_sof")
@@ -168,11 +179,11 @@ class LayerInput:
         """Meet an sof beat inside the field. Return True when the layer holds it for the next field."""
         self.record("early_sof")
 
-        # A second sof within H lines of a held one shows that the held one was a
-        # stray inside one source field. This one starts the source field that
-        # belongs to the field being joined, so drop it and let the seek after the
-        # field discard that source field.
-        if self.split_lines is not None and self.split_lines + lines_done <= height:
+        # A second sof exactly H lines after a held one shows that the held one
+        # was a stray inside one source field. This one starts the source field
+        # that belongs to the field being joined, so drop it and let the seek
+        # after the field discard that source field.
+        if self.split_lines is not None and self.split_lines + lines_done == height:
             self.take()
             self.split_lines = None
             self.excused = True
@@ -181,8 +192,13 @@ class LayerInput:
         return True
 
     def end_field(self, picture, held=False):
+        # A field started from a held sof that came before the end of line 0
+        # ends after exactly H lines of that source field, so the next sof
+        # follows them as in the test above, and the seek drops it.
         if not held:
+            self.seek_split = self.held_start and self.split_lines == 0
             self.split_lines = None
+        self.held_start = held
         return picture
 
     def drop_line(self, dropped, width):

@@ -15,6 +15,7 @@ module layer_join (
     input  logic [10:0] line_count,
     input  logic [10:0] width_last,
     input  logic [9:0]  height_last,
+    input  logic [9:0]  height_next,
     input  logic       start_allowed,
     input  logic       hold_off,
 
@@ -40,15 +41,22 @@ module layer_join (
     logic [3:0] holding;
     logic [3:0] permit;
     logic [3:0] discard;
-    logic [3:0] second_eol;
-    logic [3:0] unstarted;
-    logic [10:0] seek_eols [4];
-    logic [10:0] lead;
+    logic [3:0] exempt;
+    logic [3:0] too_low;
+    logic [3:0] lose;
+    logic [3:0] zone_drop;
+    logic [3:0] far_drop;
+    logic [3:0] split_drop;
+    logic [11:0] position [4];
+    logic [11:0] lost_next;
     logic [3:0] layer_error;
     logic       field_lost;
     logic       final_pixel;
     logic       line_wait;
     logic [10:0] lines_done;
+    logic [11:0] lost_q;
+    logic       lost_valid_q;
+    logic       far_seen_q;
     logic       discard_seen_q;
     logic       error_q;
 
@@ -62,6 +70,7 @@ module layer_join (
         input logic [3:0] state,
         input logic       fired,
         input logic       holds_sof,
+        input logic       seek_holds,
         input logic       supplies,
         input logic       stray,
         input logic       split,
@@ -70,7 +79,7 @@ module layer_join (
         input logic       sixteenth,
         input logic       far,
         input logic       eol,
-        input logic       lost,
+        input logic       dropped_held,
         input logic       last_pixel,
         input logic       last_of_field
     );
@@ -83,10 +92,10 @@ module layer_join (
             SEEK:
                 if (take)
                     next = eol ? PADLINE : LINE;
-                else if (holds_sof)
+                else if (seek_holds)
                     next = READY;
             READY:
-                if (lost)
+                if (dropped_held)
                     next = SEEK;
                 else if (take)
                     next = eol ? PADLINE : LINE;
@@ -136,42 +145,47 @@ module layer_join (
     assign field_start = fire & ~field_open;
     assign final_pixel = field_open & x_last & y_last;
 
-    // lose the field when a seeking layer passes two line ends
-    assign field_lost = |second_eol;
+    // Rule 7: a layer that holds its sof beat while another layer has begun two
+    // or more lines more since the last field end (or reset) has lost that field
+    assign field_lost = |lose;
 
-    // Line ends that the layer losing the field has discarded in seek before
-    // its last one, which the waiting layers will lag behind it once they seek
+    // The lost field starts where the layers that lose it hold their sof beats
     always_comb begin
-        lead = 11'd0;
-        for (int index = 3; index >= 0; index--)
-            if (second_eol[index])
-                lead = seek_eols[index];
+        lost_next = 12'd0;
+        for (int index = 0; index < 4; index++)
+            if (lose[index] && position[index] > lost_next)
+                lost_next = position[index];
     end
 
     for (genvar layer = 0; layer < 4; layer++) begin : g_layer
         logic [3:0]  state_q;
         logic [3:0]  state_next;
         logic [11:0] dropped_q;
-        logic        eol_seen_q;
-        logic [10:0] allow_q;
-        logic [10:0] seek_eols_q;
-        logic        counts;
-        logic        wait_eol;
-        logic        skip_q;
-        logic        started_q;
+        logic [11:0] position_q;
+        logic        exempt_q;
+        logic        passed_q;
         logic        eol_last_q;
         logic        split_q;
+        logic        split_zero_q;
+        logic        split_armed_q;
         logic [10:0] split_budget_q;
         logic        supply;
         logic        stray;
         logic        split;
         logic        sof_next;
+        logic        seek_sof;
+        logic        split_seek;
+        logic        zone;
+        logic        zone_seek;
+        logic        seek_holds;
+        logic        split_clear;
         logic        joins;
         logic        take;
         logic        drop;
         logic        sixteenth;
         logic        far;
         logic        dropping;
+        logic [12:0] ahead;
 
         assign supply = head_pixel[layer] & ~head_sof[layer];
         assign sof_next = head_pixel[layer] & head_sof[layer];
@@ -180,19 +194,60 @@ module layer_join (
         assign stray = sof_next & (joins | dropping);
 
         // A layer that started this field from an sof beat held inside the
-        // field before, and meets another sof beat in this field within H
-        // lines of the first, takes the first as a stray sof inside one
-        // source field: that source field belongs to this field, so the layer
-        // drops it and starts the next field from the sof after it.
-        // The budget is H less the full lines before the first sof, kept so
-        // that the test on the join's late path is a compare of registers.
-        assign split = split_q & (x_zero ? line_count < split_budget_q : line_count <= split_budget_q);
+        // field before, and meets another sof beat in this field when the lines
+        // joined in full before each add up to exactly H, takes the first as a
+        // stray sof inside one source field: that source field belongs to this
+        // field, so the layer drops it and starts the next field from the sof
+        // after it. The budget is H less the full lines before the first sof,
+        // kept so that the test on the join's late path is a compare of
+        // registers.
+        assign split = split_q & lines_done == split_budget_q;
+
+        // The same holds for the first sof beat that the layer meets in seek
+        // after that field, which follows H lines joined in full, when the
+        // first sof came before the end of line 0. The test is armed when the
+        // field that the first sof started begins, so that the first sof
+        // itself, which the layer holds in seek at the end of its own field,
+        // is not taken.
+        assign seek_sof = state_q == SEEK & sof_next;
+        assign split_seek = seek_sof & split_armed_q & split_zero_q;
+
+        // A layer that has not yet dropped the lost field's sof beat takes an
+        // sof beat that it holds or meets at or before the lost field's start,
+        // or up to H/2 lines after it, for the lost field's: it drops the beat
+        // and begins the lost field's line 0 there. H is that of the next
+        // field, as the packets have given it so far.
+        assign ahead = {1'b0, position_q} - {1'b0, lost_q};
+        assign zone = lost_valid_q & ~passed_q
+                    & (ahead[12] | {ahead[11:0], 1'b0} <= {3'b0, height_next} + 13'd1);
+        assign zone_seek = seek_sof & ~split_seek & zone;
+        assign seek_holds = seek_sof & ~split_seek & ~zone;
+
+        // Rule 7: another layer, not exempt, has begun two lines more
+        always_comb begin
+            too_low[layer] = 1'b0;
+            for (int other = 0; other < 4; other++)
+                if (other != layer && !exempt[other]
+                    && {1'b0, position[other]} >= {1'b0, position_q} + 13'd2)
+                    too_low[layer] = 1'b1;
+        end
 
         // A seeking layer that meets its sof beat holds it at once, so the
-        // field can start in that same cycle, unless the field it starts was
-        // lost before the layer reached it.
+        // field can start in that same cycle, unless another layer has begun
+        // two lines more or the beat is one that the layer drops.
         assign ready[layer] = state_q == READY;
-        assign holding[layer] = ready[layer] | (state_q == SEEK & sof_next & ~skip_q);
+        assign holding[layer] = (ready[layer] & ~zone | seek_holds) & ~too_low[layer];
+        assign exempt[layer] = exempt_q;
+        assign position[layer] = position_q;
+
+        assign lose[layer] = ready[layer] & too_low[layer];
+        assign zone_drop[layer] = ready[layer] & ~too_low[layer] & zone & ~field_lost
+                                | zone_seek & ~hold_off;
+        assign split_drop[layer] = split_seek & ~hold_off;
+        assign split_clear = stray & split | lose[layer] | zone_drop[layer] | split_drop[layer]
+                           | seek_holds & split_armed_q;
+        assign far_drop[layer] = zone_drop[layer] & (~ahead[12] & ahead[11:0] >= 12'd2
+                                                   | ahead[12] & ahead[11:0] <= 12'hffe);
 
         // A layer still dropping the beats of its padded line after a lost
         // eol holds the next line back until it reaches its eol.
@@ -200,46 +255,41 @@ module layer_join (
                                      : state_q != TAIL & state_q != SEEK & ~(state_q == LOST_LINE & line_wait);
         assign take = fire & (holding[layer] | (joins & supply));
         assign drop = supply & (dropping | state_q == SKIPFIELD);
-        assign discard[layer] = head_pixel[layer] & (~head_sof[layer] | skip_q) & state_q == SEEK & ~hold_off;
+        assign discard[layer] = head_pixel[layer] & state_q == SEEK & ~hold_off
+                              & (~head_sof[layer] | split_seek | zone_seek);
         assign sixteenth = state_q == TAIL & dropped_q == 12'd15;
         // the beat dropped is the W-th or a later one since pixel W - 1
         assign far = dropped_q >= {1'b0, width_last};
 
-        // A layer that rule 7 sent to seek through the lost field may discard
-        // the lines that it lags behind the layer that lost the field while a
-        // wait goes on, before line ends count again; a layer that must also
-        // drop the lost field's sof beat counts only once it holds an sof.
-        assign wait_eol = discard[layer] & head_eol[layer] & |ready;
-        assign counts = allow_q == 11'd0;
-        assign second_eol[layer] = wait_eol & eol_seen_q & counts;
-        assign unstarted[layer] = state_q == SEEK & ~started_q & counts;
-        assign seek_eols[layer] = seek_eols_q;
-
-        assign pop[layer] = take | drop | discard[layer] | (ready[layer] & field_lost) | (stray & split);
+        assign pop[layer] = take | drop | discard[layer] | lose[layer] | (ready[layer] & zone_drop[layer])
+                          | (stray & split);
         assign pad[layer] = ~(holding[layer] | (joins & supply));
 
         // flag the input format errors
         assign layer_error[layer] = (take & head_eol[layer] & ~x_last)
                                   | stray
+                                  | split_drop[layer]
                                   | (drop & state_q == TAIL & (head_eol[layer] | sixteenth));
 
         // Work out both outcomes so that the late join decision only picks one.
-        assign state_next = fire ? advance(state_q, 1'b1, holding[layer], joins & supply, stray, split, sof_next,
-                                           drop, sixteenth, far, head_eol[layer], field_lost, x_last, final_pixel)
-                                 : advance(state_q, 1'b0, holding[layer], joins & supply, stray, split, sof_next,
-                                           drop, sixteenth, far, head_eol[layer], field_lost, x_last, final_pixel);
+        assign state_next = fire ? advance(state_q, 1'b1, holding[layer], seek_holds, joins & supply, stray, split,
+                                           sof_next, drop, sixteenth, far, head_eol[layer],
+                                           lose[layer] | ready[layer] & zone_drop[layer], x_last, final_pixel)
+                                 : advance(state_q, 1'b0, holding[layer], seek_holds, joins & supply, stray, split,
+                                           sof_next, drop, sixteenth, far, head_eol[layer],
+                                           lose[layer] | ready[layer] & zone_drop[layer], x_last, final_pixel);
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 state_q <= SEEK;
                 dropped_q <= 12'd0;
-                eol_seen_q <= 1'b0;
-                allow_q <= 11'd0;
-                seek_eols_q <= 11'd0;
-                skip_q <= 1'b0;
-                started_q <= 1'b0;
+                position_q <= 12'd0;
+                exempt_q <= 1'b0;
+                passed_q <= 1'b0;
                 eol_last_q <= 1'b1;
                 split_q <= 1'b0;
+                split_zero_q <= 1'b0;
+                split_armed_q <= 1'b0;
                 split_budget_q <= 11'd0;
             end else begin
                 state_q <= state_next;
@@ -250,49 +300,66 @@ module layer_join (
                 else if (drop & dropped_q != 12'hfff)
                     dropped_q <= dropped_q + 12'd1;
 
-                if (~|ready | field_lost)
-                    eol_seen_q <= 1'b0;
-                else if (wait_eol & counts)
-                    eol_seen_q <= 1'b1;
+                // Lines begun in seek since the last field end or reset: a
+                // discarded beat that follows an lN_eol beat, or a dropped sof
+                // beat. An exempt layer does not count.
+                if (fire & final_pixel)
+                    position_q <= 12'd0;
+                else if (lose[layer])
+                    position_q <= position_q + 12'd1;
+                else if (zone_drop[layer])
+                    position_q <= lost_q + 12'd1;
+                else if (discard[layer] & ~head_sof[layer] & eol_last_q & ~exempt_q & position_q != 12'hfff)
+                    position_q <= position_q + 12'd1;
 
-                // line ends discarded since the layer entered seek
-                if (state_q != SEEK)
-                    seek_eols_q <= 11'd0;
-                else if (discard[layer] & head_eol[layer] & seek_eols_q != 11'h7ff)
-                    seek_eols_q <= seek_eols_q + 11'd1;
+                // A layer that drops a source field by rule 4 takes no part
+                // in rule 7 until it meets an sof beat that it does not drop
+                // that way.
+                if (stray & split | split_drop[layer])
+                    exempt_q <= 1'b1;
+                else if (seek_holds | zone_drop[layer] | state_q == SKIPFIELD & sof_next)
+                    exempt_q <= 1'b0;
 
-                // Rule 7 sends the waiting layers to seek through the rest of
-                // the lost field, and makes a seeking layer that has not yet
-                // begun the lost field drop its sof beat.
-                if (ready[layer] & field_lost)
-                    allow_q <= lead;
-                else if (unstarted[layer] & field_lost | stray & split)
-                    allow_q <= 11'h7ff;
-                else if (holding[layer])
-                    allow_q <= 11'd0;
-                else if (wait_eol & ~counts & allow_q != 11'h7ff)
-                    allow_q <= allow_q - 11'd1;
-                if (unstarted[layer] & field_lost)
-                    skip_q <= 1'b1;
-                else if (discard[layer] & head_sof[layer])
-                    skip_q <= 1'b0;
+                // the layer has dropped the lost field's sof beat
+                if (field_start)
+                    passed_q <= 1'b0;
+                else if (lose[layer] | zone_drop[layer])
+                    passed_q <= 1'b1;
 
-                // a seeking layer has begun a field once it discards the first
-                // beat of a line
-                if (state_q != SEEK)
-                    started_q <= 1'b0;
-                else if (discard[layer] & eol_last_q)
-                    started_q <= 1'b1;
                 if (pop[layer])
                     eol_last_q <= head_eol[layer];
 
                 if (stray & ~split) begin
                     split_q <= 1'b1;
+                    split_zero_q <= lines_done == 11'd0;
                     split_budget_q <= {1'b0, height_last} + 11'd1 - lines_done;
-                end else if (stray & split | ready[layer] & field_lost
-                             | fire & final_pixel & state_q != PADFIELD)
+                end else if (split_clear)
                     split_q <= 1'b0;
+                if (field_start)
+                    split_armed_q <= split_q & ~split_clear;
+                else if (stray | split_clear)
+                    split_armed_q <= 1'b0;
             end
+        end
+    end
+
+    // The lost field: where its sof beats were dropped, until the next field
+    // starts; an sof beat dropped two or more lines away from it pulses o_err
+    // once more, as a second lost field.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lost_q <= 12'd0;
+            lost_valid_q <= 1'b0;
+            far_seen_q <= 1'b0;
+        end else if (field_start) begin
+            lost_valid_q <= 1'b0;
+            far_seen_q <= 1'b0;
+        end else if (field_lost) begin
+            lost_q <= lost_next;
+            lost_valid_q <= 1'b1;
+            far_seen_q <= 1'b0;
+        end else if (|far_drop) begin
+            far_seen_q <= 1'b1;
         end
     end
 
@@ -313,7 +380,7 @@ module layer_join (
         if (!rst_n)
             error_q <= 1'b0;
         else
-            error_q <= |layer_error | field_lost | (|discard & ~discard_seen_q);
+            error_q <= |layer_error | field_lost | (|far_drop & ~far_seen_q) | (|discard & ~discard_seen_q);
     end
 
     assign error = error_q;

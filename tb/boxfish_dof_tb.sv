@@ -42,7 +42,6 @@ package dof_scoreboard;
   localparam bit [29:0] PAD_PIXEL = {10'd0, 10'd512, 10'd64};
 
   // line ends that a layer which must not count for a lost field may pass, which the join holds in 11 bits
-  localparam int ALLOW_ALL = 2047;
 
   // Integer helpers
 
@@ -95,16 +94,16 @@ package dof_scoreboard;
     int           dropped [4];
     int           lost_line [4];
     int           pad_through [4];
-    int           eol_seen [4];
-    int           wait_mark [4][4];
     bit           after_reset [4];
-    int           allow [4];
-    int           seek_eols [4];
-    bit           skip [4];
-    bit           started [4];
+    int           position [4];
+    bit           exempt [4];
+    bit           passed [4];
     bit           eol_last [4];
     bit           split [4];
     int           split_lines [4];
+    int           lost_at;
+    bit           lost_valid;
+    bit           far_seen;
     bit           stray_counted;
     bit           in_field;
     bit           line_open;
@@ -161,13 +160,10 @@ package dof_scoreboard;
         dropped[l] = 0;
         lost_line[l] = -1;
         pad_through[l] = -1;
-        eol_seen[l] = 0;
-        for (int m = 0; m < 4; m++) wait_mark[l][m] = 0;
         after_reset[l] = 1;
-        allow[l] = 0;
-        seek_eols[l] = 0;
-        skip[l] = 0;
-        started[l] = 0;
+        position[l] = 0;
+        exempt[l] = 0;
+        passed[l] = 0;
         split[l] = 0;
         split_lines[l] = 0;
 
@@ -177,6 +173,9 @@ package dof_scoreboard;
       pend_width = 1920;
       pend_lines = 540;
       stray_counted = 0;
+      lost_at = 0;
+      lost_valid = 0;
+      far_seen = 0;
       in_field = 0;
       line_open = 0;
       width = 1920;
@@ -293,32 +292,30 @@ package dof_scoreboard;
       progress = 0;
       for (int l = 0; l < 4; l++) begin
         while (state[l] == SEEK && inbox[l].size() > 0 && !inbox[l][0].cfg) begin
-          if (inbox[l][0].sof && !skip[l]) begin
+          progress = 1;
+          if (inbox[l][0].sof && split[l] && split_lines[l] == 0) begin
+
+            // the first sof after a field started from an sof in line 0 follows H lines of that source field
+            void'(take(l));
+            error("early field start", l);
+            split[l] = 0;
+            exempt[l] = 1;
+            if (verbose) $display("[%0d] model: layer %0d skips to its next field start", now, l);
+          end else if (inbox[l][0].sof && in_lost_zone(l)) begin
+            void'(take(l));
+            discarded(l);
+            drop_lost_start(l);
+          end else if (inbox[l][0].sof) begin
             begin_wait(l);
-            progress = 1;
+            split[l] = 0;
           end else begin
 
-            // a discarded beat that follows a line end begins a field
-            if (eol_last[l]) started[l] = 1;
-            beat = take(l);
-            progress = 1;
-            if (beat.sof) skip[l] = 0;
-            if (!after_reset[l] && !stray_counted) begin
-              error("stray pixels", l);
-              stray_counted = 1;
-            end
-
-            // count line ends during a wait, once the allowance is used up
-            if (beat.eol && waiting()) begin
-              if (allow[l] == 0) begin
-                eol_seen[l]++;
-                check_lost_field(l);
-              end else if (allow[l] != ALLOW_ALL) begin
-                allow[l]--;
-              end
-            end
-            if (beat.eol) seek_eols[l]++;
+            // a discarded beat that follows a line end begins a line
+            if (eol_last[l] && !exempt[l]) position[l]++;
+            void'(take(l));
+            discarded(l);
           end
+          check_lost_field();
         end
       end
       all_ready = 1;
@@ -330,49 +327,85 @@ package dof_scoreboard;
       return progress;
     endfunction
 
+    // pixel beats discarded in seek pulse o_err once per field, except the rest of a field that a reset cut
+    function void discarded(int l);
+      if (!after_reset[l] && !stray_counted) begin
+        error("stray pixels", l);
+        stray_counted = 1;
+      end
+    endfunction
+
     function void begin_wait(int l);
-      if (verbose) $display("[%0d] model: layer %0d waits at its field start", now, l);
+      if (verbose) $display("[%0d] model: layer %0d waits at its field start at line %0d", now, l, position[l]);
       state[l] = READY;
       after_reset[l] = 0;
-      allow[l] = 0;
-      for (int m = 0; m < 4; m++) wait_mark[l][m] = eol_seen[m];
+      exempt[l] = 0;
     endfunction
 
-    function void enter_seek(int l);
-      state[l] = SEEK;
-      started[l] = 0;
-      seek_eols[l] = 0;
-    endfunction
-
-    function bit waiting();
-      for (int l = 0; l < 4; l++) if (state[l] == READY) return 1;
+    // another layer, not exempt, has begun two or more lines more since the last field end or reset
+    function bit too_low(int l);
+      for (int m = 0; m < 4; m++) if (m != l && !exempt[m] && position[m] >= position[l] + 2) return 1;
       return 0;
     endfunction
 
-    // Lose the field when a seeking layer passes two line ends during a wait. The waiting layers drop their sof
-    // beats and may pass as many line ends uncounted as the seeker passed before its last, because they will
-    // lag it by that many lines. A seeking layer that has not begun the lost field drops the sof beat that it
-    // meets next and does not count until it holds an sof beat.
-    function void check_lost_field(int seeker);
-      bit fire;
-      int lead;
-      fire = 0;
-      lead = seek_eols[seeker];
-      for (int l = 0; l < 4; l++)
-        if (l != seeker && state[l] == READY && eol_seen[seeker] - wait_mark[l][seeker] >= 2) fire = 1;
-      if (!fire) return;
-      error("lost field", seeker);
-      fields_lost++;
+    // for a layer that has not dropped it yet, an sof beat at or before the lost field's start, or up to H/2 lines
+    // after it, is the lost field's
+    function bit in_lost_zone(int l);
+      return lost_valid && !passed[l] && (position[l] <= lost_at || 2 * (position[l] - lost_at) <= pend_lines);
+    endfunction
+
+    // drop the lost field's sof beat and begin its line 0 with the others; two or more lines away from them, count
+    // it as a second lost field
+    function void drop_lost_start(int l);
+      if ((position[l] >= lost_at + 2 || position[l] + 2 <= lost_at) && !far_seen) begin
+        error("lost field again", l);
+        fields_lost++;
+        far_seen = 1;
+      end
+      if (verbose) $display("[%0d] model: layer %0d drops the lost field start at line %0d", now, l, position[l]);
+      position[l] = lost_at + 1;
+      state[l] = SEEK;
+      exempt[l] = 0;
+      passed[l] = 1;
+      split[l] = 0;
+    endfunction
+
+    // Rule 7: a layer that holds its sof beat while another layer has begun two or more lines more has lost that
+    // field. Every such layer drops its sof beat, and the lost field starts at the latest of their lines. A layer
+    // that then holds an sof beat within H/2 lines after that start drops it too.
+    function void check_lost_field();
+      bit lose [4];
+      bit any;
+      int at;
+      any = 0;
+      at = 0;
       for (int l = 0; l < 4; l++) begin
-        if (state[l] == READY) begin
+        lose[l] = state[l] == READY && too_low(l);
+        if (lose[l]) begin
+          any = 1;
+          if (position[l] > at) at = position[l];
+        end
+      end
+      if (any) begin
+        error("lost field", 0);
+        fields_lost++;
+        lost_at = at;
+        lost_valid = 1;
+        far_seen = 0;
+        for (int l = 0; l < 4; l++) begin
+          if (!lose[l]) continue;
           void'(take(l));
-          enter_seek(l);
-          allow[l] = lead;
+          state[l] = SEEK;
+          position[l]++;
+          passed[l] = 1;
           split[l] = 0;
-        end else if (state[l] == SEEK && !started[l] && allow[l] == 0) begin
-          skip[l] = 1;
-          allow[l] = ALLOW_ALL;
-          if (verbose) $display("[%0d] model: layer %0d drops its next field start", now, l);
+          if (verbose) $display("[%0d] model: layer %0d drops its field start", now, l);
+        end
+      end
+      for (int l = 0; l < 4; l++) begin
+        if (state[l] == READY && !too_low(l) && in_lost_zone(l)) begin
+          void'(take(l));
+          drop_lost_start(l);
         end
       end
     endfunction
@@ -406,6 +439,9 @@ package dof_scoreboard;
       next_out_line = 0;
       field_count++;
       stray_counted = 0;
+      lost_valid = 0;
+      far_seen = 0;
+      for (int l = 0; l < 4; l++) passed[l] = 0;
       if (verbose) $display("[%0d] model: field %0d starts, %0d x %0d", now, field_count, width, lines);
     endfunction
 
@@ -478,10 +514,10 @@ package dof_scoreboard;
     // stray inside one source field, so the layer drops this one and skips to the sof beat after it.
     function void stray_sof(int l);
       error("early field start", l);
-      if (split[l] && split_lines[l] + line <= lines) begin
+      if (split[l] && split_lines[l] + line == lines) begin
         void'(take(l));
         state[l] = SKIPFIELD;
-        allow[l] = ALLOW_ALL;
+        exempt[l] = 1;
         split[l] = 0;
         if (verbose) $display("[%0d] model: layer %0d skips to its next field start", now, l);
       end else begin
@@ -499,6 +535,7 @@ package dof_scoreboard;
         progress = 1;
         if (inbox[l][0].sof) begin
           state[l] = PADFIELD;
+          exempt[l] = 0;
           break;
         end
         void'(take(l));
@@ -578,9 +615,9 @@ package dof_scoreboard;
         if (state[l] == PADFIELD) begin
           begin_wait(l);
         end else begin
-          enter_seek(l);
-          split[l] = 0;
+          state[l] = SEEK;
         end
+        position[l] = 0;
         dropped[l] = 0;
       end
       in_field = 0;
@@ -2248,6 +2285,254 @@ module boxfish_dof_tb;
     end
   endtask
 
+  // Field phases with ordinary timing: a line period of W + 15 cycles and four line periods of vertical blanking
+
+  // A stray sof on pixel W/2 of line 0 of field 1 on one layer. Field 2 joins the rest of that source field, which
+  // ends with field 2, so the layer's next sof comes in seek; it starts the source field that belongs to field 2,
+  // which the layer drops, and fields 3 and 4 are in step.
+  task automatic stray_sof_line0(coef_t coef [4], int width, int layer, int seed);
+    longint start;
+    int     period;
+    int     seeds [$];
+    period = width + 15;
+    phase_begin($sformatf("sof on pixel W/2 of line 0 inside a source field on layer %0d, W %0d", layer, width));
+    outcome_begin(4);
+    start = cycle + 20;
+    for (int field = 0; field < 5; field++) begin
+      content_seed = seed + field;
+      queue_packets(coef, width, 5);
+      if (field == 1) faults.push_back('{layer: layer, line: 0, kind: MID_SOF, amount: width / 2});
+      queue_field(width, 5, start + longint'(field) * 9 * period, period);
+      seeds.push_back(seed + field);
+    end
+    phase_end(1);
+    for (int y = 0; y < 5; y++) begin
+      check_joined_line(0, layer, y, seed, y);
+      check_joined_line(1, layer, y, seed + 1, y == 0 ? 0 : -1, 0, y == 0 ? width / 2 : -1);
+      if (y > 0) check_joined_line(2, layer, y, seed + 1, y);
+      check_joined_line(3, layer, y, seed + 3, y);
+      check_joined_line(4, layer, y, seed + 4, y);
+    end
+    check_joined_line(2, layer, 0, seed + 1, 0, width / 2, width / 2);
+    outcome_end(0, seeds, 3, 3, layer);
+  endtask
+
+  // Reset in the cycle after layers 0 and 3 had the sof beat of field 1 taken while layers 1 and 2 held valid low on
+  // theirs. Layer 0 goes on with pixel 1 at once, layer 3 three line periods later, and layers 1 and 2 present their
+  // sof beat offset cycles after ready rises. Field 1 is lost and fields 2 to 5 are in step.
+  task automatic reset_two_started(coef_t coef [4], int width, int offset [2], int seed);
+    longint start;
+    longint rise;
+    int     period;
+    int     position [4];
+    int     first [4];
+    int     remaining [4];
+    int     seeds [$];
+    period = width + 15;
+    phase_begin($sformatf("reset after the field start of layers 0 and 3, layer 3 three lines idle, W %0d", width));
+    outcome_begin(2);
+    start = cycle + 20;
+    for (int field = 0; field < 6; field++) begin
+      content_seed = seed + field;
+      queue_packets(coef, width, 5);
+      for (int l = 0; l < 4; l++) position[l] = send_q[l].size();
+      queue_field(width, 5, start + longint'(field) * 9 * period, period);
+      if (field == 1) begin
+        for (int l = 1; l < 3; l++) send_q[l][position[l]].not_before = 64'h7fffffffffff;
+        first = position;
+      end
+      if (field != 1) seeds.push_back(seed + field);
+    end
+    for (int l = 0; l < 4; l++) remaining[l] = send_q[l].size() - first[l];
+
+    // wait for the drive of the sof beats of layers 0 and 3, then reset right after the edge that takes them
+    do begin
+      @(negedge clk_core);
+      #(period_ns * 0.1 * 1ns);
+    end while (!(send_q[0].size() == remaining[0] && drive_valid[0] && ready_seen[0]
+                 && send_q[3].size() == remaining[3] && drive_valid[3] && ready_seen[3]));
+    reset_pulse(2);
+
+    // the source of layer 3 withdraws pixel 1 while its ready is low after the reset, and offers it again later
+    rise = cycle + 5;
+    drive_valid[3] = 1'b0;
+    layer_valid[3] = 1'b0;
+    head_wait[3] = 0;
+    send_q[3][0].not_before = rise + 3 * period;
+    if (send_q[3][0].sof || send_q[3][0].cfg) fail("layer 3 does not go on with pixel 1");
+    for (int l = 1; l < 3; l++) begin
+      if (!(send_q[l][0].sof && !send_q[l][0].cfg)) fail($sformatf("layer %0d does not hold its field start", l));
+      send_q[l][0].not_before = rise + offset[l - 1];
+    end
+    wait_cycles(24);
+    for (int l = 1; l < 3; l++)
+      if (sof_cycle[l] != rise + offset[l - 1])
+        fail($sformatf("the field start of layer %0d was taken %0d cycles after ready rose", l, sof_cycle[l] - rise));
+    phase_end(1);
+    outcome_end(1, seeds, 1, 1);
+  endtask
+
+  // Layer a has no sof on field 1, and the source of layer b sends three stray pixel beats where field 1 should
+  // start, then field 1 itself H + 6 line periods late. Field 1 is lost and fields 2 to 4 are in step.
+  task automatic lost_start_stray_beats(coef_t coef [4], int width, int a, int b, int seed);
+    longint start;
+    longint when;
+    int     period;
+    int     late [4];
+    int     seeds [$];
+    period = width + 15;
+    phase_begin($sformatf("lost field start on layer %0d, three stray beats on layer %0d, W %0d", a, b, width));
+    outcome_begin(2);
+    start = cycle + 20;
+    for (int field = 0; field < 5; field++) begin
+      content_seed = seed + field;
+      late = '{0, 0, 0, 0};
+      queue_packets(coef, width, 5);
+      when = start + longint'(field) * 9 * period;
+      if (field == 1) begin
+        faults.push_back('{layer: a, line: 0, kind: NO_SOF, amount: 0});
+        for (int x = 0; x < 3; x++) queue_beat(b, 0, 0, 0, content(b, x, 0), x == 0 ? when : 0);
+        late[b] = 11 * period;
+      end
+      queue_field(width, 5, when, period, '{0, 0, 0, 0}, 0, late);
+      if (field != 1) seeds.push_back(seed + field);
+    end
+    phase_end(1);
+    outcome_end(1, seeds, 2, 2);
+  endtask
+
+  // Seven fields from sources that are always ready and have no blanking of their own. Layer a has no sof on field
+  // 1 and offers a beat in every cycle, while the other three withhold valid in pct percent of the cycles. Field 1
+  // is lost and fields 2 to 6 are in step, whatever the speeds.
+  task automatic lost_start_speeds(coef_t coef [4], int width, int a, int pct, int seed);
+    int seeds [$];
+    phase_begin($sformatf("lost field start on layer %0d, the others withhold valid in %0d%% of cycles, W %0d", a,
+                          pct, width));
+    outcome_begin(2);
+    for (int l = 0; l < 4; l++) stall_pct[l] = (l == a) ? 0 : pct;
+    for (int field = 0; field < 7; field++) begin
+      content_seed = seed + field;
+      queue_packets(coef, width, 5);
+      if (field == 1) faults.push_back('{layer: a, line: 0, kind: NO_SOF, amount: 0});
+      queue_field(width, 5);
+      if (field != 1) seeds.push_back(seed + field);
+    end
+    phase_end(1);
+    set_stalls(0, 0, 0, 0);
+    outcome_end(1, seeds, 2, 2);
+  endtask
+
+  // Seven fields of H 8 from sources that are always ready; a reset falls after pixel 2 of field 2 was taken, and
+  // from its release the source of one layer withholds valid in 20% of the cycles. The reset cuts field 2, and
+  // fields 3 to 6 are in step.
+  task automatic reset_slow_layer(coef_t coef [4], int width, int slow, int seed);
+    int position;
+    int seeds [$];
+    phase_begin($sformatf("reset in field 2, then layer %0d withholds valid in 20%% of cycles, W %0d", slow, width));
+    outcome_begin(2);
+    for (int field = 0; field < 7; field++) begin
+      content_seed = seed + field;
+      queue_packets(coef, width, 8);
+      if (field == 2) position = send_q[0].size();
+      queue_field(width, 8);
+      if (field != 2) seeds.push_back(seed + field);
+    end
+    position = send_q[0].size() - position - 3;
+
+    // wait for the drive of pixel 2 of field 2 on layer 0, then reset right after the edge that takes it
+    do begin
+      @(negedge clk_core);
+      #(period_ns * 0.1 * 1ns);
+    end while (!(send_q[0].size() == position && drive_valid[0] && ready_seen[0]));
+    reset_pulse(2);
+    stall_pct[slow] = 20;
+    phase_end(-1);
+    set_stalls(0, 0, 0, 0);
+    outcome_end(0, seeds, 0, 0);
+  endtask
+
+  // One layer's source ends field 1 after two lines and starts its field 2 at once, and does the same in field 2.
+  // Where all is given, all four sources then end field 2 after three lines instead. Every field from field 2 on is
+  // in step.
+  task automatic early_starts(coef_t coef [4], int width, int layer, bit all, int seed);
+    longint start;
+    int     period;
+    int     late [4];
+    int     seeds [$];
+    int     cut;
+    period = width + 15;
+    if (all) phase_begin($sformatf("field 1 of layer %0d ends at line 2, field 2 of all at line 3, W %0d", layer,
+                                   width));
+    else phase_begin($sformatf("fields 1 and 2 of layer %0d end at line 2, W %0d", layer, width));
+
+    // the model starts the next field as soon as all four pad, before the block pulses for the last sof beats
+    outcome_begin(all ? 5 : 4);
+    start = cycle + 20;
+    for (int field = 0; field < 6; field++) begin
+      content_seed = seed + field;
+      late = '{0, 0, 0, 0};
+      queue_packets(coef, width, 6);
+      if (field == 2) late[layer] = -8 * period;
+      if (field == 3 && !all) late[layer] = -16 * period;
+      if (field == 3 && all) late = '{-7 * period, -7 * period, -7 * period, -7 * period};
+      if (field == 3 && all) late[layer] = -15 * period;
+      if (field == 1) faults.push_back('{layer: layer, line: 2, kind: EARLY_SOF, amount: 0});
+      if (field == 2 && !all) faults.push_back('{layer: layer, line: 2, kind: EARLY_SOF, amount: 0});
+      if (field == 2 && all) for (int l = 0; l < 4; l++) faults.push_back('{layer: l, line: 3, kind: EARLY_SOF, amount: 0});
+      queue_field(width, 6, start + longint'(field) * 10 * period, period, '{0, 0, 0, 0}, 0, late);
+      seeds.push_back(seed + field);
+    end
+    phase_end(1);
+    for (int y = 0; y < 6; y++) begin
+      check_joined_line(1, layer, y, seed + 1, y < 2 ? y : -1);
+      for (int l = 0; l < 4; l++) begin
+        cut = (l == layer && !all) ? 2 : all ? 3 : 6;
+        if (l == layer || all) check_joined_line(2, l, y, seed + 2, y < cut ? y : -1);
+        check_joined_line(3, l, y, seed + 3, y);
+      end
+    end
+    if (all) begin
+      check_joined_field(0, seed);
+      check_joined_field(1, seed + 1, layer);
+      for (int k = 3; k < 6; k++) check_joined_field(k, seed + k);
+    end
+    outcome_end(0, seeds, 2, all ? 3 : 2, all ? -1 : layer, !all);
+  endtask
+
+  task automatic test_realign_fields();
+    coef_t coef [4];
+    start_run(400000);
+    style = STYLE_RANDOM;
+    realign_coef(coef);
+    stray_sof_line0(coef, 24, 1, 400);
+    restart();
+    stray_sof_line0(coef, 16, 3, 410);
+    restart();
+    stray_sof_line0(coef, 34, 0, 420);
+    restart();
+    reset_two_started(coef, 16, '{0, 11}, 430);
+    restart();
+    reset_two_started(coef, 34, '{7, 3}, 440);
+    restart();
+    lost_start_stray_beats(coef, 24, 0, 2, 450);
+    restart();
+    lost_start_stray_beats(coef, 16, 3, 1, 460);
+    restart();
+    lost_start_speeds(coef, 16, 2, 50, 470);
+    restart();
+    lost_start_speeds(coef, 34, 0, 20, 480);
+    restart();
+    lost_start_speeds(coef, 24, 3, 5, 490);
+    restart();
+    reset_slow_layer(coef, 16, 1, 500);
+    restart();
+    reset_slow_layer(coef, 34, 2, 510);
+    restart();
+    early_starts(coef, 24, 2, 1'b0, 520);
+    restart();
+    early_starts(coef, 16, 0, 1'b1, 530);
+  endtask
+
   // Send a packet on one layer and its sof beat right behind it, while the other layers already wait at their
   // field start. The field then starts in the cycle after the decoder takes the last word, which is the latest
   // that a packet can close and still count for the field.
@@ -2686,6 +2971,7 @@ module boxfish_dof_tb;
       "random": test_random(seed);
       "realign": test_realign();
       "realign_lost": test_realign_lost();
+      "realign_fields": test_realign_fields();
       "config": test_config();
       "blanking": test_blanking();
       "reset": test_reset();

@@ -96,7 +96,7 @@ $(BOXFISH_DOF_BUILD)/7_global_place.key: $(BOXFISH_DOF_FLOW)/global_place.tcl $(
 $(BOXFISH_DOF_BUILD)/7_global_place.odb: $(BOXFISH_DOF_BUILD)/7_global_place.key
 	$(call boxfish_dof_stage,$(BOXFISH_DOF_FLOW)/global_place.tcl)
 
-$(BOXFISH_DOF_BUILD)/8_detail_place.key: $(BOXFISH_DOF_FLOW)/detail_place.tcl $(BOXFISH_DOF_FLOW)/tile_antennas.tcl flow/common/scan_stitch.tcl flow/common/test_free.tcl $(BOXFISH_DOF_BUILD)/7_global_place.odb boxfish-dof-force
+$(BOXFISH_DOF_BUILD)/8_detail_place.key: $(BOXFISH_DOF_FLOW)/detail_place.tcl $(BOXFISH_DOF_FLOW)/scan_out_gate.tcl $(BOXFISH_DOF_FLOW)/tile_antennas.tcl flow/common/scan_stitch.tcl flow/common/test_free.tcl $(BOXFISH_DOF_BUILD)/7_global_place.odb boxfish-dof-force
 	$(boxfish_dof_key)
 $(BOXFISH_DOF_BUILD)/8_detail_place.odb: $(BOXFISH_DOF_BUILD)/8_detail_place.key
 	$(call boxfish_dof_stage,$(BOXFISH_DOF_FLOW)/detail_place.tcl)
