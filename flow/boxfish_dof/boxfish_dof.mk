@@ -25,7 +25,7 @@ BOXFISH_DOF_ENV = PLATFORM_DIR=$(BOXFISH_DOF_PLATFORM) BUILD=$(BOXFISH_DOF_BUILD
     TILE_LEF=$(BOXFISH_DOF_TILE_LEF) TILE_LIB_SLOW=$(BOXFISH_DOF_TILE_LIB_SLOW) \
     TILE_LIB_TYP=$(BOXFISH_DOF_TILE_LIB_TYP) TILE_LIB_FAST=$(BOXFISH_DOF_TILE_LIB_FAST) TMPDIR=/tmp \
     DESIGN=boxfish_dof FLOW_LEVEL=$(BOXFISH_DOF_FLOW) REPORTS=$(BOXFISH_DOF_BUILD)/reports \
-    SCAN_CHAINS=4 SCAN_SPLIT=y SCAN_STRIPE_PITCH=60
+    SCAN_CHAINS=4 SCAN_SPLIT=y SCAN_STRIPE_PITCH=60 SCAN_KNOWN_END=1
 BOXFISH_DOF_OPENROAD = openroad -no_init -no_splash -threads $(BOXFISH_DOF_THREADS) -exit
 
 # Key a stage by the content of its inputs, so that the key file changes only when they do
@@ -96,7 +96,7 @@ $(BOXFISH_DOF_BUILD)/7_global_place.key: $(BOXFISH_DOF_FLOW)/global_place.tcl $(
 $(BOXFISH_DOF_BUILD)/7_global_place.odb: $(BOXFISH_DOF_BUILD)/7_global_place.key
 	$(call boxfish_dof_stage,$(BOXFISH_DOF_FLOW)/global_place.tcl)
 
-$(BOXFISH_DOF_BUILD)/8_detail_place.key: $(BOXFISH_DOF_FLOW)/detail_place.tcl $(BOXFISH_DOF_FLOW)/scan_out_gate.tcl $(BOXFISH_DOF_FLOW)/tile_antennas.tcl flow/common/scan_stitch.tcl flow/common/test_free.tcl $(BOXFISH_DOF_BUILD)/7_global_place.odb boxfish-dof-force
+$(BOXFISH_DOF_BUILD)/8_detail_place.key: $(BOXFISH_DOF_FLOW)/detail_place.tcl $(BOXFISH_DOF_FLOW)/tile_antennas.tcl flow/common/scan_stitch.tcl flow/common/test_free.tcl $(BOXFISH_DOF_BUILD)/7_global_place.odb boxfish-dof-force
 	$(boxfish_dof_key)
 $(BOXFISH_DOF_BUILD)/8_detail_place.odb: $(BOXFISH_DOF_BUILD)/8_detail_place.key
 	$(call boxfish_dof_stage,$(BOXFISH_DOF_FLOW)/detail_place.tcl)

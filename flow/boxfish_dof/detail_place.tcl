@@ -15,7 +15,6 @@ set_max_fanout 8 [current_design]
 # Stitch the top's own scan chains on the global placement
 # The tiles' chains pass from their scan ports straight to the tile pins.
 source $::env(FLOW_COMMON)/scan_stitch.tcl
-source $::env(FLOW_LEVEL)/scan_out_gate.tcl
 
 # Move each enable register beside its clock gate
 # The placer puts a register that only feeds a gate next to the logic that drives it, which leaves the long

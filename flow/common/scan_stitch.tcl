@@ -50,6 +50,60 @@ proc synchronizer_first {inst} {
     return [string match *reset_sync*stage_1* [$inst getName]]
 }
 
+# Registers whose value is known in functional mode after reset
+# Where SCAN_KNOWN_END is 1, each chain ends on such a register, because in functional mode scan_out follows the
+# register that ends the chain, and the level's reset check requires every output to be known after reset. Unknown
+# values start at the outputs of macros and at registers without a reset or set, and pass through every cell,
+# registers and clock gates included. A scan flop with a reset whose output they never reach is known.
+proc known_registers {block} {
+    set work {}
+    array set unknown {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set source [$master isBlock]
+        if {!$source && [$master isSequential] && ![string match sg13g2_*lgcp* [$master getName]]} {
+            set source [expr {[$inst findITerm RESET_B] eq "NULL" && [$inst findITerm SET_B] eq "NULL"}]
+        }
+        if {!$source} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && ![info exists unknown([$net getId])]} {
+                set unknown([$net getId]) 1
+                lappend work $net
+            }
+        }
+    }
+    while {[llength $work]} {
+        set net [lindex $work end]
+        set work [lreplace $work end end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} continue
+            foreach output [$inst getITerms] {
+                set next [$output getNet]
+                if {[$output isOutputSignal] && $next ne "NULL" && ![info exists unknown([$next getId])]} {
+                    set unknown([$next getId]) 1
+                    lappend work $next
+                }
+            }
+        }
+    }
+    set known {}
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [$inst findITerm RESET_B] eq "NULL"} continue
+        set net [[$inst findITerm Q] getNet]
+        if {$net ne "NULL" && ![info exists unknown([$net getId])]} {
+            dict set known [$inst getName] 1
+        }
+    }
+    return $known
+}
+set known_end [expr {[info exists ::env(SCAN_KNOWN_END)] && $::env(SCAN_KNOWN_END)}]
+if {$known_end} {
+    set known [known_registers $block]
+    puts "scan: [dict size $known] of $count scan flops are known after reset"
+}
+
 # Connect the chains
 file mkdir $::env(REPORTS)
 set report [open $::env(REPORTS)/scan_chains.txt w]
@@ -62,6 +116,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set order [lmap member [stripe_order $members $along $across $stripe_pitch] {lindex $member 0}]
     if {[synchronizer_first [lindex $order end]]} {
         set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
+    }
+
+    # Move the known register nearest the end of the chain to its end
+    if {$known_end} {
+        set index [llength $order]
+        while {[incr index -1] >= 0} {
+            set name [[lindex $order $index] getName]
+            if {[dict exists $known $name] && ![synchronizer_first [lindex $order $index]]} break
+        }
+        if {$index < 0} {
+            error "scan: chain $chain has no register that is known after reset to end on"
+        }
+        set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
     }
 
     # Scan input port to the first flop
