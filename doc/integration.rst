@@ -250,8 +250,13 @@ While the block is in reset, every output is low. Every ``lN_ready`` stays low
 on the first two rising edges of ``clk_core`` after ``rst_n`` rises and goes
 high on the third. After reset each input discards pixel beats until it sees
 ``lN_sof``, without pulsing ``o_err``, and ``o_valid`` stays low until a new
-field has run two input lines. A beat in transfer at the reset is lost. The
-rules are in the specification, section Clocks, reset and test.
+field has run two input lines. A beat in transfer at the reset is lost. Where
+the layers have begun lines two or more apart when one of them holds its
+``lN_sof``, as when the reset caught some of them after their field start, the
+join loses that field with an ``o_err`` pulse and starts all four together at
+the next one, whatever the speeds of your sources (specification, section
+Join and realignment, rule 7). The rules are in the specification, section
+Clocks, reset and test.
 
 Test
 ----

@@ -1,6 +1,16 @@
 Join realignment
 ================
 
+This record holds two mends. The first, of commit 9d86090, gave rule 7 an
+allowance and a skip flag and counted the drop after a lost ``lN_eol`` from
+pixel W − 1. The second, of commit cc37878, replaced the allowance and the
+skip flag by the lines that each layer has begun and changed the test of rule
+4; the section *Second mend* gives it. The specification states the rules as
+they are now.
+
+First mend
+----------
+
 The join's realignment rules did not keep the promises of the specification
 (*boxfish-dof specification*, section Join and realignment) and of the
 interface (*boxfish-dof interface*, section Requests on one resource) on four
@@ -13,8 +23,8 @@ files of 8a8f5c6 (``layer_join.sv``, ``field_sequencer.sv``,
 ``boxfish_dof.sv``) in a scratch copy and once with those of 9d86090, both with
 the bench of 9d86090.
 
-Causes and mends
-----------------
+Causes and mends of the first mend
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Rule 7 fired again on its own skew
     A layer without its ``lN_sof`` discards two lines while the others wait,
@@ -55,8 +65,8 @@ joined layer 0 one field apart there for good, because layer 0 was a field
 ahead of the others and not behind. With the allowance its line ends run past
 it, and a second field is lost before the four start together, as before.
 
-Bench phases
-------------
+Bench phases of the first mend
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each phase checks the bench's model, the number of fields lost, that every
 layer of every joined field comes whole from the right source field, the
@@ -85,3 +95,100 @@ beats too long at W 32 now costs the layer its next line and no more.
 
 Not run here: the bench phases against the gate-level netlist, other than
 through sign-off's ``gatesim`` check of the clean run.
+
+Second mend
+-----------
+
+Four kinds of legal input still left one layer joined a field apart from the
+others for every later field, without a further ``o_err``. Each cause lay in
+``layer_join``; the mend is commit cc37878, with the phases of bench
+``+test=realign_fields``.
+
+A stray ``lN_sof`` in line 0 was never tested
+    The split test of rule 4 was made only for an ``lN_sof`` met inside the
+    field that the held stray started. After a stray in line 0 that field
+    ends with the source field, so the layer's next ``lN_sof`` came in seek,
+    where it was held as a field start. The test is now also made on the
+    first ``lN_sof`` met in seek after that field, armed when the field
+    starts so that the held stray itself is not taken.
+
+Rule 7 gave skip by whether a seeking layer had started
+    After a reset, a layer whose source paused inside the lost field had
+    begun it without discarding anything, and stray beats between fields
+    began no field, so the flag that gave skip was wrong both ways.
+
+Rule 7 counted on the layers discarding at one speed
+    The allowance of the layers sent to seek was the losing layer's seek
+    ends, right only when they lagged it by exactly that many lines plus one,
+    and rule 7 counted the line ends a layer discarded while another waited.
+    With sources of different speeds, or a reset followed by one slow source,
+    a second field was lost and the layers ended a field apart.
+
+    Each layer now counts the lines it begins in seek since the last field
+    end or reset. A layer that holds its ``lN_sof`` while another has begun
+    two or more lines more loses that field; a layer that has not dropped the
+    lost field's ``lN_sof`` takes the next one it meets at or before the lost
+    field's start, or up to H/2 lines after it, for the lost field's. Only the
+    lines begun count, so the outcome does not depend on the speeds. The
+    allowance, the started flag and the skip flag are gone.
+
+Two early field starts were taken for a stray
+    The split test took the first ``lN_sof`` for a stray whenever the two
+    line counts added up to H or fewer. A stray in an otherwise clean field
+    gives exactly H, so the test now takes exactly H.
+
+Runs
+~~~~
+
+The phases were run with the bench's Verilator build (the command line of
+sign-off's bench check, ``+verilator+seed+1 +test=realign_fields
++period_ns=10``), once as the bench of 28976fe with the phases of
+``+test=realign_fields`` added, against the RTL of 28976fe, and once as the
+bench of cc37878 against its RTL. Each phase checks the number of fields
+lost, that every layer of every joined field comes whole from the right
+source field, the padded spans and the ``o_err`` count; the bench's own model
+of the join follows the rules of its RTL in each build.
+
+===========================================================  =======================================  ==========================
+phase of ``+test=realign_fields``                            RTL of 28976fe                           RTL of cc37878
+===========================================================  =======================================  ==========================
+sof on pixel W/2 of line 0, layer 1, W 24                    12 failures (fields 3 and 4 off)         5 joined, 0 failures
+sof on pixel W/2 of line 0, layer 3, W 16                    12 failures                              5 joined
+sof on pixel W/2 of line 0, layer 0, W 34                    12 failures                              5 joined
+reset after the field start of layers 0 and 3, W 16          4 fields joined of 5, 18 failures        5 joined, 1 lost
+reset after the field start of layers 0 and 3, W 34          4 fields joined of 5, 18 failures        5 joined, 1 lost
+lost field start on layer 0, three stray beats on layer 2    16 failures                              4 joined, 1 lost
+lost field start on layer 3, three stray beats on layer 1    16 failures                              4 joined, 1 lost
+lost field start on layer 2, the others withhold 50%         2 lost, 5 joined of 6, 25 failures       6 joined, 1 lost
+lost field start on layer 0, the others withhold 20%         2 lost, 5 joined of 6, 25 failures       6 joined, 1 lost
+lost field start on layer 3, the others withhold 5%          6 joined, 1 lost, 0 failures             6 joined, 1 lost
+reset in field 2, then layer 1 withholds 20%                 1 lost, 5 joined of 6, 78 failures       6 joined, 0 lost
+reset in field 2, then layer 2 withholds 20%                 1 lost, 5 joined of 6, 78 failures       6 joined, 0 lost
+fields 1 and 2 of layer 2 end at line 2, W 24                5 joined of 6, 9 failures                6 joined, 0 failures
+field 1 of layer 0 ends at line 2, field 2 of all at line 3  5 joined of 6, 22 failures (a)          6 joined, 0 failures
+===========================================================  =======================================  ==========================
+
+(a) On 28976fe the whole run stops at the bench's watchdog of 400,000 cycles
+before this last phase ends, since each failing phase waits 30,000 cycles for
+a field that never comes, so this phase was run alone in a build whose
+``+test=realign_fields`` holds only it: no progress for 30,000 cycles, and
+layer 0 of joined field 3 onward comes from the wrong source field.
+
+The phase at 5% passes on both; why the allowance of 28976fe held there was
+not traced. Every other
+bench test (``cases``, ``workload``, ``random`` with seeds 1 and 2,
+``realign``, ``realign_lost``, ``config``, ``blanking``, ``reset``, ``arith``)
+passes on cc37878 unchanged, among them the phases "reset with skewed field
+starts" of ``+test=reset`` and "skewed field starts after a reset" of
+``+test=realign_lost``, where a layer three lines behind the others after a
+reset now drops its ``lN_sof`` as the lost field's, with the second ``o_err``
+pulse those phases expect (the bench's model, run with ``+verbose``, prints
+"drops the lost field start at line 3" there).
+
+The reference model's checks ``split_line0`` and ``early_starts`` pass on
+cc37878, and each fails with its fault (``--fault split_line0``: field 2's
+errors lack the dropped ``lN_sof``; ``--fault early_starts``: 4 fields joined
+of 5).
+
+Not run here: these phases against the gate-level netlist, other than through
+sign-off's ``gatesim`` check of a clean run.
