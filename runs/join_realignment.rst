@@ -185,6 +185,24 @@ reset now drops its ``lN_sof`` as the lost field's, with the second ``o_err``
 pulse those phases expect (the bench's model, run with ``+verbose``, prints
 "drops the lost field start at line 3" there).
 
+A sign-off run of the bench of cc37878 (``signoff run
+signoff/boxfish_dof.toml --only lock,design,bench,coverage,mutants -j 4`` in a
+scratch copy) passed ``bench`` and ``mutants`` and left two survivors in the
+new join: mutant 27, ``lines_done == 11'd0`` stuck at 0 in the split flag of
+layer 2 (no phase put a stray in line 0 on layer 2), and mutant 99,
+``ready[3]`` inverted in the drop of a held beat as the lost field's (no phase
+had layer 3 hold its ``lN_sof`` a line ahead of the others when the field was
+lost). The bench now runs the line-0 stray on all four layers and two phases
+in which the layer with stray beats holds its ``lN_sof`` at once. Each
+mutation, applied by hand to a scratch copy of the RTL and run with the bench
+of the next commit, fails ``+test=realign_fields``: mutant 27 in "sof on
+pixel W/2 of line 0 inside a source field on layer 2, W 24" (4 fields joined
+of 5), mutant 99 in "lost field start on layer 1, three stray beats on layer 3
+and its field start at once, W 24". The same sign-off run failed
+``coverage``: the coverage build of the bench stopped with an assembler error
+(a symbol defined twice) because the new tasks were called from several
+places, which inlines each once per call; each is now called from one loop.
+
 The reference model's checks ``split_line0`` and ``early_starts`` pass on
 cc37878, and each fails with its fault (``--fault split_line0``: field 2's
 errors lack the dropped ``lN_sof``; ``--fault early_starts``: 4 fields joined

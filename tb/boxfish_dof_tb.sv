@@ -2373,15 +2373,17 @@ module boxfish_dof_tb;
   endtask
 
   // Layer a has no sof on field 1, and the source of layer b sends three stray pixel beats where field 1 should
-  // start, then field 1 itself H + 6 line periods late. Field 1 is lost and fields 2 to 4 are in step.
-  task automatic lost_start_stray_beats(coef_t coef [4], int width, int a, int b, int seed);
+  // start, then field 1 itself H + 6 line periods late, or at once where on_time is set, so that layer b holds its
+  // sof beat a line ahead of the others when field 1 is lost. Field 1 is lost and fields 2 to 4 are in step.
+  task automatic lost_start_stray_beats(coef_t coef [4], int width, int a, int b, bit on_time, int seed);
     longint start;
     longint when;
     int     period;
     int     late [4];
     int     seeds [$];
     period = width + 15;
-    phase_begin($sformatf("lost field start on layer %0d, three stray beats on layer %0d, W %0d", a, b, width));
+    phase_begin($sformatf("lost field start on layer %0d, three stray beats on layer %0d%s, W %0d", a, b,
+                          on_time ? " and its field start at once" : "", width));
     outcome_begin(2);
     start = cycle + 20;
     for (int field = 0; field < 5; field++) begin
@@ -2392,7 +2394,7 @@ module boxfish_dof_tb;
       if (field == 1) begin
         faults.push_back('{layer: a, line: 0, kind: NO_SOF, amount: 0});
         for (int x = 0; x < 3; x++) queue_beat(b, 0, 0, 0, content(b, x, 0), x == 0 ? when : 0);
-        late[b] = 11 * period;
+        late[b] = on_time ? 0 : 11 * period;
       end
       queue_field(width, 5, when, period, '{0, 0, 0, 0}, 0, late);
       if (field != 1) seeds.push_back(seed + field);
@@ -2499,38 +2501,59 @@ module boxfish_dof_tb;
     outcome_end(0, seeds, 2, all ? 3 : 2, all ? -1 : layer, !all);
   endtask
 
+  typedef struct {
+    int width;
+    int a;
+    int b;
+    int c;
+    int seed;
+  } field_case_t;
+
+  // Each case starts from a reset. Each case task is called from one place, so that the simulator inlines it once.
   task automatic test_realign_fields();
-    coef_t coef [4];
+    coef_t       coef [4];
+    field_case_t stray [$];
+    field_case_t reset_two [$];
+    field_case_t stray_beats [$];
+    field_case_t speeds [$];
+    field_case_t slow [$];
+    field_case_t early [$];
+    int          offset [2];
+    stray = '{'{24, 1, 0, 0, 400}, '{16, 3, 0, 0, 410}, '{34, 0, 0, 0, 420}, '{24, 2, 0, 0, 425}};
+    reset_two = '{'{16, 0, 11, 0, 430}, '{34, 7, 3, 0, 440}};
+    stray_beats = '{'{24, 0, 2, 0, 450}, '{16, 3, 1, 0, 460}, '{24, 1, 3, 1, 465}, '{16, 2, 0, 1, 467}};
+    speeds = '{'{16, 2, 50, 0, 470}, '{34, 0, 20, 0, 480}, '{24, 3, 5, 0, 490}};
+    slow = '{'{16, 1, 0, 0, 500}, '{34, 2, 0, 0, 510}};
+    early = '{'{24, 2, 0, 0, 520}, '{16, 0, 1, 0, 530}};
     start_run(400000);
     style = STYLE_RANDOM;
     realign_coef(coef);
-    stray_sof_line0(coef, 24, 1, 400);
-    restart();
-    stray_sof_line0(coef, 16, 3, 410);
-    restart();
-    stray_sof_line0(coef, 34, 0, 420);
-    restart();
-    reset_two_started(coef, 16, '{0, 11}, 430);
-    restart();
-    reset_two_started(coef, 34, '{7, 3}, 440);
-    restart();
-    lost_start_stray_beats(coef, 24, 0, 2, 450);
-    restart();
-    lost_start_stray_beats(coef, 16, 3, 1, 460);
-    restart();
-    lost_start_speeds(coef, 16, 2, 50, 470);
-    restart();
-    lost_start_speeds(coef, 34, 0, 20, 480);
-    restart();
-    lost_start_speeds(coef, 24, 3, 5, 490);
-    restart();
-    reset_slow_layer(coef, 16, 1, 500);
-    restart();
-    reset_slow_layer(coef, 34, 2, 510);
-    restart();
-    early_starts(coef, 24, 2, 1'b0, 520);
-    restart();
-    early_starts(coef, 16, 0, 1'b1, 530);
+    foreach (stray[n]) begin
+      if (n > 0) restart();
+      stray_sof_line0(coef, stray[n].width, stray[n].a, stray[n].seed);
+    end
+    foreach (reset_two[n]) begin
+      restart();
+      offset = '{reset_two[n].a, reset_two[n].b};
+      reset_two_started(coef, reset_two[n].width, offset, reset_two[n].seed);
+    end
+    foreach (stray_beats[n]) begin
+      restart();
+      lost_start_stray_beats(coef, stray_beats[n].width, stray_beats[n].a, stray_beats[n].b, stray_beats[n].c != 0,
+                             stray_beats[n].seed);
+    end
+    foreach (speeds[n]) begin
+      restart();
+      lost_start_speeds(coef, speeds[n].width, speeds[n].a, speeds[n].b, speeds[n].seed);
+    end
+    foreach (slow[n]) begin
+      restart();
+      reset_slow_layer(coef, slow[n].width, slow[n].a, slow[n].seed);
+    end
+    foreach (early[n]) begin
+      restart();
+      early_starts(coef, early[n].width, early[n].a, early[n].b != 0, early[n].seed);
+    end
   endtask
 
   // Send a packet on one layer and its sof beat right behind it, while the other layers already wait at their
