@@ -41,13 +41,20 @@ module layer_join (
     logic [3:0] holding;
     logic [3:0] permit;
     logic [3:0] discard;
-    logic [3:0] exempt;
     logic [3:0] too_low;
+    logic [3:0] zone;
+    logic [3:0] zone_open_q;
+    logic [12:0] beyond_q [4];
     logic [3:0] lose;
     logic [3:0] zone_drop;
     logic [3:0] far_drop;
     logic [3:0] split_drop;
     logic [11:0] position [4];
+    logic [11:0] position_d [4];
+    logic [3:0] exempt_d;
+    logic [3:0] passed_d;
+    logic [11:0] lost_d;
+    logic       lost_valid_d;
     logic [11:0] lost_next;
     logic [3:0] layer_error;
     logic       field_lost;
@@ -149,12 +156,17 @@ module layer_join (
     // or more lines more since the last field end (or reset) has lost that field
     assign field_lost = |lose;
 
-    // The lost field starts where the layers that lose it hold their sof beats
+    // The lost field starts where the layers that lose it hold their sof
+    // beats, the latest of them
     always_comb begin
-        lost_next = 12'd0;
+        logic [11:0] held [4];
+        logic [11:0] low_pair;
+        logic [11:0] high_pair;
         for (int index = 0; index < 4; index++)
-            if (lose[index] && position[index] > lost_next)
-                lost_next = position[index];
+            held[index] = lose[index] ? position[index] : 12'd0;
+        low_pair = held[0] > held[1] ? held[0] : held[1];
+        high_pair = held[2] > held[3] ? held[2] : held[3];
+        lost_next = low_pair > high_pair ? low_pair : high_pair;
     end
 
     for (genvar layer = 0; layer < 4; layer++) begin : g_layer
@@ -175,7 +187,6 @@ module layer_join (
         logic        sof_next;
         logic        seek_sof;
         logic        split_seek;
-        logic        zone;
         logic        zone_seek;
         logic        seek_holds;
         logic        split_clear;
@@ -214,34 +225,21 @@ module layer_join (
 
         // A layer that has not yet dropped the lost field's sof beat takes an
         // sof beat that it holds or meets at or before the lost field's start,
-        // or up to H/2 lines after it, for the lost field's: it drops the beat
-        // and begins the lost field's line 0 there. H is that of the next
-        // field, as the packets have given it so far.
+        // or up to H/2 lines after it, for the lost field's (zone, below): it
+        // drops the beat and begins the lost field's line 0 there.
         assign ahead = {1'b0, position_q} - {1'b0, lost_q};
-        assign zone = lost_valid_q & ~passed_q
-                    & (ahead[12] | {ahead[11:0], 1'b0} <= {3'b0, height_next} + 13'd1);
-        assign zone_seek = seek_sof & ~split_seek & zone;
-        assign seek_holds = seek_sof & ~split_seek & ~zone;
-
-        // Rule 7: another layer, not exempt, has begun two lines more
-        always_comb begin
-            too_low[layer] = 1'b0;
-            for (int other = 0; other < 4; other++)
-                if (other != layer && !exempt[other]
-                    && {1'b0, position[other]} >= {1'b0, position_q} + 13'd2)
-                    too_low[layer] = 1'b1;
-        end
+        assign zone_seek = seek_sof & ~split_seek & zone[layer];
+        assign seek_holds = seek_sof & ~split_seek & ~zone[layer];
 
         // A seeking layer that meets its sof beat holds it at once, so the
         // field can start in that same cycle, unless another layer has begun
         // two lines more or the beat is one that the layer drops.
         assign ready[layer] = state_q == READY;
-        assign holding[layer] = (ready[layer] & ~zone | seek_holds) & ~too_low[layer];
-        assign exempt[layer] = exempt_q;
+        assign holding[layer] = (ready[layer] & ~zone[layer] | seek_holds) & ~too_low[layer];
         assign position[layer] = position_q;
 
         assign lose[layer] = ready[layer] & too_low[layer];
-        assign zone_drop[layer] = ready[layer] & ~too_low[layer] & zone & ~field_lost
+        assign zone_drop[layer] = ready[layer] & ~too_low[layer] & zone[layer] & ~field_lost
                                 | zone_seek & ~hold_off;
         assign split_drop[layer] = split_seek & ~hold_off;
         assign split_clear = stray & split | lose[layer] | zone_drop[layer] | split_drop[layer]
@@ -260,6 +258,27 @@ module layer_join (
         assign sixteenth = state_q == TAIL & dropped_q == 12'd15;
         // the beat dropped is the W-th or a later one since pixel W - 1
         assign far = dropped_q >= {1'b0, width_last};
+
+        // Lines begun in seek since the last field end or reset: a discarded
+        // beat that follows an lN_eol beat, or a dropped sof beat. An exempt
+        // layer does not count. The field end clears it (above).
+        always_comb begin
+            position_d[layer] = position_q;
+            if (lose[layer])
+                position_d[layer] = position_q + 12'd1;
+            else if (zone_drop[layer])
+                position_d[layer] = lost_q + 12'd1;
+            else if (discard[layer] & ~head_sof[layer] & eol_last_q & ~exempt_q & position_q != 12'hfff)
+                position_d[layer] = position_q + 12'd1;
+        end
+
+        // A layer that drops a source field by rule 4 takes no part in rule 7
+        // until it meets an sof beat that it does not drop that way.
+        assign exempt_d[layer] = stray & split | split_drop[layer]
+                               | exempt_q & ~(seek_holds | zone_drop[layer] | state_q == SKIPFIELD & sof_next);
+
+        // the layer has dropped the lost field's sof beat; a field start clears it (above)
+        assign passed_d[layer] = passed_q | lose[layer] | zone_drop[layer];
 
         assign pop[layer] = take | drop | discard[layer] | lose[layer] | (ready[layer] & zone_drop[layer])
                           | (stray & split);
@@ -300,31 +319,9 @@ module layer_join (
                 else if (drop & dropped_q != 12'hfff)
                     dropped_q <= dropped_q + 12'd1;
 
-                // Lines begun in seek since the last field end or reset: a
-                // discarded beat that follows an lN_eol beat, or a dropped sof
-                // beat. An exempt layer does not count.
-                if (fire & final_pixel)
-                    position_q <= 12'd0;
-                else if (lose[layer])
-                    position_q <= position_q + 12'd1;
-                else if (zone_drop[layer])
-                    position_q <= lost_q + 12'd1;
-                else if (discard[layer] & ~head_sof[layer] & eol_last_q & ~exempt_q & position_q != 12'hfff)
-                    position_q <= position_q + 12'd1;
-
-                // A layer that drops a source field by rule 4 takes no part
-                // in rule 7 until it meets an sof beat that it does not drop
-                // that way.
-                if (stray & split | split_drop[layer])
-                    exempt_q <= 1'b1;
-                else if (seek_holds | zone_drop[layer] | state_q == SKIPFIELD & sof_next)
-                    exempt_q <= 1'b0;
-
-                // the layer has dropped the lost field's sof beat
-                if (field_start)
-                    passed_q <= 1'b0;
-                else if (lose[layer] | zone_drop[layer])
-                    passed_q <= 1'b1;
+                position_q <= fire & final_pixel ? 12'd0 : position_d[layer];
+                exempt_q <= exempt_d[layer];
+                passed_q <= passed_d[layer] & ~field_start;
 
                 if (pop[layer])
                     eol_last_q <= head_eol[layer];
@@ -342,6 +339,40 @@ module layer_join (
             end
         end
     end
+
+    assign lost_d = field_lost ? lost_next : lost_q;
+    assign lost_valid_d = field_lost | lost_valid_q;
+
+    // Rule 7 compares the positions of the layers, and zone places an sof beat
+    // against the lost field's start. The comparisons are taken from the next
+    // values of what they compare and registered, so that they hold for the
+    // positions of their own cycle and stay off the join's late path. The
+    // field end sets every position to 0, and the field start clears the lost
+    // field, which clears both. H is that of the next field, as the packets
+    // have given it so far, so it is compared in its own cycle.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            too_low <= 4'd0;
+            zone_open_q <= 4'd0;
+            for (int layer = 0; layer < 4; layer++)
+                beyond_q[layer] <= 13'd0;
+        end else begin
+            for (int layer = 0; layer < 4; layer++) begin
+                too_low[layer] <= 1'b0;
+                for (int other = 0; other < 4; other++)
+                    if (other != layer && !exempt_d[other]
+                        && {1'b0, position_d[other]} >= {1'b0, position_d[layer]} + 13'd2)
+                        too_low[layer] <= ~(fire & final_pixel);
+                zone_open_q[layer] <= lost_valid_d & ~passed_d[layer] & ~field_start;
+                beyond_q[layer] <= {1'b0, position_d[layer]} - {1'b0, lost_d};
+            end
+        end
+    end
+
+    always_comb
+        for (int layer = 0; layer < 4; layer++)
+            zone[layer] = zone_open_q[layer]
+                        & (beyond_q[layer][12] | {beyond_q[layer][11:0], 1'b0} <= {3'b0, height_next} + 13'd1);
 
     // The lost field: where its sof beats were dropped, until the next field
     // starts; an sof beat dropped two or more lines away from it pulses o_err
