@@ -208,5 +208,36 @@ cc37878, and each fails with its fault (``--fault split_line0``: field 2's
 errors lack the dropped ``lN_sof``; ``--fault early_starts``: 4 fields joined
 of 5).
 
+The first two limits listed after rule 7 in the specification were found by
+reasoning and then run through the reference model, which applies rule 4 as
+the block does (short Python scripts outside the repository, on 24 x 6 fields
+built as in the model's ``split_field`` check): with layer 1's fields 1 and 2
+of three lines each, joined fields 3 and 4 take layer 1's source fields 4 and
+5; with a stray ``lN_sof`` at pixel 12 of line 2 in a field of seven or of five
+lines, joined fields 3 to 5 take layer 1's source fields 2 to 4. Rule 7 cannot
+see either, since every layer then holds its ``lN_sof`` at the field end. The
+third limit, after a reset with the sources about H/2 lines apart, comes from
+reasoning only and was not run.
+
+Timing of the second mend
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first clean run started on 74029df placed the top with -0.828 ns of setup
+slack at the slow corner (r18: +0.315 ns), after the placement stage's own
+repair (``placement: worst setup slack`` in its log). An ``openroad`` timing
+session on that placement, with the stage's constraints and parasitics
+estimated from placement, gave the worst path from
+``u_join.g_layer[0].position_q[1]`` to ``u_join.lost_q[11]``: the compare of
+the positions (a 12-bit add and compare) into the loss, and a chained maximum
+of four positions into the lost field's start, about 65 cells. The same
+compare fed the field start into ``u_decoder.g_layer[0].take_q`` and the skid
+buffers (-0.203 ns). That run was stopped. Commit 5b60217 registers the
+compare, taken from the next positions so that it holds in its own cycle,
+registers the zone's difference from the lost field's start and compares it
+with H in its own cycle, and takes the maximum as a tree. Every bench test
+passes on it. A development build of the top on the tile of that run (not a
+clean run) placed at +0.189 ns, and the clean run r19 of 5b60217 placed at
++0.189 ns as well.
+
 Not run here: these phases against the gate-level netlist, other than through
 sign-off's ``gatesim`` check of a clean run.
