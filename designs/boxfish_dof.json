@@ -59,6 +59,7 @@
       "+test=realign",
       "+test=realign_lost",
       "+test=realign_fields",
+      "+test=realign_cuts",
       "+test=config",
       "+test=blanking",
       "+test=reset",

@@ -155,7 +155,7 @@ Findings
        field end or reset. A layer that holds its ``lN_sof`` while another
        has begun two or more lines more loses that field: the layers that
        hold drop their ``lN_sof``, and a layer that meets the lost field's
-       ``lN_sof`` later, up to H/2 lines after its start, drops it too. One
+       ``lN_sof`` later, up to H − 1 lines after its start, drops it too. One
        field is lost, with ``o_err``, and all four start together at the next
        one, whatever the speeds and pauses of the sources, because only the
        lines begun count and not when (the join's rule 7).
@@ -169,7 +169,12 @@ Findings
        ``+test=realign_fields``, phases "reset after the field start of layers
        0 and 3", "lost field start on layer a, three stray beats on layer b",
        "lost field start on layer a, the others withhold valid" (50%, 20% and
-       5% of cycles) and "reset in field 2, then layer n withholds valid"
+       5% of cycles) and "reset in field 2, then layer n withholds valid", and
+       bench ``+test=realign_cuts``, phases "field 1 of layer n ends after p
+       pixels of line 0" (p W/2, 1, W − 1 and 5), "fields 1 and 2 of layer n
+       end on pixels p and q of lines 2 and 3", "field 1 of layer n has k
+       lines more than H h" (H 5 k 3 and 4, H 6 k 5, H 8 k 5 and 6) and "field
+       1 of layer n ends after two lines, reset in line 2"
    * - R2
      - One lost ``lN_eol`` makes that layer one line late for the rest of the
        field. At the field end the others wait for it until its next

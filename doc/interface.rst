@@ -201,14 +201,18 @@ field start during the flush lines              the ``lN_sof`` beat waits at the
                                                 field end. It drops the source field that this
                                                 next ``lN_sof`` starts and joins the field after
                                                 in step. The join takes the first ``lN_sof`` for
-                                                such a stray when the lines that the layer joined
-                                                in full before it and before the next one, each
-                                                in its own field, add up to exactly H; any other
-                                                sum keeps both as real field starts. A stray in a
-                                                source field that also has a line more or less
-                                                than H, and two real field starts whose lines add
-                                                up to exactly H, leave the layer one field behind
-                                                or ahead until the next reset
+                                                such a stray when it came on pixel 0 of a line or
+                                                line 0 of the field that it started is short, and
+                                                the lines that the layer joined in full before it
+                                                and before the next one, each in its own field,
+                                                add up to exactly H; otherwise both are real field
+                                                starts, so a source field cut short on pixel
+                                                p > 0 with the next ``lN_sof`` at once costs only
+                                                its rest. A stray in a source field that also has
+                                                a line more or less than H, and two real field
+                                                starts whose lines add up to exactly H, the first
+                                                on pixel 0 of its line, leave the layer one field
+                                                behind or ahead until the next reset
 layers out of step within a line                short lines are padded, beats past W are dropped,
                                                 and all layers start the next line together. A
                                                 layer that has dropped 16 beats past pixel W − 1
@@ -219,7 +223,7 @@ reset during a transfer                         the beat is lost, each input see
                                                 from the reset; where they differ by two or more
                                                 when an ``lN_sof`` is held, that field is lost
                                                 (rule 7) and all four start together at the next
-                                                one, whatever the speeds of the sources. A layer
-                                                two lines to H/2 lines behind the others costs
-                                                one more ``o_err`` pulse
+                                                one, whatever the speeds of the sources. Layers
+                                                two to H − 1 lines apart at the reset cost one
+                                                more ``o_err`` pulse
 ==============================================  ===================================================

@@ -327,7 +327,8 @@ exempt      the layer drops a source field by rule 4 and takes no part in rule
             7 until it meets an ``lN_sof`` beat that it does not drop that way
 split       the layer started the field from an ``lN_sof`` beat that it held
             inside the previous field, and keeps the number of lines of that
-            field joined in full before the beat came
+            field joined in full before the beat came, and whether the beat
+            can have been a stray (rule 4)
 passed      the layer has dropped the lost field's ``lN_sof`` beat (rule 7)
 ==========  ====================================================================
 
@@ -353,24 +354,31 @@ The rules, in the order in which they apply:
    line late.
 4. A layer whose next pixel beat carries ``lN_sof`` inside a field is padded
    for the rest of the field and holds that beat, which starts the next field
-   (padfield, ``o_err`` pulses), and it sets split. When it meets another
-   ``lN_sof`` inside the field started that way, and the lines joined in full
-   before this beat and the count kept with split add up to exactly H, the
-   first ``lN_sof`` is taken for a stray inside one source field, and this one
-   for the start of the source field that belongs to the field being joined.
-   The layer drops this beat (``o_err`` pulses), enters skipfield and becomes
-   exempt. If the field ends before its next ``lN_sof`` comes, it seeks as
-   usual. The same holds in seek: when the count kept with split is 0, the
-   field started that way takes exactly H lines of the source field, so the
-   first ``lN_sof`` that the layer meets in seek after that field starts the
-   source field that belongs to it. The layer drops that beat (``o_err``
-   pulses), becomes exempt and holds the ``lN_sof`` after it. Where the sum is
-   not H, both beats are real field starts: this one is held as in padfield
-   and split is set with the new count. Split is otherwise cleared when the
-   layer holds an ``lN_sof`` in seek after the field started from its beat,
-   and when rule 7 drops the layer's held beat. Apart from this case and rule
-   7, a beat with ``lN_sof`` is never dropped, in tail included. When all four
-   layers are padding, the rest of the field is joined at one pixel per cycle.
+   (padfield, ``o_err`` pulses), and it sets split. The held beat can have
+   been a stray only where it came in place of pixel 0 of a line, or where
+   line 0 of the field started from it is short: a stray on pixel p > 0 of a
+   source line leaves the rest of that line, W − p beats, as that line 0,
+   while a real field start on pixel p > 0 gives a whole line 0. When the
+   layer meets another ``lN_sof`` inside the field started that way, the held
+   beat can have been a stray, and the lines joined in full before this beat
+   and the count kept with split add up to exactly H, the first ``lN_sof`` is
+   taken for a stray inside one source field, and this one for the start of
+   the source field that belongs to the field being joined. The layer drops
+   this beat (``o_err`` pulses), enters skipfield and becomes exempt. If the
+   field ends before its next ``lN_sof`` comes, it seeks as usual. The same
+   holds in seek: when the count kept with split is 0 and the held beat can
+   have been a stray, the field started that way takes exactly H lines of the
+   source field, so the first ``lN_sof`` that the layer meets in seek after
+   that field starts the source field that belongs to it. The layer drops
+   that beat (``o_err`` pulses), becomes exempt and holds the ``lN_sof`` after
+   it. Otherwise both beats are real field starts: this one is held as in
+   padfield and split is set anew. A source field cut short on pixel p > 0 of
+   a line, with the next ``lN_sof`` at once, therefore costs the layer only
+   the rest of that field. Split is otherwise cleared when the layer holds an
+   ``lN_sof`` in seek after the field started from its beat, and when rule 7
+   drops the layer's held beat. Apart from this case and rule 7, a beat with
+   ``lN_sof`` is never dropped, in tail included. When all four layers are
+   padding, the rest of the field is joined at one pixel per cycle.
 5. The next line starts only when every layer has ended the previous one. A
    layer in tail has not. A layer that takes its ``lN_eol`` as lost lets its
    padded line start at once, and holds the line after it until its drop has
@@ -385,18 +393,20 @@ The rules, in the order in which they apply:
    field, and seeks (``o_err`` pulses once). The lost field starts at the
    position of those beats, and the layers that dropped them are passed. A
    layer that is not passed takes the next ``lN_sof`` beat that it holds or
-   meets at or before that start, or up to H/2 lines after it, for the lost
+   meets at or before that start, or up to H − 1 lines after it, for the lost
    field's: it drops the beat and its position is set to the line after the
    lost field's start, and it is passed. Where that beat lies two or more
    lines from the start, the layer was behind the others in the lost field,
-   and ``o_err`` pulses once more, as for a second lost field. H is that of
+   and ``o_err`` pulses once more, as for a second lost field. A beat H or
+   more lines after the start is taken as the next field's. H is that of
    the next field, as the packets have given it so far. A layer does not hold
    its ``lN_sof`` for the field start while another layer has begun two or
    more lines more. Every other ``lN_sof`` beat is held, so one field is lost
    and all four layers start together at the next one. The decision rests only
    on the lines that each layer has begun, never on when it began them, so it
-   holds for any speeds and pauses of the sources. This keeps a reset, or a
-   lost ``lN_sof``, from leaving the layers one field apart.
+   holds for any speeds and pauses of the sources. This keeps a reset, a
+   lost ``lN_sof``, or a field with up to H − 1 lines too many, from leaving
+   the layers one field apart.
 
 A layer that slips a beat is therefore back in step at the next line, one that
 loses an ``lN_eol`` at the line after it, and one that sends a stray ``lN_sof``
@@ -405,22 +415,21 @@ at the second field after it.
 The positions are counted from the last field end, where every layer ends line
 H − 1, or from reset, where each source may be anywhere in its field. After a
 reset the join therefore takes sources whose fields were less than two lines
-apart as in step. Where one was two lines to H/2 lines behind the others in
-the cut field, the others lose the next field when it passes two lines, and it
-drops its ``lN_sof`` of that field as the lost field's, so ``o_err`` pulses
-twice and the four start together at the field after. The following are not
-realigned, and are listed as limits:
+apart as in step. Where they were two to H − 1 lines apart in the cut field,
+the layers ahead lose the next field when those behind have begun two lines
+more, and those behind drop their ``lN_sof`` of that field as the lost
+field's, so ``o_err`` pulses twice and the four start together at the field
+after. The following are not realigned, and are listed as limits:
 
 * A source whose stray ``lN_sof`` lies in a field that also has a line more or
   less than H gives a sum other than H, so both beats are taken for real field
   starts, and the layer is joined one field behind the others until the next
   reset.
-* Two real field starts on one layer whose lines add up to exactly H are taken
-  for a stray: the layer drops the source field that the second starts and is
+* Two real field starts on one layer whose lines add up to exactly H, the
+  first on pixel 0 of its line (or followed by a short line 0), are taken for
+  a stray: the layer drops the source field that the second starts and is
   joined one field ahead of the others until the next reset. A source that
   sends fields of H/2 lines back to back loses every other field.
-* After a reset, sources whose fields were about H/2 lines apart can be paired
-  either way, depending on which ``lN_sof`` beats are held first.
 
 Line end gap and blanking
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -610,6 +610,69 @@ def check_early_starts():
     return None
 
 
+def cut_streams(generator, width, height, fields, cuts):
+    """Streams with one layer's source fields cut short: cuts maps a field to (y, p), and that field ends after
+    y whole lines and p pixels of line y, with no eol, so the next field's sof comes on pixel p."""
+
+    def cut_field(field, picture):
+        if field not in cuts:
+            return stream.picture_beats(picture)
+        y, p = cuts[field]
+        return stream.picture_beats(picture[:y]) + beats(picture[y][:p], first=y == 0, eol=False)
+
+    return split_streams(generator, width, height, fields, cut_field)
+
+
+def check_cut_fields(label, generator, width, height, fields, cuts):
+    """Join cut_streams and expect each cut field padded from its cut, and every field in step."""
+    pad = [model.KEY_ZERO_PIXEL] * width
+    streams, sets, pictures = cut_streams(generator, width, height, fields, cuts)
+    result = stream.run_block(streams, model.DEFAULT_REACH)
+    if len(result.fields) != fields or result.incomplete:
+        return "%s: %d fields joined" % (label, len(result.fields))
+    for field, joined in enumerate(result.fields):
+        want = pictures[field][1]
+        if field in cuts:
+            y, p = cuts[field]
+            want = want[:y] + [want[y][:p] + pad[p:]] + [pad] * (height - y - 1)
+        if joined.pictures[1] != want:
+            return "%s: field %d of layer 1 joined wrongly" % (label, field)
+        if joined.coefficients != sets[field]:
+            return "%s: field %d has the wrong coefficients" % (label, field)
+        if any(joined.pictures[layer] != pictures[field][layer] for layer in (0, 2, 3)):
+            return "%s: field %d of another layer joined wrongly" % (label, field)
+        if dict(joined.errors) != ({"early_sof": 1} if field in cuts else {}):
+            return "%s: field %d errors %s" % (label, field, dict(joined.errors))
+    if any(joined.undecided for joined in result.fields):
+        return "%s: an undecided field" % label
+    return None
+
+
+def check_cut_line0():
+    generator = random.Random(25)
+    height, fields = 5, 5
+    for width, p in ((24, 12), (16, 1), (34, 33), (16, 5)):
+        label = "cut after %d pixels of line 0, W %d" % (p, width)
+        print("  layer 1 with field 1 ended after %d pixels of line 0, %dx%d" % (p, width, height), flush=True)
+        problem = check_cut_fields(label, generator, width, height, fields, {1: (0, p)})
+        if problem:
+            return problem
+    return None
+
+
+def check_cut_twice():
+    generator = random.Random(26)
+    height, fields = 5, 5
+    for width, p, q in ((24, 7, 21), (34, 20, 31)):
+        label = "cuts on pixels %d and %d of lines 2 and 3, W %d" % (p, q, width)
+        print("  layer 1 with fields 1 and 2 ended on pixels %d and %d of lines 2 and 3, %dx%d"
+              % (p, q, width, height), flush=True)
+        problem = check_cut_fields(label, generator, width, height, fields, {1: (2, p), 2: (3, q)})
+        if problem:
+            return problem
+    return None
+
+
 def check_lost_field():
     generator = random.Random(20)
     width, height, fields = 24, 5, 4
@@ -685,6 +748,8 @@ CHECKS = [
     ("split_field", check_split_field),
     ("split_line0", check_split_line0),
     ("early_starts", check_early_starts),
+    ("cut_line0", check_cut_line0),
+    ("cut_twice", check_cut_twice),
     ("lost_field", check_lost_field),
     ("cases", check_cases),
 ]
@@ -762,7 +827,7 @@ def early_drop_end(layer_class):
 
 def held_strays(layer_class):
     class HoldingLayer(layer_class):
-        def stray(self, lines_done, height):
+        def stray(self, lines_done, height, line_start):
             self.record("early_sof")
             return True
     return HoldingLayer
@@ -779,11 +844,29 @@ def unarmed_seeks(layer_class):
 
 def sum_up_to_height(layer_class):
     class UpToLayer(layer_class):
-        def stray(self, lines_done, height):
+        def stray(self, lines_done, height, line_start):
             if self.split_lines is not None and self.split_lines + lines_done < height:
                 self.split_lines = height - lines_done
-            return super().stray(lines_done, height)
+            return super().stray(lines_done, height, line_start)
     return UpToLayer
+
+
+def whole_line0_seeks(layer_class):
+    class WholeLine0Layer(layer_class):
+        def end_field(self, picture, held=False):
+            if not held and self.held_start and self.split_lines == 0:
+                self.split_fits = True
+            return super().end_field(picture, held)
+    return WholeLine0Layer
+
+
+def unfitted_strays(layer_class):
+    class UnfittedLayer(layer_class):
+        def stray(self, lines_done, height, line_start):
+            if self.split_lines is not None:
+                self.split_fits = True
+            return super().stray(lines_done, height, line_start)
+    return UnfittedLayer
 
 
 def unexcused_seeks(layer_class):
@@ -816,6 +899,10 @@ FAULTS = {
                     lambda: setattr(stream, "LayerInput", unarmed_seeks(stream.LayerInput))),
     "early_starts": ("a second sof is taken for a stray when the two counts add up to H or fewer",
                      lambda: setattr(stream, "LayerInput", sum_up_to_height(stream.LayerInput))),
+    "cut_line0": ("the first sof in seek after a field started on pixel p > 0 of line 0 is dropped after a whole "
+                  "line 0", lambda: setattr(stream, "LayerInput", whole_line0_seeks(stream.LayerInput))),
+    "cut_twice": ("a second sof is taken for a stray after a held sof on pixel p > 0 and a whole line 0",
+                  lambda: setattr(stream, "LayerInput", unfitted_strays(stream.LayerInput))),
     "lost_field": ("a seek after a split field is not excused",
                    lambda: setattr(stream, "LayerInput", unexcused_seeks(stream.LayerInput))),
     "cases": ("Cmiss rounds down", lambda: setattr(model, "chroma_444", low_chroma_444)),

@@ -128,6 +128,7 @@ class LayerInput:
         self.record = record
         self.decoder = PacketDecoder(layer, record)
         self.split_lines = None
+        self.split_fits = False
         self.held_start = False
         self.seek_split = False
         self.excused = False
@@ -175,28 +176,34 @@ class LayerInput:
             discarded = True
             eols += beat.eol
 
-    def stray(self, lines_done, height):
-        """Meet an sof beat inside the field. Return True when the layer holds it for the next field."""
+    def stray(self, lines_done, height, line_start):
+        """Meet an sof beat inside the field, in place of pixel 0 of a line when
+        line_start. Return True when the layer holds it for the next field."""
         self.record("early_sof")
 
         # A second sof exactly H lines after a held one shows that the held one
         # was a stray inside one source field. This one starts the source field
         # that belongs to the field being joined, so drop it and let the seek
-        # after the field discard that source field.
-        if self.split_lines is not None and self.split_lines + lines_done == height:
+        # after the field discard that source field. A stray on pixel p > 0 of
+        # a source line leaves the rest of that line as line 0 of the field
+        # that it started, so the held one can only have been a stray where
+        # it came on pixel 0 of a line or that line 0 was short (split_fits).
+        if self.split_lines is not None and self.split_fits and self.split_lines + lines_done == height:
             self.take()
             self.split_lines = None
             self.excused = True
             return False
         self.split_lines = lines_done
+        self.split_fits = line_start
         return True
 
     def end_field(self, picture, held=False):
-        # A field started from a held sof that came before the end of line 0
-        # ends after exactly H lines of that source field, so the next sof
-        # follows them as in the test above, and the seek drops it.
+        # A field started from a held sof that came before the end of line 0,
+        # where that sof can have been a stray as in the test above, ends after
+        # exactly H lines of that source field, so the next sof follows them,
+        # and the seek drops it.
         if not held:
-            self.seek_split = self.held_start and self.split_lines == 0
+            self.seek_split = self.held_start and self.split_lines == 0 and self.split_fits
             self.split_lines = None
         self.held_start = held
         return picture
@@ -229,11 +236,15 @@ class LayerInput:
                 if beat is None:
                     return None
                 if beat.sof and (x, y) != (0, 0):
-                    return self.end_field(picture, self.stray(y, height))
+                    return self.end_field(picture, self.stray(y, height, x == 0))
                 self.take()
                 line[x] = beat.data
                 if beat.eol and x < width - 1:
                     self.record("short_line")
+
+                    # line 0 of a field started from a held sof ends short
+                    if y == 0 and self.split_lines is not None:
+                        self.split_fits = True
                     break
             if beat.eol or y == height - 1:
                 y += 1
@@ -246,7 +257,7 @@ class LayerInput:
                 if beat is None:
                     return None
                 if beat.sof:
-                    return self.end_field(picture, self.stray(y + 1, height))
+                    return self.end_field(picture, self.stray(y + 1, height, False))
                 self.take()
                 dropped += 1
                 if dropped == LOST_EOL_BEATS or beat.eol:
@@ -264,7 +275,7 @@ class LayerInput:
                 if ending is None:
                     return None
                 if ending == "sof":
-                    return self.end_field(picture, self.stray(y + 1, height))
+                    return self.end_field(picture, self.stray(y + 1, height, False))
             y += 2
         return self.end_field(picture)
 

@@ -180,6 +180,7 @@ module layer_join (
         logic        split_q;
         logic        split_zero_q;
         logic        split_armed_q;
+        logic        split_fits_q;
         logic [10:0] split_budget_q;
         logic        supply;
         logic        stray;
@@ -209,23 +210,27 @@ module layer_join (
         // joined in full before each add up to exactly H, takes the first as a
         // stray sof inside one source field: that source field belongs to this
         // field, so the layer drops it and starts the next field from the sof
-        // after it. The budget is H less the full lines before the first sof,
-        // kept so that the test on the join's late path is a compare of
-        // registers.
-        assign split = split_q & lines_done == split_budget_q;
+        // after it. A stray on pixel p > 0 of a source line leaves the rest of
+        // that line, W - p beats, as line 0 of the field that it started, so
+        // the test is made only where that line 0 was short or the first sof
+        // came on pixel 0 of a line (split_fits_q); a real field start on pixel
+        // p > 0 gives a whole line 0. The budget is H less the full lines
+        // before the first sof, kept so that the test on the join's late path
+        // is a compare of registers.
+        assign split = split_q & split_fits_q & lines_done == split_budget_q;
 
         // The same holds for the first sof beat that the layer meets in seek
         // after that field, which follows H lines joined in full, when the
-        // first sof came before the end of line 0. The test is armed when the
-        // field that the first sof started begins, so that the first sof
-        // itself, which the layer holds in seek at the end of its own field,
-        // is not taken.
+        // first sof came before the end of line 0 and line 0 of the field
+        // that it started was short. The test is armed when that field
+        // begins, so that the first sof itself, which the layer holds in seek
+        // at the end of its own field, is not taken.
         assign seek_sof = state_q == SEEK & sof_next;
-        assign split_seek = seek_sof & split_armed_q & split_zero_q;
+        assign split_seek = seek_sof & split_armed_q & split_zero_q & split_fits_q;
 
         // A layer that has not yet dropped the lost field's sof beat takes an
         // sof beat that it holds or meets at or before the lost field's start,
-        // or up to H/2 lines after it, for the lost field's (zone, below): it
+        // or up to H - 1 lines after it, for the lost field's (zone, below): it
         // drops the beat and begins the lost field's line 0 there.
         assign ahead = {1'b0, position_q} - {1'b0, lost_q};
         assign zone_seek = seek_sof & ~split_seek & zone[layer];
@@ -309,6 +314,7 @@ module layer_join (
                 split_q <= 1'b0;
                 split_zero_q <= 1'b0;
                 split_armed_q <= 1'b0;
+                split_fits_q <= 1'b0;
                 split_budget_q <= 11'd0;
             end else begin
                 state_q <= state_next;
@@ -329,9 +335,14 @@ module layer_join (
                 if (stray & ~split) begin
                     split_q <= 1'b1;
                     split_zero_q <= lines_done == 11'd0;
+                    split_fits_q <= joins & x_zero;
                     split_budget_q <= {1'b0, height_last} + 11'd1 - lines_done;
                 end else if (split_clear)
                     split_q <= 1'b0;
+
+                // line 0 of the field started from the held sof ends short
+                if (split_q & take & head_eol[layer] & ~x_last & (~field_open | lines_done == 11'd0))
+                    split_fits_q <= 1'b1;
                 if (field_start)
                     split_armed_q <= split_q & ~split_clear;
                 else if (stray | split_clear)
@@ -371,8 +382,7 @@ module layer_join (
 
     always_comb
         for (int layer = 0; layer < 4; layer++)
-            zone[layer] = zone_open_q[layer]
-                        & (beyond_q[layer][12] | {beyond_q[layer][11:0], 1'b0} <= {3'b0, height_next} + 13'd1);
+            zone[layer] = zone_open_q[layer] & (beyond_q[layer][12] | beyond_q[layer][11:0] <= {2'b0, height_next});
 
     // The lost field: where its sof beats were dropped, until the next field
     // starts; an sof beat dropped two or more lines away from it pulses o_err

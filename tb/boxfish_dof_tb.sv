@@ -101,6 +101,7 @@ package dof_scoreboard;
     bit           eol_last [4];
     bit           split [4];
     int           split_lines [4];
+    bit           split_fits [4];
     int           lost_at;
     bit           lost_valid;
     bit           far_seen;
@@ -166,6 +167,7 @@ package dof_scoreboard;
         passed[l] = 0;
         split[l] = 0;
         split_lines[l] = 0;
+        split_fits[l] = 0;
 
         // reset takes the last beat as a line end
         eol_last[l] = 1;
@@ -293,9 +295,10 @@ package dof_scoreboard;
       for (int l = 0; l < 4; l++) begin
         while (state[l] == SEEK && inbox[l].size() > 0 && !inbox[l][0].cfg) begin
           progress = 1;
-          if (inbox[l][0].sof && split[l] && split_lines[l] == 0) begin
+          if (inbox[l][0].sof && split[l] && split_lines[l] == 0 && split_fits[l]) begin
 
-            // the first sof after a field started from an sof in line 0 follows H lines of that source field
+            // the first sof after a field started from an sof in line 0, whose line 0 was short, follows H lines
+            // of that source field
             void'(take(l));
             error("early field start", l);
             split[l] = 0;
@@ -348,10 +351,10 @@ package dof_scoreboard;
       return 0;
     endfunction
 
-    // for a layer that has not dropped it yet, an sof beat at or before the lost field's start, or up to H/2 lines
-    // after it, is the lost field's
+    // for a layer that has not dropped it yet, an sof beat at or before the lost field's start, or up to H - 1
+    // lines after it, is the lost field's
     function bit in_lost_zone(int l);
-      return lost_valid && !passed[l] && (position[l] <= lost_at || 2 * (position[l] - lost_at) <= pend_lines);
+      return lost_valid && !passed[l] && (position[l] <= lost_at || position[l] - lost_at < pend_lines);
     endfunction
 
     // drop the lost field's sof beat and begin its line 0 with the others; two or more lines away from them, count
@@ -372,7 +375,7 @@ package dof_scoreboard;
 
     // Rule 7: a layer that holds its sof beat while another layer has begun two or more lines more has lost that
     // field. Every such layer drops its sof beat, and the lost field starts at the latest of their lines. A layer
-    // that then holds an sof beat within H/2 lines after that start drops it too.
+    // that then holds an sof beat up to H - 1 lines after that start drops it too.
     function void check_lost_field();
       bit lose [4];
       bit any;
@@ -487,7 +490,7 @@ package dof_scoreboard;
         progress = 1;
         if (inbox[l][0].sof) begin
           if (state[l] == TAIL && dropped[l] > 0) error("long line", l);
-          stray_sof(l);
+          stray_sof(l, 0);
           break;
         end
         beat = take(l);
@@ -511,10 +514,12 @@ package dof_scoreboard;
 
     // An sof beat inside a field pads the layer for the rest of the field and starts the next one. When the
     // field that it started meets another sof beat of the layer within H lines of the first, the first was a
-    // stray inside one source field, so the layer drops this one and skips to the sof beat after it.
-    function void stray_sof(int l);
+    // stray inside one source field, so the layer drops this one and skips to the sof beat after it. That is
+    // taken only where the first came on pixel 0 of a line or the field that it started has a short line 0:
+    // a stray on pixel p > 0 leaves the rest of its source line as that line 0.
+    function void stray_sof(int l, bit line_start);
       error("early field start", l);
-      if (split[l] && split_lines[l] + line == lines) begin
+      if (split[l] && split_fits[l] && split_lines[l] + line == lines) begin
         void'(take(l));
         state[l] = SKIPFIELD;
         exempt[l] = 1;
@@ -524,6 +529,7 @@ package dof_scoreboard;
         state[l] = PADFIELD;
         split[l] = 1;
         split_lines[l] = line;
+        split_fits[l] = line_start;
       end
     endfunction
 
@@ -555,7 +561,7 @@ package dof_scoreboard;
       for (int l = 0; l < 4; l++) begin
         if (!is_real(l)) continue;
         if (inbox[l].size() == 0 || inbox[l][0].cfg) return 0;
-        if (inbox[l][0].sof && !(line == 0 && column == 0)) stray_sof(l);
+        if (inbox[l][0].sof && !(line == 0 && column == 0)) stray_sof(l, column == 0);
       end
       index = line * width + column;
       latest = -1;
@@ -572,6 +578,7 @@ package dof_scoreboard;
         if (beat.eol && column < width - 1) begin
           pad_through[l] = line;
           error("short line", l);
+          if (line == 0 && split[l]) split_fits[l] = 1;
         end
         if (!beat.eol && column == width - 1) begin
           state[l] = TAIL;
@@ -1405,6 +1412,7 @@ module boxfish_dof_tb;
     int  count;
     int  amount;
     int  stop;
+    int  cut;
     int  mid_sof;
     bit  eol_flag;
     bit  sof_flag;
@@ -1415,17 +1423,28 @@ module boxfish_dof_tb;
     // each inlined copy, and one function that holds too many of them no longer assembles.
     for (int l = 0; l < 4; l++) begin
       stop = lines;
+      cut = 0;
       for (int y = 0; y < lines; y++) begin
         found = has_fault(l, y, EARLY_SOF, amount);
-        if (found) stop = y;
+        if (found) begin
+          stop = y;
+          cut = amount;
+        end
       end
       found = has_fault(l, 0, EXTRA_LINES, amount);
       if (found) stop = lines + amount;
       found = has_fault(l, 0, NO_SOF, amount);
       sof_flag = !found;
+
+      // an early field start with an amount comes after that many pixels of its line, with no line end
+      if (cut > 0) stop++;
       for (int y = 0; y < stop; y++) begin
         count = width;
         eol_flag = 1'b1;
+        if (cut > 0 && y == stop - 1) begin
+          count = cut;
+          eol_flag = 1'b0;
+        end
         found = has_fault(l, y, SHORT_LINE, amount);
         if (found) count = width - amount;
         found = has_fault(l, y, LONG_LINE, amount);
@@ -2501,6 +2520,121 @@ module boxfish_dof_tb;
     outcome_end(0, seeds, 2, all ? 3 : 2, all ? -1 : layer, !all);
   endtask
 
+  // Cut source fields and late field starts
+
+  // One layer's source ends field 1 after p pixels of line 0, with no line end, and starts field 2 at once, so
+  // that pixel p of line 0 carries field 2's sof. The layer is padded from (p, 0) in field 1, and every field from
+  // field 2 on is in step.
+  task automatic cut_in_line0(coef_t coef [4], int width, int layer, int p, int seed);
+    longint start;
+    int     period;
+    int     late [4];
+    int     seeds [$];
+    period = width + 15;
+    phase_begin($sformatf("field 1 of layer %0d ends after %0d pixels of line 0, W %0d", layer, p, width));
+    outcome_begin(3);
+    start = cycle + 20;
+    for (int field = 0; field < 5; field++) begin
+      content_seed = seed + field;
+      late = '{0, 0, 0, 0};
+      queue_packets(coef, width, 5);
+      if (field == 1) faults.push_back('{layer: layer, line: 0, kind: EARLY_SOF, amount: p});
+      if (field == 2) late[layer] = -9 * period;
+      queue_field(width, 5, start + longint'(field) * 9 * period, period, '{0, 0, 0, 0}, 0, late);
+      seeds.push_back(seed + field);
+    end
+    phase_end(1);
+    for (int y = 0; y < 5; y++) begin
+      check_joined_line(0, layer, y, seed, y);
+      check_joined_line(1, layer, y, seed + 1, y == 0 ? 0 : -1, 0, y == 0 ? p : -1);
+      for (int k = 2; k < 5; k++) check_joined_line(k, layer, y, seed + k, y);
+    end
+    outcome_end(0, seeds, 1, 1, layer);
+  endtask
+
+  // One layer's source ends field 1 after two lines and p pixels of line 2, and field 2 after three lines and q
+  // pixels of line 3, each time with no line end and the next field's sof at once. The lines before the two sof
+  // beats add up to H, but neither is a stray: every field from field 2 on is in step.
+  task automatic cut_twice(coef_t coef [4], int width, int layer, int p, int q, int seed);
+    longint start;
+    int     period;
+    int     late [4];
+    int     seeds [$];
+    period = width + 15;
+    phase_begin($sformatf("fields 1 and 2 of layer %0d end on pixels %0d and %0d of lines 2 and 3, W %0d", layer, p,
+                          q, width));
+    outcome_begin(4);
+    start = cycle + 20;
+    for (int field = 0; field < 5; field++) begin
+      content_seed = seed + field;
+      late = '{0, 0, 0, 0};
+      queue_packets(coef, width, 5);
+      if (field == 1) faults.push_back('{layer: layer, line: 2, kind: EARLY_SOF, amount: p});
+      if (field == 2) faults.push_back('{layer: layer, line: 3, kind: EARLY_SOF, amount: q});
+      if (field == 2 || field == 3) late[layer] = -9 * period * field;
+      queue_field(width, 5, start + longint'(field) * 9 * period, period, '{0, 0, 0, 0}, 0, late);
+      seeds.push_back(seed + field);
+    end
+    phase_end(1);
+    for (int y = 0; y < 5; y++) begin
+      check_joined_line(0, layer, y, seed, y);
+      check_joined_line(1, layer, y, seed + 1, y < 3 ? y : -1, 0, y == 2 ? p : -1);
+      check_joined_line(2, layer, y, seed + 2, y < 4 ? y : -1, 0, y == 3 ? q : -1);
+      for (int k = 3; k < 5; k++) check_joined_line(k, layer, y, seed + k, y);
+    end
+    outcome_end(0, seeds, 2, 2, layer);
+  endtask
+
+  // Six fields of H lines. One layer's field 1 has k whole lines more, each with its line end, which puts its
+  // field 2 sof k lines after the lost field's start. Field 2 is lost (and pulses once more for that far sof beat,
+  // as a second loss), and fields 3 to 5 are in step.
+  task automatic extra_lines_late(coef_t coef [4], int width, int layer, int lines, int k, int seed);
+    longint start;
+    int     period;
+    int     seeds [$];
+    period = width + 15;
+    phase_begin($sformatf("field 1 of layer %0d has %0d lines more than H %0d, W %0d", layer, k, lines, width));
+    outcome_begin(3);
+    start = cycle + 20;
+    for (int field = 0; field < 6; field++) begin
+      content_seed = seed + field;
+      queue_packets(coef, width, lines);
+      if (field == 1) faults.push_back('{layer: layer, line: 0, kind: EXTRA_LINES, amount: k});
+      queue_field(width, lines, start + longint'(field) * (lines + 4) * period, period);
+      if (field != 2) seeds.push_back(seed + field);
+    end
+    phase_end(1);
+    outcome_end(2, seeds, 3, 3);
+  endtask
+
+  // Seven fields of H 5. One layer's source ends field 1 after two lines and waits for the usual start of field 2.
+  // A reset falls while the join waits for that layer in line 2, and after the release that layer presents field
+  // 2's sof at once while the others begin lines 2 to 4 of field 1 in seek. Field 2 is lost (and pulses once more
+  // for the others' sof beats, three lines after its start), and fields 3 to 6 are in step.
+  task automatic reset_cut_layer(coef_t coef [4], int width, int layer, int seed);
+    longint start;
+    int     period;
+    int     seeds [$];
+    period = width + 15;
+    phase_begin($sformatf("field 1 of layer %0d ends after two lines, reset in line 2, W %0d", layer, width));
+    outcome_begin(3);
+    start = cycle + 20;
+    for (int field = 0; field < 7; field++) begin
+      content_seed = seed + field;
+      queue_packets(coef, width, 5);
+      if (field == 1) faults.push_back('{layer: layer, line: 2, kind: EARLY_SOF, amount: 0});
+      queue_field(width, 5, start + longint'(field) * 9 * period, period);
+      if (field > 2 || field == 0) seeds.push_back(seed + field);
+    end
+    wait_cycles(int'(start + 11 * period + width / 2 - cycle));
+    if (!(send_q[layer][0].sof && !send_q[layer][0].cfg))
+      fail($sformatf("layer %0d does not wait at its field 2 start", layer));
+    reset_pulse(2);
+    send_q[layer][0].not_before = cycle + 1;
+    phase_end(-1);
+    outcome_end(2, seeds, 2, 2);
+  endtask
+
   typedef struct {
     int width;
     int a;
@@ -2553,6 +2687,39 @@ module boxfish_dof_tb;
     foreach (early[n]) begin
       restart();
       early_starts(coef, early[n].width, early[n].a, early[n].b != 0, early[n].seed);
+    end
+  endtask
+
+  // Each case starts from a reset and its task is called from one place.
+  task automatic test_realign_cuts();
+    coef_t       coef [4];
+    field_case_t line0 [$];
+    field_case_t twice [$];
+    field_case_t extra [$];
+    field_case_t reset_cut [$];
+    line0 = '{'{24, 1, 12, 0, 600}, '{16, 3, 1, 0, 610}, '{34, 0, 33, 0, 620}, '{16, 2, 5, 0, 630}};
+    twice = '{'{24, 2, 7, 0, 640}, '{34, 1, 20, 0, 650}};
+    extra = '{'{16, 1, 5, 3, 660}, '{34, 3, 8, 5, 670}, '{24, 0, 8, 6, 680}, '{24, 2, 5, 4, 690},
+              '{16, 0, 6, 5, 700}};
+    reset_cut = '{'{24, 2, 0, 0, 710}, '{16, 1, 0, 0, 720}};
+    start_run(400000);
+    style = STYLE_RANDOM;
+    realign_coef(coef);
+    foreach (line0[n]) begin
+      if (n > 0) restart();
+      cut_in_line0(coef, line0[n].width, line0[n].a, line0[n].b, line0[n].seed);
+    end
+    foreach (twice[n]) begin
+      restart();
+      cut_twice(coef, twice[n].width, twice[n].a, twice[n].b, twice[n].width - 3, twice[n].seed);
+    end
+    foreach (extra[n]) begin
+      restart();
+      extra_lines_late(coef, extra[n].width, extra[n].a, extra[n].b, extra[n].c, extra[n].seed);
+    end
+    foreach (reset_cut[n]) begin
+      restart();
+      reset_cut_layer(coef, reset_cut[n].width, reset_cut[n].a, reset_cut[n].seed);
     end
   endtask
 
@@ -2995,6 +3162,7 @@ module boxfish_dof_tb;
       "realign": test_realign();
       "realign_lost": test_realign_lost();
       "realign_fields": test_realign_fields();
+      "realign_cuts": test_realign_cuts();
       "config": test_config();
       "blanking": test_blanking();
       "reset": test_reset();
