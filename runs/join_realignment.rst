@@ -1,12 +1,14 @@
 Join realignment
 ================
 
-This record holds two mends. The first, of commit 9d86090, gave rule 7 an
+This record holds three mends. The first, of commit 9d86090, gave rule 7 an
 allowance and a skip flag and counted the drop after a lost ``lN_eol`` from
 pixel W − 1. The second, of commit cc37878, replaced the allowance and the
 skip flag by the lines that each layer has begun and changed the test of rule
-4; the section *Second mend* gives it. The specification states the rules as
-they are now.
+4; the section *Second mend* gives it. The third, of commit bad81bd, keeps
+rule 4 from taking a real field start on pixel p > 0 for a stray and widens
+rule 7's zone to H − 1 lines (section *Third mend*). The specification states
+the rules as they are now.
 
 First mend
 ----------
@@ -238,6 +240,81 @@ with H in its own cycle, and takes the maximum as a tree. Every bench test
 passes on it. A development build of the top on the tile of that run (not a
 clean run) placed at +0.189 ns, and the clean run r19 of 5b60217 placed at
 +0.189 ns as well.
+
+Not run here: these phases against the gate-level netlist, other than through
+sign-off's ``gatesim`` check of a clean run.
+
+Third mend
+----------
+
+The rebuilt rules 4 and 7 left two faults, each with legal input that carries
+one format error (in one case also a reset in mid-traffic). Both lay in
+``layer_join``; the mend is commit bad81bd, with the phases of bench
+``+test=realign_cuts``.
+
+A field cut short in line 0 dropped the layer's next source field
+    Rule 4's test in seek took every field start held in line 0 for a stray,
+    from the line count alone. A source field that ends after p pixels of line
+    0 and starts the next at once puts a real ``lN_sof`` on pixel p, and the
+    field started from it ends with its source field, so the layer met its
+    next ``lN_sof`` in seek and dropped it with that whole source field. A
+    stray on pixel p > 0 leaves the rest of its source line, W − p beats, as
+    line 0 of the field started from it, while a real start gives a whole
+    line 0. The join now keeps, with split, whether the held beat came on
+    pixel 0 of a line or line 0 of its field ended short, and makes both the
+    seek test and the test inside a field only where one holds. Two real
+    starts on pixel 0 whose lines add up to exactly H stay ambiguous with a
+    stray on pixel 0 and are listed as a limit.
+
+A layer more than H/2 lines behind the lost field's start was never paired
+    The zone of rule 7 ended H/2 lines after the lost field's start, and a
+    passed layer stays out of every later zone until a field starts. A layer
+    whose ``lN_sof`` lay more than H/2 and less than H − 1 lines after the
+    start held it, lost the next comparison, and once every layer was passed
+    the two groups lost fields in turn and no field was joined again. With
+    exactly H − 1 lines the field started with that layer a field behind for
+    good. The zone now reaches H − 1 lines after the start, and an ``lN_sof``
+    H or more lines after it is taken as the next field's.
+
+Runs of the third mend
+~~~~~~~~~~~~~~~~~~~~~~
+
+The phases were run with the bench's Verilator build (``+verilator+seed+1
++test=realign_cuts +period_ns=10``), once with the RTL of 4bbace5 and the
+bench of bad81bd whose model of the join was set back to the rules of 4bbace5
+(no pixel-0 or short-line-0 condition, zone H/2), and once as commit bad81bd.
+
+=================================================================  ==========================================  ===============================
+phase of ``+test=realign_cuts``                                    RTL of 4bbace5                              RTL of bad81bd
+=================================================================  ==========================================  ===============================
+field 1 of layer 1 ends after 12 pixels of line 0, W 24            4 joined of 5, 10 failures (a)              5 joined, 1 ``o_err``
+field 1 of layer 3 ends after 1 pixels of line 0, W 16             4 joined of 5, 10 failures                  5 joined, 1 ``o_err``
+field 1 of layer 0 ends after 33 pixels of line 0, W 34            4 joined of 5, 10 failures                  5 joined, 1 ``o_err``
+field 1 of layer 2 ends after 5 pixels of line 0, W 16             4 joined of 5, 10 failures                  5 joined, 1 ``o_err``
+fields 1 and 2 of layer 2 end on pixels 7 and 21 of lines 2 and 3  4 joined of 5, 9 failures                   5 joined, 2 ``o_err``
+fields 1 and 2 of layer 1 end on pixels 20 and 31                  4 joined of 5, 9 failures                   5 joined, 2 ``o_err``
+field 1 of layer 1 has 3 lines more than H 5, W 16                 2 joined of 5, 14 lost, 4 failures          5 joined, 2 lost, 3 ``o_err``
+field 1 of layer 3 has 5 lines more than H 8, W 34                 2 joined of 5, 14 lost, 4 failures          5 joined, 2 lost, 3 ``o_err``
+field 1 of layer 0 has 6 lines more than H 8, W 24                 2 joined of 5, 14 lost, 4 failures          5 joined, 2 lost, 3 ``o_err``
+field 1 of layer 2 has 4 lines more than H 5, W 24                 5 joined, 18 failures (a field apart)       5 joined, 2 lost, 3 ``o_err``
+field 1 of layer 0 has 5 lines more than H 6, W 16                 5 joined, 21 failures (a field apart)       5 joined, 2 lost, 3 ``o_err``
+field 1 of layer 2 ends after two lines, reset in line 2, W 24     1 joined of 5, 10 lost, 4 failures          5 joined, 2 lost, 2 ``o_err``
+field 1 of layer 1 ends after two lines, reset in line 2, W 16     1 joined of 5, 10 lost, 4 failures          5 joined, 2 lost, 2 ``o_err``
+=================================================================  ==========================================  ===============================
+
+(a) Joined fields 3 and 4 take the layer's source fields 4 and 5, and the
+phase waits 30,000 cycles for a field that never starts.
+
+"Lost" counts the bench model's lost fields, in which an ``lN_sof`` dropped
+two or more lines from the lost field's start counts as a second loss with its
+own ``o_err`` pulse. In each phase with extra lines or the reset exactly one
+source field (field 2) is missing from the output, and every later field
+comes whole from its source field on all four layers. The eleven earlier bench
+tests pass on bad81bd unchanged. The reference model's rule 4 follows the
+block, and its new checks ``cut_line0`` and ``cut_twice`` pass and fail with
+their faults (``python3 model/check_model.py``, 19 checks; ``--fault
+cut_line0`` and ``--fault cut_twice``: 4 fields joined). The model leaves rule
+7 out, so the extra-line and reset phases have no model check.
 
 Not run here: these phases against the gate-level netlist, other than through
 sign-off's ``gatesim`` check of a clean run.
