@@ -1304,6 +1304,9 @@ module boxfish_dof_tb;
   endfunction
 
   // Pixel content by style
+  // Branches are statements here, not conditional operators: this function is inlined into every caller, and each
+  // conditional operator of every copy costs the coverage build one C++ lambda in the main process, which then no
+  // longer assembles (a lambda symbol defined twice).
   function automatic bit [29:0] content(int l, int x, int y);
     int unsigned h;
     int unsigned g;
@@ -1321,15 +1324,26 @@ module boxfish_dof_tb;
         chroma = 512 + ((x / 8 + l * 37) % 200) - 100 + int'(h % 8);
         case (l)
           0: key = 1023;
-          1: key = (x >= 300 && x < 900) ? 1023 : (x >= 292 && x < 300) ? (x - 291) * 113 : 0;
-          2: key = (x >= 1000 && x < 1700) ? 600 + int'(h % 64) : 0;
-          default: key = (x >= 100 && x < 1800 && ((x / 16) % 2 == 0)) ? 1023 : 0;
+          1: begin
+            key = 0;
+            if (x >= 300 && x < 900) key = 1023;
+            else if (x >= 292 && x < 300) key = (x - 291) * 113;
+          end
+          2: begin
+            key = 0;
+            if (x >= 1000 && x < 1700) key = 600 + int'(h % 64);
+          end
+          default: begin
+            key = 0;
+            if (x >= 100 && x < 1800 && ((x / 16) % 2 == 0)) key = 1023;
+          end
         endcase
       end
       STYLE_SUBBLACK: begin
         luma = int'(h % 64);
         chroma = int'(g % 512);
-        key = (l == 0) ? 1023 : 0;
+        key = 0;
+        if (l == 0) key = 1023;
         if (l != 0) begin
           luma = int'(h % 1024);
           chroma = int'(g % 1024);
@@ -1340,13 +1354,16 @@ module boxfish_dof_tb;
         case (l)
           0: begin
             luma = 400;
-            chroma = (x % 2 == 0) ? 700 : 300;
+            chroma = 300;
+            if (x % 2 == 0) chroma = 700;
             key = 1023;
           end
           1: begin
             luma = 940;
-            chroma = (x % 2 == 0) ? 160 : 880;
-            key = (x < boundary) ? 1023 : 0;
+            chroma = 880;
+            if (x % 2 == 0) chroma = 160;
+            key = 0;
+            if (x < boundary) key = 1023;
           end
           default: begin
             luma = int'(h % 1024);
@@ -1356,14 +1373,17 @@ module boxfish_dof_tb;
         endcase
       end
       STYLE_EXTREMES: begin
-        luma = (h % 2 == 0) ? 0 : 1023;
-        chroma = ((h >> 1) % 2 == 0) ? 0 : 1023;
-        key = ((h >> 2) % 2 == 0) ? 0 : 1023;
+        luma = 1023 * int'(h % 2);
+        chroma = 1023 * int'((h >> 1) % 2);
+        key = 1023 * int'((h >> 2) % 2);
       end
       STYLE_RAMP: begin
         luma = (x * 61 + y * 17 + l * 5) % 1024;
         chroma = (x * 37 + l * 101) % 1024;
-        key = (l == 0) ? 1023 : ((x + y + l) % 3 == 0 ? 0 : (x % 2 == 0 ? 1023 : 512));
+        if (l == 0) key = 1023;
+        else if ((x + y + l) % 3 == 0) key = 0;
+        else if (x % 2 == 0) key = 1023;
+        else key = 512;
       end
       STYLE_PRODUCTS: begin
         luma = int'(h % 1024);
