@@ -270,8 +270,8 @@ Their BIST port is tied off, so the SRAMs have no test access from the pins.
 ===========================  =========  ==================================  ===============
 ``scan_in``, ``scan_out``    flops      chain                               run
 ===========================  =========  ==================================  ===============
-0, 1, 2                      1,382      top, bands from south to north      boxfish_dof-r18
-3                            1,381      top, northmost band                 boxfish_dof-r18
+0, 1, 2                      1,393      top, bands from south to north      boxfish_dof-r20
+3                            1,390      top, northmost band                 boxfish_dof-r20
 4 and 5                      1,967      ``u_tile_0``, west and east half    dof_tile-r18
 6 and 7                      1,967      ``u_tile_1``, west and east half    dof_tile-r18
 8 and 9                      1,967      ``u_tile_2``, west and east half    dof_tile-r18
@@ -284,13 +284,15 @@ boxfish_dof-r18). The capture cycle, with ``test_mode`` high and ``scan_en``
 low, has no mode of its own. Its data paths are those of ``func``, but the
 reset path through the synchronizer bypass is not timed.
 
-In ``func`` each ``scan_out`` follows the last register of its chain. Chain 2
-of the top ends on a column-stack tap register of layer 0
-(``g_layer[0].u_stack.taps_2_q[30]``), which loads line-buffer words. In a
-gate-level simulation ``scan_out[2]`` therefore goes unknown for a cycle
-wherever a word that has not been written since power-up is read, while the
-block's other outputs stay known (at 1250 ns in the project's netlist reset
-check, run boxfish_dof-r18). Ignore or mask ``scan_out`` outside test.
+In ``func`` each ``scan_out`` follows the last register of its chain. Each
+chain of the top ends on a register with a reset that no unknown value can
+reach: no path leads to it from an SRAM output or from a register without a
+reset. The scan stitch chooses it near the chain's end, so ``scan_out[0]`` to
+``[3]`` are known from reset on. In run boxfish_dof-r20 the chains end on
+``u_decoder.g_layer[0].take_q[2]``, ``g_layer[0].u_stack.newest_1_q[5]``,
+``g_layer[0].u_stack.taps_2_q[29]`` (a copy of the newest pixel, not of a
+line-buffer word) and ``g_layer[0].u_stack.col_taps[5]``, and 2,561 of the
+top's 5,569 scan flops are such registers.
 
 Time the shift mode with the functional Liberty views. They are written with
 ``scan_en`` held at 0, but the scan data checks of the kit's scan flops do not

@@ -71,4 +71,5 @@ boxfish_dof-r16,2026-12-28,boxfish_dof,repair (stopped),3,,,,-0.386,,-0.030,0,,"
 boxfish_dof-r17,2026-12-28,boxfish_dof,sign-off,3,38215,713174,58.4,0.110,0.000,0.051,0,0,"top of commit 42c17b5 from synthesis in the build of run r16, on the tile of dof_tile-r16, not a clean run; repair stage before -1.281 ns setup and -0.099 ns hold with 510 violations, 5 rounds, 0 violations after; signoff run at commit 8642735 (RTL and flow as 42c17b5): SIGNOFF FAIL, 29 passed, failed levels only (the tile's sign-off of r16 predates the top's RTL files), record open on its pending row; port register skew 0.180 ns, clock skew 0.361 ns, power 152.76 mW, IR 0.081%, DRC 0, LVS clean"
 dof_tile-r18,2026-12-28,dof_tile,sign-off,3,42850,651341,63.9,0.519,0.000,0.051,0,0,"clean make -j2 signoff SIGNOFF_FLAGS=--record of commit 8642735 in a fresh clone with an empty build folder; final database, netlist, LEF and Liberty views the same byte for byte as those of dof_tile-r16, GDS and SPEF apart from their time stamps; SIGNOFF PASS (28 passed, record written, no figure changed); clock network 6.98 mW, power 16.92 mW, IR 0.055%"
 boxfish_dof-r18,2026-12-28,boxfish_dof,sign-off,3,38215,713174,58.4,0.110,0.000,0.051,0,0,"same clean run as dof_tile-r18, top's sign-off with the empty pending list of commit 07a7c16; final database, netlist and DEF the same byte for byte as those of boxfish_dof-r17, GDS and SPEF apart from time stamps; repair stage 5 rounds from -1.281/-0.099 ns to +0.110/+0.051 ns; SIGNOFF PASS (30 passed, record written); port register skew 0.180 ns, clock skew 0.361 ns, mean insertion 3.60 ns slow, power 152.76 mW, IR 0.081%; own checks pass but the netlist reset check (scan_out[2] unknown at 1250 ns); 324 minutes to the end of the own checks"
-dof_tile-r19,2026-12-29,dof_tile,sign-off,3,42850,651341,63.9,0.519,0.000,0.051,0,0,"clean make -j2 signoff SIGNOFF_FLAGS=--record of commit 5b60217 (new join at the top, tile RTL and flow unchanged) in a fresh clone with an empty build folder, started 04:59; final database, LEF and Liberty views the same byte for byte as those of dof_tile-r18; SIGNOFF PASS (28 passed); mutants 93.3%, control 75.0%, lines 99.0%, branches 97.3%; the top of this run was in its repair stage when this row was written (setup -1.013 ns, hold -0.083 ns at its start, placement +0.189 ns)"
+dof_tile-r19,2026-12-29,dof_tile,sign-off,3,42850,651341,63.9,0.519,0.000,0.051,0,0,"clean make -j2 signoff SIGNOFF_FLAGS=--record of commit 5b60217 (new join at the top, tile RTL and flow unchanged) in a fresh clone with an empty build folder, started 04:59; final database, LEF and Liberty views the same byte for byte as those of dof_tile-r18; SIGNOFF PASS (28 passed); mutants 93.3%, control 75.0%, lines 99.0%, branches 97.3%; the top of this run was stopped in round 6 of its repair stage (setup -1.013 ns, hold -0.083 ns at its start, placement +0.189 ns; +0.036 ns setup and +0.015 to +0.051 ns hold from round 1 on, rounds 2 to 6 on the 92, 5, 6, 4 and 1 slew, capacitance or fanout misses that the round before left) and made no top record"
+dof_tile-r20,2026-12-29,dof_tile,sign-off,3,42850,651341,63.9,0.519,0.000,0.051,0,0,"clean make -j2 signoff SIGNOFF_FLAGS=--record of commit d46a759 (join after its third mend at the top, tile RTL and flow unchanged) in a fresh clone with an empty build folder, started 16:47; final database, LEF and Liberty views the same byte for byte as those of dof_tile-r19 and r18; SIGNOFF PASS (28 passed); mutants 93.3%, control 75.0%, lines 99.0%, branches 97.3%; power 16.92 mW, clock network 6.98 mW, IR 0.055%; top placement +0.074 ns, its repair stage began at -2.401 ns setup and -0.204 ns hold"
