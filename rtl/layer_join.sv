@@ -157,16 +157,22 @@ module layer_join (
     assign field_lost = |lose;
 
     // The lost field starts where the layers that lose it hold their sof
-    // beats, the latest of them
+    // beats, the latest of them. The order of the positions comes from
+    // registers, so that the loss only picks the latest loser and no compare
+    // waits for it on the join's late path.
     always_comb begin
-        logic [11:0] held [4];
-        logic [11:0] low_pair;
-        logic [11:0] high_pair;
+        logic [3:0] latest;
+        for (int index = 0; index < 4; index++) begin
+            latest[index] = lose[index];
+            for (int other = 0; other < 4; other++)
+                if (other < index)
+                    latest[index] &= ~lose[other] | position[index] > position[other];
+                else if (other > index)
+                    latest[index] &= ~lose[other] | position[index] >= position[other];
+        end
+        lost_next = 12'd0;
         for (int index = 0; index < 4; index++)
-            held[index] = lose[index] ? position[index] : 12'd0;
-        low_pair = held[0] > held[1] ? held[0] : held[1];
-        high_pair = held[2] > held[3] ? held[2] : held[3];
-        lost_next = low_pair > high_pair ? low_pair : high_pair;
+            lost_next |= latest[index] ? position[index] : 12'd0;
     end
 
     for (genvar layer = 0; layer < 4; layer++) begin : g_layer
