@@ -318,3 +318,45 @@ cut_line0`` and ``--fault cut_twice``: 4 fields joined). The model leaves rule
 
 Not run here: these phases against the gate-level netlist, other than through
 sign-off's ``gatesim`` check of a clean run.
+
+Timing of the third mend
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clean run r20 of commit d46a759 placed the top at +0.074 ns, with the
+worst path into ``u_join.beyond_q``, the zone's distance from the lost
+field's start. After routing, the repair stage's rounds read that path at
+-0.267, -0.319, -0.414 and -0.674 ns (round figures in the stage's log), and
+round 5 stopped in ``repair_design`` with RSZ-0074 on the net of
+``u_join.g_layer[3].state_q[0]``, the path's start. Round 2's worst path:
+
+.. code-block:: text
+
+    u_join.g_layer[3].state_q[0]   launch clock 3.904 ns
+    ...  ready, loss, maximum of the losers' positions, subtraction (about 30 gates)
+    rebuffer21330 .. rebuffer21336, rebuffer23125   8 x sg13g2_buf_2 in series, 0.99 ns
+    u_join.beyond_q[45]/D          arrival 13.423 ns, capture clock 3.479 ns
+    slack -0.319 ns
+
+The lost field's start was a maximum tree of the losing layers' positions,
+three 12-bit compares in series behind the loss. Commit 38aa3f9 takes the
+pairwise order of the positions from registers and lets the loss select the
+latest loser. The function is the same: ``yosys`` with ``equiv_make``,
+``equiv_simple -seq 2``, ``equiv_induct -seq 2`` and ``equiv_status -assert``
+on the old and new ``layer_join`` (reset flops made synchronous by
+``async2sync``) proves all 582 equivalence points, and the same script with
+one ``>=`` of the new compares made ``>`` leaves 12 unproven. All twelve bench
+tests pass on 38aa3f9. A development placement of the top on the tile of run
+r20 (the flow's placement stage in a scratch copy, not a clean run) gives:
+
+========================  ===========================  ================================
+endpoint group            r20 placement (d46a759)      development placement (38aa3f9)
+========================  ===========================  ================================
+``u_join.beyond_q``       +0.074 ns                    +0.905 ns
+``u_join.too_low``        +0.430 ns                    +1.304 ns
+``u_join.lost_q``         +2.370 ns                    +2.777 ns
+worst of the top          +0.074 ns (join)             +0.112 ns (packet decoder)
+========================  ===========================  ================================
+
+The eight ``rebuffer`` cells in series were placed by the placement stage's
+timing repair, and the repair stage never removes buffers. Whether 38aa3f9
+closes the routed top is not known until its own layout is run.
