@@ -359,4 +359,8 @@ worst of the top          +0.074 ns (join)             +0.112 ns (packet decoder
 
 The eight ``rebuffer`` cells in series were placed by the placement stage's
 timing repair, and the repair stage never removes buffers. Whether 38aa3f9
-closes the routed top is not known until its own layout is run.
+closes the routed top is not known until its own layout is run. The same
+development copy was routed and taken through the repair stage: it began at
+-1.410 ns setup and -0.160 ns hold (r20: -2.401 and -0.204 ns) and ended
+round 1 at +0.076 ns setup and -0.022 ns hold (r20: -0.267 and -0.063 ns);
+its later rounds were not awaited.
