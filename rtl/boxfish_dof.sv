@@ -256,7 +256,6 @@ module boxfish_dof (
         .line_count    (line_count),
         .width_last    (width_last),
         .height_last   (height_last),
-        .height_next   (pending_last_y),
         .start_allowed (start_allowed),
         .hold_off      (hold_off),
         .fire          (fire),

@@ -15,7 +15,6 @@ module layer_join (
     input  logic [10:0] line_count,
     input  logic [10:0] width_last,
     input  logic [9:0]  height_last,
-    input  logic [9:0]  height_next,
     input  logic       start_allowed,
     input  logic       hold_off,
 
@@ -44,7 +43,10 @@ module layer_join (
     logic [3:0] too_low;
     logic [3:0] zone;
     logic [3:0] zone_open_q;
-    logic [12:0] beyond_q [4];
+    logic [3:0] further_q [4];
+    logic [3:0] next_sure;
+    logic [3:0] passed_vec;
+    logic [3:0] exempt_vec;
     logic [3:0] lose;
     logic [3:0] zone_drop;
     logic [3:0] far_drop;
@@ -235,9 +237,9 @@ module layer_join (
         assign split_seek = seek_sof & split_armed_q & split_zero_q & split_fits_q;
 
         // A layer that has not yet dropped the lost field's sof beat takes an
-        // sof beat that it holds or meets at or before the lost field's start,
-        // or up to H - 1 lines after it, for the lost field's (zone, below): it
-        // drops the beat and begins the lost field's line 0 there.
+        // sof beat that it holds or meets for the lost field's once a passed
+        // layer has begun more lines (zone, below): the lost field goes on past
+        // the beat there. It drops the beat and begins the lost field's line 0.
         assign ahead = {1'b0, position_q} - {1'b0, lost_q};
         assign zone_seek = seek_sof & ~split_seek & zone[layer];
         assign seek_holds = seek_sof & ~split_seek & ~zone[layer];
@@ -249,8 +251,8 @@ module layer_join (
         assign holding[layer] = (ready[layer] & ~zone[layer] | seek_holds) & ~too_low[layer];
         assign position[layer] = position_q;
 
-        assign lose[layer] = ready[layer] & too_low[layer];
-        assign zone_drop[layer] = ready[layer] & ~too_low[layer] & zone[layer] & ~field_lost
+        assign lose[layer] = ready[layer] & too_low[layer] & next_sure[layer];
+        assign zone_drop[layer] = ready[layer] & zone[layer] & ~field_lost
                                 | zone_seek & ~hold_off;
         assign split_drop[layer] = split_seek & ~hold_off;
         assign split_clear = stray & split | lose[layer] | zone_drop[layer] | split_drop[layer]
@@ -288,8 +290,12 @@ module layer_join (
         assign exempt_d[layer] = stray & split | split_drop[layer]
                                | exempt_q & ~(seek_holds | zone_drop[layer] | state_q == SKIPFIELD & sof_next);
 
-        // the layer has dropped the lost field's sof beat; a field start clears it (above)
-        assign passed_d[layer] = passed_q | lose[layer] | zone_drop[layer];
+        // The layer has dropped the lost field's sof beat. A field start clears
+        // it, and so does a later loss on the layers that do not lose, because
+        // the lost field is then another one.
+        assign passed_d[layer] = passed_q & ~field_lost | lose[layer] | zone_drop[layer];
+        assign passed_vec[layer] = passed_q;
+        assign exempt_vec[layer] = exempt_q;
 
         assign pop[layer] = take | drop | discard[layer] | lose[layer] | (ready[layer] & zone_drop[layer])
                           | (stray & split);
@@ -360,35 +366,45 @@ module layer_join (
     assign lost_d = field_lost ? lost_next : lost_q;
     assign lost_valid_d = field_lost | lost_valid_q;
 
-    // Rule 7 compares the positions of the layers, and zone places an sof beat
-    // against the lost field's start. The comparisons are taken from the next
-    // values of what they compare and registered, so that they hold for the
-    // positions of their own cycle and stay off the join's late path. The
-    // field end sets every position to 0, and the field start clears the lost
-    // field, which clears both. H is that of the next field, as the packets
-    // have given it so far, so it is compared in its own cycle.
+    // Rule 7 compares the positions of the layers. The comparisons are taken
+    // from the next values of what they compare and registered, so that they
+    // hold for the positions of their own cycle and stay off the join's late
+    // path. The field end sets every position to 0, and the field start
+    // clears the lost field.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             too_low <= 4'd0;
             zone_open_q <= 4'd0;
             for (int layer = 0; layer < 4; layer++)
-                beyond_q[layer] <= 13'd0;
+                further_q[layer] <= 4'd0;
         end else begin
             for (int layer = 0; layer < 4; layer++) begin
                 too_low[layer] <= 1'b0;
-                for (int other = 0; other < 4; other++)
+                for (int other = 0; other < 4; other++) begin
                     if (other != layer && !exempt_d[other]
                         && {1'b0, position_d[other]} >= {1'b0, position_d[layer]} + 13'd2)
                         too_low[layer] <= ~(fire & final_pixel);
+                    further_q[layer][other] <= other != layer && position_d[other] > position_d[layer];
+                end
                 zone_open_q[layer] <= lost_valid_d & ~passed_d[layer] & ~field_start;
-                beyond_q[layer] <= {1'b0, position_d[layer]} - {1'b0, lost_d};
             end
         end
     end
 
+    // While a field is lost, a layer that has not dropped its sof beat places
+    // the beat it holds or meets by the passed layers' lines. A passed layer
+    // that has begun more lines shows that the lost field goes on past the
+    // beat, so the beat is the lost field's (zone). A passed layer that holds
+    // its next sof beat no further on shows that the lost field ended before
+    // it, so the beat is the next field's. Until one of the two is seen the
+    // layer holds the beat and does not lose it, so that the outcome does not
+    // depend on the speeds of the sources.
     always_comb
-        for (int layer = 0; layer < 4; layer++)
-            zone[layer] = zone_open_q[layer] & (beyond_q[layer][12] | beyond_q[layer][11:0] <= {2'b0, height_next});
+        for (int layer = 0; layer < 4; layer++) begin
+            zone[layer] = zone_open_q[layer] & |(further_q[layer] & passed_vec & ~exempt_vec);
+            next_sure[layer] = ~zone_open_q[layer]
+                             | ~zone[layer] & |(~further_q[layer] & passed_vec & ~exempt_vec & ready);
+        end
 
     // The lost field: where its sof beats were dropped, until the next field
     // starts; an sof beat dropped two or more lines away from it pulses o_err

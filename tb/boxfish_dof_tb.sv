@@ -351,10 +351,21 @@ package dof_scoreboard;
       return 0;
     endfunction
 
-    // for a layer that has not dropped it yet, an sof beat at or before the lost field's start, or up to H - 1
-    // lines after it, is the lost field's
+    // for a layer that has not dropped it yet, an sof beat is the lost field's once a passed layer has begun more
+    // lines
     function bit in_lost_zone(int l);
-      return lost_valid && !passed[l] && (position[l] <= lost_at || position[l] - lost_at < pend_lines);
+      if (!lost_valid || passed[l]) return 0;
+      for (int m = 0; m < 4; m++) if (passed[m] && !exempt[m] && position[m] > position[l]) return 1;
+      return 0;
+    endfunction
+
+    // the sof beat that a layer holds is the next field's once a passed layer holds its own no further on
+    function bit next_sure(int l);
+      if (!lost_valid || passed[l]) return 1;
+      if (in_lost_zone(l)) return 0;
+      for (int m = 0; m < 4; m++)
+        if (passed[m] && !exempt[m] && state[m] == READY && position[m] <= position[l]) return 1;
+      return 0;
     endfunction
 
     // drop the lost field's sof beat and begin its line 0 with the others; two or more lines away from them, count
@@ -374,8 +385,9 @@ package dof_scoreboard;
     endfunction
 
     // Rule 7: a layer that holds its sof beat while another layer has begun two or more lines more has lost that
-    // field. Every such layer drops its sof beat, and the lost field starts at the latest of their lines. A layer
-    // that then holds an sof beat up to H - 1 lines after that start drops it too.
+    // field, unless the beat may still be the lost field's. Every such layer drops its sof beat, the lost field
+    // starts at the latest of their lines, and only they are passed. A layer that holds the lost field's sof beat
+    // drops it too.
     function void check_lost_field();
       bit lose [4];
       bit any;
@@ -383,7 +395,7 @@ package dof_scoreboard;
       any = 0;
       at = 0;
       for (int l = 0; l < 4; l++) begin
-        lose[l] = state[l] == READY && too_low(l);
+        lose[l] = state[l] == READY && too_low(l) && next_sure(l);
         if (lose[l]) begin
           any = 1;
           if (position[l] > at) at = position[l];
@@ -395,6 +407,7 @@ package dof_scoreboard;
         lost_at = at;
         lost_valid = 1;
         far_seen = 0;
+        for (int l = 0; l < 4; l++) passed[l] = 0;
         for (int l = 0; l < 4; l++) begin
           if (!lose[l]) continue;
           void'(take(l));
@@ -406,7 +419,7 @@ package dof_scoreboard;
         end
       end
       for (int l = 0; l < 4; l++) begin
-        if (state[l] == READY && !too_low(l) && in_lost_zone(l)) begin
+        if (state[l] == READY && in_lost_zone(l)) begin
           void'(take(l));
           drop_lost_start(l);
         end
@@ -2655,6 +2668,125 @@ module boxfish_dof_tb;
     outcome_end(2, seeds, 2, 2);
   endtask
 
+  // Six fields at the usual timing, H 5 in fields 0 and 1 and taller from field 2 on. One layer sends field 1 with
+  // no sof, so that its next sof comes exactly field 1's H lines after the lost field's start. Field 1 is lost,
+  // and every field from field 2 on is in step.
+  task automatic lost_start_taller(coef_t coef [4], int width, int layer, int taller, int seed);
+    longint start;
+    int     period;
+    int     lines;
+    int     seeds [$];
+    period = width + 15;
+    phase_begin($sformatf("field 1 of layer %0d has no sof, H 5 then %0d, W %0d", layer, taller, width));
+    outcome_begin(2);
+    start = cycle + 20;
+    for (int field = 0; field < 6; field++) begin
+      content_seed = seed + field;
+      lines = 5;
+      if (field > 1) lines = taller;
+      queue_packets(coef, width, lines);
+      if (field == 1) faults.push_back('{layer: layer, line: 0, kind: NO_SOF, amount: 0});
+      queue_field(width, lines, start, period);
+      start += longint'(lines + 4) * period;
+      if (field != 1) seeds.push_back(seed + field);
+    end
+    phase_end(1);
+    outcome_end(1, seeds, 2, 2);
+  endtask
+
+  // Reset in the cycle after layer 0's field 1 start was taken while the others held valid low on theirs, with
+  // H 5 in fields 0 and 1 and taller from field 2 on, at a line period of W + 5. Layer 0 goes on with pixel 1,
+  // and the others present their field start offset cycles after ready rises. Field 1 is lost, and every field
+  // from field 2 on is in step.
+  task automatic reset_taller(coef_t coef [4], int width, int offset [3], int taller, int seed);
+    longint start;
+    longint rise;
+    int     period;
+    int     lines;
+    int     position [4];
+    int     remaining;
+    int     seeds [$];
+    period = width + 5;
+    phase_begin($sformatf("reset after the field start of layer 0, H 5 then %0d, W %0d, others %0d, %0d and %0d late",
+                          taller, width, offset[0], offset[1], offset[2]));
+    outcome_begin(2);
+    start = cycle + 20;
+    for (int field = 0; field < 6; field++) begin
+      content_seed = seed + field;
+      lines = 5;
+      if (field > 1) lines = taller;
+      queue_packets(coef, width, lines);
+      for (int l = 0; l < 4; l++) position[l] = send_q[l].size();
+      queue_field(width, lines, start, period);
+      if (field == 1) begin
+        for (int l = 1; l < 4; l++) send_q[l][position[l]].not_before = 64'h7fffffffffff;
+        remaining = position[0];
+      end
+      start += longint'(lines + 4) * period;
+      if (field != 1) seeds.push_back(seed + field);
+    end
+    remaining = send_q[0].size() - remaining;
+
+    // wait for the drive of layer 0's field start, then reset right after the edge that takes it
+    do begin
+      @(negedge clk_core);
+      #(period_ns * 0.1 * 1ns);
+    end while (!(send_q[0].size() == remaining && drive_valid[0] && ready_seen[0]));
+    reset_pulse(2);
+
+    // ready rises on the third edge after the release, which the bench sees two cycles later
+    rise = cycle + 5;
+    for (int l = 1; l < 4; l++) begin
+      if (!(send_q[l][0].sof && !send_q[l][0].cfg)) fail($sformatf("layer %0d does not hold its field start", l));
+      send_q[l][0].not_before = rise + offset[l - 1];
+    end
+    wait_cycles(24);
+    for (int l = 1; l < 4; l++)
+      if (sof_cycle[l] != rise + offset[l - 1])
+        fail($sformatf("the field start of layer %0d was taken %0d cycles after ready rose", l, sof_cycle[l] - rise));
+    phase_end(1);
+    outcome_end(1, seeds, 1, 1);
+  endtask
+
+  // Six fields of H lines at the usual timing. Layer a sends field 1 with no sof. Layer b either sends lines 1 and
+  // 3 of field 1 with no line end, or ends field 1 after two lines and starts field 2 at once. Either way b holds
+  // its field 2 sof two or more lines after the others have begun theirs, and loses field 2 as well. Fields 1 and
+  // 2 are lost, and every field from field 3 on is in step.
+  task automatic second_loss(coef_t coef [4], int width, int a, int b, int lines, bit cut, int seed);
+    longint start;
+    int     period;
+    int     late [4];
+    int     seeds [$];
+    period = width + 15;
+    if (cut)
+      phase_begin($sformatf("field 1 of layer %0d has no sof, layer %0d ends it after two lines, H %0d, W %0d", a, b,
+                            lines, width));
+    else
+      phase_begin($sformatf("field 1 of layer %0d has no sof, layer %0d has no eol on lines 1 and 3, H %0d, W %0d",
+                            a, b, lines, width));
+    outcome_begin(2);
+    start = cycle + 20;
+    for (int field = 0; field < 6; field++) begin
+      content_seed = seed + field;
+      late = '{0, 0, 0, 0};
+      queue_packets(coef, width, lines);
+      if (field == 1) begin
+        faults.push_back('{layer: a, line: 0, kind: NO_SOF, amount: 0});
+        if (cut) begin
+          faults.push_back('{layer: b, line: 2, kind: EARLY_SOF, amount: 0});
+        end else begin
+          faults.push_back('{layer: b, line: 1, kind: NO_EOL, amount: 0});
+          faults.push_back('{layer: b, line: 3, kind: NO_EOL, amount: 0});
+        end
+      end
+      if (field == 2 && cut) late[b] = -(lines + 2) * period;
+      queue_field(width, lines, start + longint'(field) * (lines + 4) * period, period, '{0, 0, 0, 0}, 0, late);
+      if (field == 0 || field > 2) seeds.push_back(seed + field);
+    end
+    phase_end(1);
+    outcome_end(3, seeds, 4, 4);
+  endtask
+
   typedef struct {
     int width;
     int a;
@@ -2710,6 +2842,15 @@ module boxfish_dof_tb;
     end
   endtask
 
+  typedef struct {
+    int width;
+    int a;
+    int b;
+    int lines;
+    bit cut;
+    int seed;
+  } loss_case_t;
+
   // Each case starts from a reset and its task is called from one place.
   task automatic test_realign_cuts();
     coef_t       coef [4];
@@ -2717,11 +2858,19 @@ module boxfish_dof_tb;
     field_case_t twice [$];
     field_case_t extra [$];
     field_case_t reset_cut [$];
+    field_case_t taller [$];
+    field_case_t reset_tall [$];
+    loss_case_t  second [$];
+    int          offset [3];
     line0 = '{'{24, 1, 12, 0, 600}, '{16, 3, 1, 0, 610}, '{34, 0, 33, 0, 620}, '{16, 2, 5, 0, 630}};
     twice = '{'{24, 2, 7, 0, 640}, '{34, 1, 20, 0, 650}};
     extra = '{'{16, 1, 5, 3, 660}, '{34, 3, 8, 5, 670}, '{24, 0, 8, 6, 680}, '{24, 2, 5, 4, 690},
               '{16, 0, 6, 5, 700}};
     reset_cut = '{'{24, 2, 0, 0, 710}, '{16, 1, 0, 0, 720}};
+    taller = '{'{24, 1, 6, 0, 730}, '{16, 3, 7, 0, 740}, '{34, 0, 9, 0, 750}, '{24, 2, 8, 0, 755}};
+    reset_tall = '{'{16, 1, 5, 12, 760}, '{34, 12, 1, 7, 770}};
+    second = '{'{24, 1, 2, 5, 1'b0, 780}, '{16, 3, 0, 8, 1'b0, 790}, '{34, 0, 3, 6, 1'b1, 800},
+               '{24, 2, 1, 7, 1'b1, 810}};
     start_run(400000);
     style = STYLE_RANDOM;
     realign_coef(coef);
@@ -2740,6 +2889,19 @@ module boxfish_dof_tb;
     foreach (reset_cut[n]) begin
       restart();
       reset_cut_layer(coef, reset_cut[n].width, reset_cut[n].a, reset_cut[n].seed);
+    end
+    foreach (taller[n]) begin
+      restart();
+      lost_start_taller(coef, taller[n].width, taller[n].a, taller[n].b, taller[n].seed);
+    end
+    foreach (reset_tall[n]) begin
+      restart();
+      offset = '{reset_tall[n].a, reset_tall[n].b, reset_tall[n].c};
+      reset_taller(coef, reset_tall[n].width, offset, 6 + 3 * n, reset_tall[n].seed);
+    end
+    foreach (second[n]) begin
+      restart();
+      second_loss(coef, second[n].width, second[n].a, second[n].b, second[n].lines, second[n].cut, second[n].seed);
     end
   endtask
 
