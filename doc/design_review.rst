@@ -153,12 +153,14 @@ Findings
      - high
      - Each layer counts the lines that it begins in seek since the last
        field end or reset. A layer that holds its ``lN_sof`` while another
-       has begun two or more lines more loses that field: the layers that
-       hold drop their ``lN_sof``, and a layer that meets the lost field's
-       ``lN_sof`` later, up to H − 1 lines after its start, drops it too. One
-       field is lost, with ``o_err``, and all four start together at the next
-       one, whatever the speeds and pauses of the sources, because only the
-       lines begun count and not when (the join's rule 7).
+       has begun two or more lines more loses that field, and the layers that
+       hold drop their ``lN_sof``. Another layer drops the ``lN_sof`` that it
+       holds or meets later as the lost field's once one of those layers has
+       begun more lines, and holds it for the next field once one of them
+       holds its own next ``lN_sof`` no further on. One field is lost, with
+       ``o_err``, and all four start together at the next one, whatever the
+       speeds and pauses of the sources and the height of the next field,
+       because only the lines begun count and not when (the join's rule 7).
      - bench ``+test=reset``, phases "reset loses one field start" and
        "reset with skewed field starts", bench ``+test=realign``, phase
        "lost field start", bench ``+test=realign_lost``, phases "lost field
@@ -173,8 +175,12 @@ Findings
        bench ``+test=realign_cuts``, phases "field 1 of layer n ends after p
        pixels of line 0" (p W/2, 1, W − 1 and 5), "fields 1 and 2 of layer n
        end on pixels p and q of lines 2 and 3", "field 1 of layer n has k
-       lines more than H h" (H 5 k 3 and 4, H 6 k 5, H 8 k 5 and 6) and "field
-       1 of layer n ends after two lines, reset in line 2"
+       lines more than H h" (H 5 k 3 and 4, H 6 k 5, H 8 k 5 and 6), "field
+       1 of layer n ends after two lines, reset in line 2", "field 1 of layer
+       n has no sof, H 5 then T" (T 6, 7, 8 and 9), "reset after the field
+       start of layer 0, H 5 then T" (T 6 and 9), "field 1 of layer a has no
+       sof, layer b has no eol on lines 1 and 3" and "field 1 of layer a has
+       no sof, layer b ends it after two lines" (each at two heights)
    * - R2
      - One lost ``lN_eol`` makes that layer one line late for the rest of the
        field. At the field end the others wait for it until its next

@@ -159,9 +159,9 @@ early field start           a pixel beat with ``lN_sof`` inside a field, or one 
                             drops in seek
 stray pixels                pixel beats discarded while a layer seeks ``lN_sof``, at the first
                             discarded beat, once a field
-lost field                  a field dropped by the join's rule 7, and an ``lN_sof`` beat that
-                            a layer behind the others drops two or more lines from the lost
-                            field's start
+lost field                  a field dropped by the join's rule 7, and once more for an
+                            ``lN_sof`` beat of the lost field that a layer drops two or more
+                            lines from the lost field's start
 bad packet                  any discard rule of the configuration packet
 ==========================  ===============================================================
 
@@ -220,10 +220,12 @@ layers out of step within a line                short lines are padded, beats pa
                                                 next line and joins the line after in step
 reset during a transfer                         the beat is lost, each input seeks ``lN_sof``. The
                                                 join counts the lines that each layer begins
-                                                from the reset; where they differ by two or more
+                                                from the reset. Where they differ by two or more
                                                 when an ``lN_sof`` is held, that field is lost
                                                 (rule 7) and all four start together at the next
-                                                one, whatever the speeds of the sources. Layers
-                                                two to H − 1 lines apart at the reset cost one
-                                                more ``o_err`` pulse
+                                                one, whatever the speeds of the sources, also
+                                                when the next field is taller than the lost one.
+                                                Layers two to H − 1 lines apart at the reset,
+                                                with H that of the lost field, cost one more
+                                                ``o_err`` pulse
 ==============================================  ===================================================

@@ -329,7 +329,9 @@ split       the layer started the field from an ``lN_sof`` beat that it held
             inside the previous field, and keeps the number of lines of that
             field joined in full before the beat came, and whether the beat
             can have been a stray (rule 4)
-passed      the layer has dropped the lost field's ``lN_sof`` beat (rule 7)
+passed      the layer has dropped the lost field's ``lN_sof`` beat (rule 7). A
+            field start clears it, and a later loss clears it on every layer
+            that does not lose that field
 ==========  ====================================================================
 
 The join keeps one more position, the lost field's start, from a field lost by
@@ -391,22 +393,36 @@ The rules, in the order in which they apply:
    exempt has begun two or more lines more (position) has lost that field:
    every such layer drops its ``lN_sof`` beat, which begins line 0 of the lost
    field, and seeks (``o_err`` pulses once). The lost field starts at the
-   position of those beats, and the layers that dropped them are passed. A
-   layer that is not passed takes the next ``lN_sof`` beat that it holds or
-   meets at or before that start, or up to H − 1 lines after it, for the lost
-   field's: it drops the beat and its position is set to the line after the
-   lost field's start, and it is passed. Where that beat lies two or more
-   lines from the start, the layer was behind the others in the lost field,
-   and ``o_err`` pulses once more, as for a second lost field. A beat H or
-   more lines after the start is taken as the next field's. H is that of
-   the next field, as the packets have given it so far. A layer does not hold
+   latest position of those beats. The layers that dropped them are passed,
+   and every other layer is not. A layer that is not passed places the next
+   ``lN_sof`` beat that it holds or meets by the positions of the passed
+   layers that are not exempt.
+
+   * Once one of them has begun more lines than the layer, the lost field
+     goes on past the beat in that source, so the beat is the lost field's.
+     The layer drops it, its position is set to the line after the lost
+     field's start, and it is passed. Where that beat lies two or more lines
+     from the start, ``o_err`` pulses once more, as for a second lost field.
+   * Once one of them holds its own next ``lN_sof`` beat at a position no
+     further on than this beat, the lost field ended before the beat, so the
+     beat is the next field's. The layer holds it for the field start, and
+     loses it as above where another layer has begun two or more lines more.
+   * Until one of the two is seen, the layer holds the beat and does not
+     lose it.
+
+   The lost field's ``lN_sof`` and the next field's are therefore told apart
+   by the lost field's own length in the sources of the passed layers. A beat
+   at or before the start, or up to H − 1 lines after it, with H that of the
+   lost field, is the lost field's. A beat exactly H lines after the start is
+   the next field's, whatever H the packets give for the next field and also
+   where a reset has cleared the lost field's packet. A layer does not hold
    its ``lN_sof`` for the field start while another layer has begun two or
    more lines more. Every other ``lN_sof`` beat is held, so one field is lost
-   and all four layers start together at the next one. The decision rests only
-   on the lines that each layer has begun, never on when it began them, so it
-   holds for any speeds and pauses of the sources. This keeps a reset, a
-   lost ``lN_sof``, or a field with up to H − 1 lines too many, from leaving
-   the layers one field apart.
+   and all four layers start together at the next one. The decision rests
+   only on the lines that each layer has begun, never on when it began them,
+   so it holds for any speeds and pauses of the sources. This keeps a reset,
+   a lost ``lN_sof``, or a field with up to H − 1 lines too many, from
+   leaving the layers one field apart.
 
 A layer that slips a beat is therefore back in step at the next line, one that
 loses an ``lN_eol`` at the line after it, and one that sends a stray ``lN_sof``
@@ -416,10 +432,13 @@ The positions are counted from the last field end, where every layer ends line
 H − 1, or from reset, where each source may be anywhere in its field. After a
 reset the join therefore takes sources whose fields were less than two lines
 apart as in step. Where they were two to H − 1 lines apart in the cut field,
-the layers ahead lose the next field when those behind have begun two lines
-more, and those behind drop their ``lN_sof`` of that field as the lost
-field's, so ``o_err`` pulses twice and the four start together at the field
-after. The following are not realigned, and are listed as limits:
+with H that of the next field, the layers ahead lose the next field when
+those behind have begun two lines more, and those behind drop their
+``lN_sof`` of that field as the lost field's, so ``o_err`` pulses twice and
+the four start together at the field after. A reset that follows a field
+start taken by only some layers loses that field alone, with one ``o_err``
+pulse, whatever H the packets give for the field after. The following are not
+realigned, and are listed as limits:
 
 * A source whose stray ``lN_sof`` lies in a field that also has a line more or
   less than H gives a sum other than H, so both beats are taken for real field
