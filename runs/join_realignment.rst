@@ -1,14 +1,16 @@
 Join realignment
 ================
 
-This record holds three mends. The first, of commit 9d86090, gave rule 7 an
+This record holds four mends. The first, of commit 9d86090, gave rule 7 an
 allowance and a skip flag and counted the drop after a lost ``lN_eol`` from
 pixel W − 1. The second, of commit cc37878, replaced the allowance and the
 skip flag by the lines that each layer has begun and changed the test of rule
 4; the section *Second mend* gives it. The third, of commit bad81bd, keeps
 rule 4 from taking a real field start on pixel p > 0 for a stray and widens
-rule 7's zone to H − 1 lines (section *Third mend*). The specification states
-the rules as they are now.
+rule 7's zone to H − 1 lines (section *Third mend*). The fourth, of commit
+eb87f68, places a lost field's ``lN_sof`` by the passed layers' own lines
+instead of the packets' H, and clears passed at a later loss (section *Fourth
+mend*). The specification states the rules as they are now.
 
 First mend
 ----------
@@ -167,7 +169,7 @@ lost field start on layer 3, the others withhold 5%          6 joined, 1 lost, 0
 reset in field 2, then layer 1 withholds 20%                 1 lost, 5 joined of 6, 78 failures       6 joined, 0 lost
 reset in field 2, then layer 2 withholds 20%                 1 lost, 5 joined of 6, 78 failures       6 joined, 0 lost
 fields 1 and 2 of layer 2 end at line 2, W 24                5 joined of 6, 9 failures                6 joined, 0 failures
-field 1 of layer 0 ends at line 2, field 2 of all at line 3  5 joined of 6, 22 failures (a)          6 joined, 0 failures
+field 1 of layer 0 ends at line 2, field 2 of all at line 3  5 joined of 6, 22 failures (a)           6 joined, 0 failures
 ===========================================================  =======================================  ==========================
 
 (a) On 28976fe the whole run stops at the bench's watchdog of 400,000 cycles
@@ -364,3 +366,74 @@ development copy was routed and taken through the repair stage: it began at
 -1.410 ns setup and -0.160 ns hold (r20: -2.401 and -0.204 ns) and ended
 round 1 at +0.076 ns setup and -0.022 ns hold (r20: -0.267 and -0.063 ns);
 its later rounds were not awaited.
+
+Fourth mend
+-----------
+
+Two faults remained in rule 7, each with legal input: a reset in mid-traffic
+with a change of H, or one or two format errors. Each made the block lose
+every later field, or join one layer a field apart for every later field,
+until the next reset. Both lay in ``layer_join``; the mend is commit eb87f68,
+with new phases of bench ``+test=realign_cuts``.
+
+A lost ``lN_sof`` or a reset before a taller field lost every later field
+    A layer whose ``lN_sof`` of the lost field was missing, or was taken just
+    before a reset, meets its next ``lN_sof`` exactly the lost field's H lines
+    after the lost field's start. The zone compared that distance with the
+    pending H of the packet decoder, which by then held the next field's H
+    from layer 0's packet, so a taller next field put the beat inside the zone
+    and the layer dropped the next field's start. After a reset the lost
+    field's H is not known at all, because the reset returns the pending H to
+    its reset value and the lost field's packet came before it. The join now
+    reads no H for this. A layer that is not passed drops the ``lN_sof`` that
+    it holds or meets as the lost field's once a passed layer has begun more
+    lines, and holds it for the next field once a passed layer holds its own
+    next ``lN_sof`` no further on. Until one of the two is seen it holds the
+    beat and cannot lose it, so the outcome does not depend on the speeds of
+    the sources. The subtraction and compare with H leave the join's late
+    path (the registered compares are of positions only).
+
+A second lost field before a field start lost every later field
+    ``passed`` was cleared only at a field start. Layers passed at a first loss
+    stayed out of the zone of a second loss, held the second lost field's
+    ``lN_sof`` and lost it in turn once the others had begun two lines more,
+    and from then on each group held the next field's ``lN_sof`` while the
+    other was two lines ahead. A loss now clears ``passed`` on the layers that
+    do not lose it.
+
+Runs of the fourth mend
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The phases were run by ``signoff run signoff/boxfish_dof.toml --only bench -j
+4``, once in a work tree of c8f6f94 with the bench of eb87f68 whose model of
+the join was set back to the rules of c8f6f94 (zone up to the pending H − 1,
+passed kept across losses), and once with eb87f68. Figures are those of the
+phase summaries of ``+test=realign_cuts``.
+
+==========================================================================  ==========================================  ===============================
+phase of ``+test=realign_cuts``                                             RTL of c8f6f94                              RTL of eb87f68
+==========================================================================  ==========================================  ===============================
+field 1 of layer 1 has no sof, H 5 then 6, W 24                             4 joined of 5, 23 failures (a)              5 joined, 1 lost, 2 ``o_err``
+field 1 of layer 3 has no sof, H 5 then 7, W 16                             1 joined of 5, 9 lost, 4 failures           5 joined, 1 lost, 2 ``o_err``
+field 1 of layer 0 has no sof, H 5 then 9, W 34                             1 joined of 5, 9 lost, 4 failures           5 joined, 1 lost, 2 ``o_err``
+field 1 of layer 2 has no sof, H 5 then 8, W 24                             1 joined of 5, 9 lost, 4 failures           5 joined, 1 lost, 2 ``o_err``
+reset after the field start of layer 0, H 5 then 6, W 16                    4 joined of 5, 23 failures (a)              5 joined, 1 lost, 1 ``o_err``
+reset after the field start of layer 0, H 5 then 9, W 34                    1 joined of 5, 9 lost, 4 failures           5 joined, 1 lost, 1 ``o_err``
+field 1 of layer 1 has no sof, layer 2 has no eol on lines 1 and 3, H 5     1 joined of 4, 13 lost, 4 failures          4 joined, 3 lost, 4 ``o_err``
+field 1 of layer 3 has no sof, layer 0 has no eol on lines 1 and 3, H 8     1 joined of 4, 13 lost, 4 failures          4 joined, 3 lost, 4 ``o_err``
+field 1 of layer 0 has no sof, layer 3 ends it after two lines, H 6         1 joined of 4, 14 lost, 4 failures          4 joined, 3 lost, 4 ``o_err``
+field 1 of layer 2 has no sof, layer 1 ends it after two lines, H 7         1 joined of 4, 10 lost, 4 failures          4 joined, 3 lost, 4 ``o_err``
+==========================================================================  ==========================================  ===============================
+
+(a) One layer is joined a field apart from the others in every later field.
+
+In the phases with two format errors "lost" counts the two lost fields and
+the second loss's far ``lN_sof`` beats, with their own ``o_err`` pulse, and
+the fourth pulse is for the beats that the layer without ``lN_sof`` discards.
+Source fields 1 and 2 are missing from the output, and every later field comes
+whole from its source field on all four layers. All twelve bench runs pass on
+eb87f68, the other phases of ``+test=realign_cuts`` unchanged. The reference
+model leaves rule 7 out, so these phases have no model check.
+
+Not run here: these phases against the gate-level netlist, other than through
+sign-off's ``gatesim`` check of a clean run.
