@@ -437,3 +437,25 @@ model leaves rule 7 out, so these phases have no model check.
 
 Not run here: these phases against the gate-level netlist, other than through
 sign-off's ``gatesim`` check of a clean run.
+
+Timing of the fourth mend
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mend takes the zone's subtraction and its compare with H off the join:
+the zone is now a registered compare of two layers' positions and a few gates
+of flags. In the clean run r22 of commit eb87f68 the top's synthesis gave
+25,686 cells (r20: 26,104), its placement ended at +0.146 ns setup (r20:
++0.074 ns, into ``u_join.beyond_q``), and its repair stage began on the
+extracted wires at -0.984 ns setup and -0.076 ns hold (r20: -2.401 and
+-0.204 ns), the worst path in the column stack of layer 1:
+
+.. code-block:: text
+
+    Startpoint: g_layer[1].u_stack.flags_1_q[8]
+    Endpoint:   g_layer[1].u_stack.taps_2_q[126]
+                 13.407   data arrival time
+                 -0.984   slack (VIOLATED)
+
+Ten endpoints failed setup at that point. The run was stopped in the repair
+stage's first round, so the routed timing of this join after repair, its
+sign-off and its own checks are not known.

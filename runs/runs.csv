@@ -74,3 +74,5 @@ boxfish_dof-r18,2026-12-28,boxfish_dof,sign-off,3,38215,713174,58.4,0.110,0.000,
 dof_tile-r19,2026-12-29,dof_tile,sign-off,3,42850,651341,63.9,0.519,0.000,0.051,0,0,"clean make -j2 signoff SIGNOFF_FLAGS=--record of commit 5b60217 (new join at the top, tile RTL and flow unchanged) in a fresh clone with an empty build folder, started 04:59; final database, LEF and Liberty views the same byte for byte as those of dof_tile-r18; SIGNOFF PASS (28 passed); mutants 93.3%, control 75.0%, lines 99.0%, branches 97.3%; the top of this run was stopped in round 6 of its repair stage (setup -1.013 ns, hold -0.083 ns at its start, placement +0.189 ns; +0.036 ns setup and +0.015 to +0.051 ns hold from round 1 on, rounds 2 to 6 on the 92, 5, 6, 4 and 1 slew, capacitance or fanout misses that the round before left) and made no top record"
 dof_tile-r20,2026-12-29,dof_tile,sign-off,3,42850,651341,63.9,0.519,0.000,0.051,0,0,"clean make -j2 signoff SIGNOFF_FLAGS=--record of commit d46a759 (join after its third mend at the top, tile RTL and flow unchanged) in a fresh clone with an empty build folder, started 16:47; final database, LEF and Liberty views the same byte for byte as those of dof_tile-r19 and r18; SIGNOFF PASS (28 passed); mutants 93.3%, control 75.0%, lines 99.0%, branches 97.3%; power 16.92 mW, clock network 6.98 mW, IR 0.055%; top placement +0.074 ns, its repair stage began at -2.401 ns setup and -0.204 ns hold"
 boxfish_dof-r20,2026-12-29,boxfish_dof,repair,3,,,,-0.674,-12.670,0.050,0,0,"same clean run as dof_tile-r20 (commit d46a759); synthesis 26,104 cells; placement +0.074 ns; repair stage from -2.401/-0.204 ns (worst a 0.41 pF net at 6.0 ns slew into g_layer[0].u_stack.taps_2_q[130], fixed in round 1); rounds 1 to 4 at -0.267, -0.319, -0.414 and -0.674 ns setup (hold -0.063, -0.048, +0.051, +0.050 ns), every worst path u_join.g_layer[3].state_q[0] to u_join.beyond_q (rule 7 loss, maximum of the losers' positions, zone subtraction; in round 2 with eight rebuffer cells in series from the placement stage and 0.43 ns of clock skew against it); round 5 stopped in repair_design with RSZ-0074 (no global route tree for the net of u_join.g_layer[3].state_q[0]); the run was stopped there, no top sign-off; commit 38aa3f9 moves that maximum off the path"
+boxfish_dof-r21,2026-12-30,boxfish_dof,antenna,3,,,,,,,0,,"clean make -j2 signoff SIGNOFF_FLAGS=--record of commit c8f6f94 in a fresh clone with an empty build folder, started 13:47; the top was routed (global route rounds at -0.464 and -1.560 ns, detail route with 0 violations) and was in its antenna stage when the run was stopped at 16:30, because commit eb87f68 had changed the join; its tile's final database, LEF and Liberty views are the same bytes as those of dof_tile-r22 and its tile sign-off was stopped unfinished; no figure of this run is used"
+dof_tile-r22,2026-12-30,dof_tile,sign-off,3,42850,651341,63.9,0.519,0.000,0.051,0,0,"clean make -j2 signoff SIGNOFF_FLAGS=--record of commit eb87f68 (join after its fourth mend at the top, tile RTL and flow unchanged) in a fresh clone with an empty build folder, started 15:26; SIGNOFF PASS (28 passed); mutants 93.3%, control 75.0%, lines 99.0%, branches 97.3%; power 16.92 mW, clock network 6.98 mW, IR 0.055%; the figures of dof_tile-r20"
