@@ -270,8 +270,8 @@ Their BIST port is tied off, so the SRAMs have no test access from the pins.
 ===========================  =========  ==================================  ===============
 ``scan_in``, ``scan_out``    flops      chain                               run
 ===========================  =========  ==================================  ===============
-0, 1, 2                      1,393      top, bands from south to north      boxfish_dof-r20
-3                            1,390      top, northmost band                 boxfish_dof-r20
+0, 1, 2                      1,383      top, bands from south to north      boxfish_dof-r22
+3                            1,380      top, northmost band                 boxfish_dof-r22
 4 and 5                      1,967      ``u_tile_0``, west and east half    dof_tile-r18
 6 and 7                      1,967      ``u_tile_1``, west and east half    dof_tile-r18
 8 and 9                      1,967      ``u_tile_2``, west and east half    dof_tile-r18
@@ -288,11 +288,12 @@ In ``func`` each ``scan_out`` follows the last register of its chain. Each
 chain of the top ends on a register with a reset that no unknown value can
 reach: no path leads to it from an SRAM output or from a register without a
 reset. The scan stitch chooses it near the chain's end, so ``scan_out[0]`` to
-``[3]`` are known from reset on. In run boxfish_dof-r20 the chains end on
-``u_decoder.g_layer[0].take_q[2]``, ``g_layer[0].u_stack.newest_1_q[5]``,
-``g_layer[0].u_stack.taps_2_q[29]`` (a copy of the newest pixel, not of a
-line-buffer word) and ``g_layer[0].u_stack.col_taps[5]``, and 2,561 of the
-top's 5,569 scan flops are such registers.
+``[3]`` are known from reset on. In the scan stage of run boxfish_dof-r22
+the chains end on ``g_layer[0].u_skid.head_q[15]``,
+``u_decoder.g_layer[0].g_staged[2].word_q[16]``, ``u_reset_sync.stage_2``
+and ``g_layer[0].u_stack.col_taps[0]``, and 2,521 of the top's 5,529 scan
+flops are such registers. That run did not reach the top's sign-off, so the
+reset check of this stitch on a final netlist has not been run.
 
 Time the shift mode with the functional Liberty views. They are written with
 ``scan_en`` held at 0, but the scan data checks of the kit's scan flops do not
