@@ -456,6 +456,11 @@ extracted wires at -0.984 ns setup and -0.076 ns hold (r20: -2.401 and
                  13.407   data arrival time
                  -0.984   slack (VIOLATED)
 
-Ten endpoints failed setup at that point. The run was stopped in the repair
-stage's first round, so the routed timing of this join after repair, its
+Ten endpoints failed setup at that point. The repair stage's first round
+ended at -0.204 ns setup (TNS -0.35 ns) and +0.007 ns hold, with 76 slew, 21
+capacitance and 12 fanout misses left at the slow corner. Its worst path runs
+from ``g_layer[3].u_skid.head_q[30]`` through the layer's discard and position
+count into ``u_join.further_q[11]``, the registered position compare of the
+new placement, which takes the same cone as ``too_low``. The run was stopped
+after that round, so the routed timing of this join after a full repair, its
 sign-off and its own checks are not known.
