@@ -53,6 +53,7 @@ module layer_join (
     logic [3:0] split_drop;
     logic [11:0] position [4];
     logic [11:0] position_d [4];
+    logic [3:0] open_d;
     logic [3:0] exempt_d;
     logic [3:0] passed_d;
     logic [11:0] lost_d;
@@ -238,7 +239,7 @@ module layer_join (
 
         // A layer that has not yet dropped the lost field's sof beat takes an
         // sof beat that it holds or meets for the lost field's once a passed
-        // layer has begun more lines (zone, below): the lost field goes on past
+        // layer has ended more lines (zone, below): the lost field goes on past
         // the beat there. It drops the beat and begins the lost field's line 0.
         assign ahead = {1'b0, position_q} - {1'b0, lost_q};
         assign zone_seek = seek_sof & ~split_seek & zone[layer];
@@ -284,6 +285,11 @@ module layer_join (
             else if (discard[layer] & ~head_sof[layer] & eol_last_q & ~exempt_q & position_q != 12'hfff)
                 position_d[layer] = position_q + 12'd1;
         end
+
+        // The line last begun in seek has not reached its lN_eol beat. Only
+        // the beats that seek pops count, so that the value stays off the
+        // join's late path; no other beat is popped while a field is lost.
+        assign open_d[layer] = lose[layer] | zone_drop[layer] | discard[layer] ? ~head_eol[layer] : ~eol_last_q;
 
         // A layer that drops a source field by rule 4 takes no part in rule 7
         // until it meets an sof beat that it does not drop that way.
@@ -384,7 +390,11 @@ module layer_join (
                     if (other != layer && !exempt_d[other]
                         && {1'b0, position_d[other]} >= {1'b0, position_d[layer]} + 13'd2)
                         too_low[layer] <= ~(fire & final_pixel);
-                    further_q[layer][other] <= other != layer && position_d[other] > position_d[layer];
+                    // the other layer has ended more lines than this one has begun: its
+                    // lines begun, less the one still open, exceed this layer's
+                    further_q[layer][other] <= other != layer
+                        && (open_d[other] ? {1'b0, position_d[other]} >= {1'b0, position_d[layer]} + 13'd2
+                                          : position_d[other] > position_d[layer]);
                 end
                 zone_open_q[layer] <= lost_valid_d & ~passed_d[layer] & ~field_start;
             end
@@ -392,11 +402,13 @@ module layer_join (
     end
 
     // While a field is lost, a layer that has not dropped its sof beat places
-    // the beat it holds or meets by the passed layers' lines. A passed layer
-    // that has begun more lines shows that the lost field goes on past the
-    // beat, so the beat is the lost field's (zone). A passed layer that holds
-    // its next sof beat no further on shows that the lost field ended before
-    // it, so the beat is the next field's. Until one of the two is seen the
+    // the beat it holds or meets by the lines that the passed layers have
+    // ended, each at its lN_eol beat, so that pixel beats without lN_eol ahead
+    // of a passed layer's next sof beat do not count. A passed layer that has
+    // ended more lines than the layer has begun shows that the lost field goes
+    // on past the beat, so the beat is the lost field's (zone). A passed layer
+    // that holds its next sof beat with no more lines ended shows that the
+    // lost field ended before it, so the beat is the next field's. Until one of the two is seen the
     // layer holds the beat and does not lose it, so that the outcome does not
     // depend on the speeds of the sources.
     always_comb

@@ -351,20 +351,25 @@ package dof_scoreboard;
       return 0;
     endfunction
 
-    // for a layer that has not dropped it yet, an sof beat is the lost field's once a passed layer has begun more
-    // lines
+    // lines that a layer has ended in seek: those begun, less one still without its eol
+    function int lines_ended(int m);
+      return position[m] - (eol_last[m] ? 0 : 1);
+    endfunction
+
+    // for a layer that has not dropped it yet, an sof beat is the lost field's once a passed layer has ended more
+    // lines than the layer has begun
     function bit in_lost_zone(int l);
       if (!lost_valid || passed[l]) return 0;
-      for (int m = 0; m < 4; m++) if (passed[m] && !exempt[m] && position[m] > position[l]) return 1;
+      for (int m = 0; m < 4; m++) if (passed[m] && !exempt[m] && lines_ended(m) > position[l]) return 1;
       return 0;
     endfunction
 
-    // the sof beat that a layer holds is the next field's once a passed layer holds its own no further on
+    // the sof beat that a layer holds is the next field's once a passed layer holds its own with no more lines ended
     function bit next_sure(int l);
       if (!lost_valid || passed[l]) return 1;
       if (in_lost_zone(l)) return 0;
       for (int m = 0; m < 4; m++)
-        if (passed[m] && !exempt[m] && state[m] == READY && position[m] <= position[l]) return 1;
+        if (passed[m] && !exempt[m] && state[m] == READY && lines_ended(m) <= position[l]) return 1;
       return 0;
     endfunction
 
@@ -2748,6 +2753,96 @@ module boxfish_dof_tb;
     outcome_end(1, seeds, 1, 1);
   endtask
 
+  // Six fields of H lines at a line period of W + 15. Layer a sends field 1 with no sof. After its packet of field
+  // 2, the source of layer b sends some pixel beats with no flags in consecutive cycles, and its field 2 follows
+  // them at once, that many cycles late. Layer b is passed and discards them after the lost field's last line,
+  // which begins one more line there but ends none. Field 1 is lost, and every field from field 2 on is in step.
+  task automatic lost_start_stray_next(coef_t coef [4], int width, int lines, int a, int b, int strays, int seed);
+    longint start;
+    int     period;
+    int     late [4];
+    int     seeds [$];
+    period = width + 15;
+    phase_begin($sformatf("field 1 of layer %0d has no sof, %0d stray beats on layer %0d before field 2, W %0d, H %0d",
+                          a, strays, b, width, lines));
+    outcome_begin(2);
+    start = cycle + 20;
+    for (int field = 0; field < 6; field++) begin
+      content_seed = seed + field;
+      late = '{0, 0, 0, 0};
+      queue_packets(coef, width, lines);
+      if (field == 1) faults.push_back('{layer: a, line: 0, kind: NO_SOF, amount: 0});
+      if (field == 2) begin
+        for (int x = 0; x < strays; x++) queue_beat(b, 0, 0, 0, content(b, x, 0), x == 0 ? start : 0);
+        late[b] = strays;
+      end
+      queue_field(width, lines, start, period, '{0, 0, 0, 0}, 0, late);
+      start += longint'(lines + 4) * period;
+      if (field != 1) seeds.push_back(seed + field);
+    end
+    phase_end(1);
+    outcome_end(1, seeds, 2, 2);
+  endtask
+
+  // Reset in the cycle after layer 0's field 1 start was taken while the others held valid low on theirs, six
+  // fields of H lines at a line period of W + 5. Layer 0 goes on with pixel 1, and the others present their field
+  // start offset cycles after ready rises. After its packet of field 2, the source of layer b sends some pixel beats
+  // with no flags in consecutive cycles and its field 2 at once after them. Field 1 is lost, and every field from
+  // field 2 on is in step.
+  task automatic reset_stray_next(coef_t coef [4], int width, int lines, int offset [3], int b, int strays,
+                                  int seed);
+    longint start;
+    longint rise;
+    int     period;
+    int     late [4];
+    int     position [4];
+    int     remaining;
+    int     seeds [$];
+    period = width + 5;
+    phase_begin($sformatf("reset after the field start of layer 0, %0d stray beats on layer %0d before field 2, W %0d, H %0d, others %0d, %0d and %0d late",
+                          strays, b, width, lines, offset[0], offset[1], offset[2]));
+    outcome_begin(2);
+    start = cycle + 20;
+    for (int field = 0; field < 6; field++) begin
+      content_seed = seed + field;
+      late = '{0, 0, 0, 0};
+      queue_packets(coef, width, lines);
+      for (int l = 0; l < 4; l++) position[l] = send_q[l].size();
+      if (field == 2) begin
+        for (int x = 0; x < strays; x++) queue_beat(b, 0, 0, 0, content(b, x, 0), x == 0 ? start : 0);
+        late[b] = strays;
+      end
+      queue_field(width, lines, start, period, '{0, 0, 0, 0}, 0, late);
+      if (field == 1) begin
+        for (int l = 1; l < 4; l++) send_q[l][position[l]].not_before = 64'h7fffffffffff;
+        remaining = position[0];
+      end
+      start += longint'(lines + 4) * period;
+      if (field != 1) seeds.push_back(seed + field);
+    end
+    remaining = send_q[0].size() - remaining;
+
+    // wait for the drive of layer 0's field start, then reset right after the edge that takes it
+    do begin
+      @(negedge clk_core);
+      #(period_ns * 0.1 * 1ns);
+    end while (!(send_q[0].size() == remaining && drive_valid[0] && ready_seen[0]));
+    reset_pulse(2);
+
+    // ready rises on the third edge after the release, which the bench sees two cycles later
+    rise = cycle + 5;
+    for (int l = 1; l < 4; l++) begin
+      if (!(send_q[l][0].sof && !send_q[l][0].cfg)) fail($sformatf("layer %0d does not hold its field start", l));
+      send_q[l][0].not_before = rise + offset[l - 1];
+    end
+    wait_cycles(24);
+    for (int l = 1; l < 4; l++)
+      if (sof_cycle[l] != rise + offset[l - 1])
+        fail($sformatf("the field start of layer %0d was taken %0d cycles after ready rose", l, sof_cycle[l] - rise));
+    phase_end(1);
+    outcome_end(1, seeds, 1, 1);
+  endtask
+
   // Six fields of H lines at the usual timing. Layer a sends field 1 with no sof. Layer b either sends lines 1 and
   // 3 of field 1 with no line end, or ends field 1 after two lines and starts field 2 at once. Either way b holds
   // its field 2 sof two or more lines after the others have begun theirs, and loses field 2 as well. Fields 1 and
@@ -2851,6 +2946,16 @@ module boxfish_dof_tb;
     int seed;
   } loss_case_t;
 
+  typedef struct {
+    int width;
+    int lines;
+    int a;
+    int b;
+    int strays;
+    int offset [3];
+    int seed;
+  } stray_next_t;
+
   // Each case starts from a reset and its task is called from one place.
   task automatic test_realign_cuts();
     coef_t       coef [4];
@@ -2861,6 +2966,8 @@ module boxfish_dof_tb;
     field_case_t taller [$];
     field_case_t reset_tall [$];
     loss_case_t  second [$];
+    stray_next_t stray_lost [$];
+    stray_next_t stray_reset [$];
     int          offset [3];
     line0 = '{'{24, 1, 12, 0, 600}, '{16, 3, 1, 0, 610}, '{34, 0, 33, 0, 620}, '{16, 2, 5, 0, 630}};
     twice = '{'{24, 2, 7, 0, 640}, '{34, 1, 20, 0, 650}};
@@ -2871,6 +2978,10 @@ module boxfish_dof_tb;
     reset_tall = '{'{16, 1, 5, 12, 760}, '{34, 12, 1, 7, 770}};
     second = '{'{24, 1, 2, 5, 1'b0, 780}, '{16, 3, 0, 8, 1'b0, 790}, '{34, 0, 3, 6, 1'b1, 800},
                '{24, 2, 1, 7, 1'b1, 810}};
+    stray_lost = '{'{20, 8, 1, 2, 5, '{0, 0, 0}, 820}, '{16, 5, 3, 0, 1, '{0, 0, 0}, 830},
+                   '{34, 6, 0, 1, 3, '{0, 0, 0}, 840}, '{24, 7, 2, 3, 2, '{0, 0, 0}, 850}};
+    stray_reset = '{'{32, 5, 0, 1, 5, '{4, 4, 4}, 860}, '{16, 8, 0, 3, 2, '{1, 12, 6}, 870},
+                    '{34, 6, 0, 2, 4, '{12, 1, 7}, 880}};
     start_run(400000);
     style = STYLE_RANDOM;
     realign_coef(coef);
@@ -2902,6 +3013,16 @@ module boxfish_dof_tb;
     foreach (second[n]) begin
       restart();
       second_loss(coef, second[n].width, second[n].a, second[n].b, second[n].lines, second[n].cut, second[n].seed);
+    end
+    foreach (stray_lost[n]) begin
+      restart();
+      lost_start_stray_next(coef, stray_lost[n].width, stray_lost[n].lines, stray_lost[n].a, stray_lost[n].b,
+                            stray_lost[n].strays, stray_lost[n].seed);
+    end
+    foreach (stray_reset[n]) begin
+      restart();
+      reset_stray_next(coef, stray_reset[n].width, stray_reset[n].lines, stray_reset[n].offset, stray_reset[n].b,
+                       stray_reset[n].strays, stray_reset[n].seed);
     end
   endtask
 
