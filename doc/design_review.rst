@@ -156,11 +156,13 @@ Findings
        has begun two or more lines more loses that field, and the layers that
        hold drop their ``lN_sof``. Another layer drops the ``lN_sof`` that it
        holds or meets later as the lost field's once one of those layers has
-       begun more lines, and holds it for the next field once one of them
-       holds its own next ``lN_sof`` no further on. One field is lost, with
-       ``o_err``, and all four start together at the next one, whatever the
-       speeds and pauses of the sources and the height of the next field,
-       because only the lines begun count and not when (the join's rule 7).
+       ended more lines than it has begun, and holds it for the next field
+       once one of them holds its own next ``lN_sof`` with no more lines
+       ended. One field is lost, with ``o_err``, and all four start together
+       at the next one, whatever the speeds and pauses of the sources, the
+       height of the next field and the pixel beats without flags that a
+       layer sends ahead of it, because only the lines begun and ended count
+       and not when (the join's rule 7).
      - bench ``+test=reset``, phases "reset loses one field start" and
        "reset with skewed field starts", bench ``+test=realign``, phase
        "lost field start", bench ``+test=realign_lost``, phases "lost field
@@ -180,7 +182,10 @@ Findings
        n has no sof, H 5 then T" (T 6, 7, 8 and 9), "reset after the field
        start of layer 0, H 5 then T" (T 6 and 9), "field 1 of layer a has no
        sof, layer b has no eol on lines 1 and 3" and "field 1 of layer a has
-       no sof, layer b ends it after two lines" (each at two heights)
+       no sof, layer b ends it after two lines" (each at two heights), "field
+       1 of layer a has no sof, n stray beats on layer b before field 2" (four
+       cases, n 1 to 5) and "reset after the field start of layer 0, n stray
+       beats on layer b before field 2" (three cases, n 2 to 5)
    * - R2
      - One lost ``lN_eol`` makes that layer one line late for the rest of the
        field. At the field end the others wait for it until its next

@@ -165,8 +165,8 @@ lost field                  a field dropped by the join's rule 7, and once more 
 bad packet                  any discard rule of the configuration packet
 ==========================  ===============================================================
 
-It never pulses for clean traffic, nor for the beats that an input discards
-after reset before its first ``lN_sof``. A field that rule 7 loses pulses
+It never pulses for clean traffic, nor for the beats that the inputs discard
+after reset before the first field start. A field that rule 7 loses pulses
 ``o_err``, also after a reset.
 
 Requests on one resource
@@ -224,7 +224,9 @@ reset during a transfer                         the beat is lost, each input see
                                                 when an ``lN_sof`` is held, that field is lost
                                                 (rule 7) and all four start together at the next
                                                 one, whatever the speeds of the sources, also
-                                                when the next field is taller than the lost one.
+                                                when the next field is taller than the lost one
+                                                or a layer sends pixel beats without flags
+                                                ahead of it.
                                                 Layers two to H − 1 lines apart at the reset,
                                                 with H that of the lost field, cost one more
                                                 ``o_err`` pulse

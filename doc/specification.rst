@@ -395,27 +395,34 @@ The rules, in the order in which they apply:
    field, and seeks (``o_err`` pulses once). The lost field starts at the
    latest position of those beats. The layers that dropped them are passed,
    and every other layer is not. A layer that is not passed places the next
-   ``lN_sof`` beat that it holds or meets by the positions of the passed
-   layers that are not exempt.
+   ``lN_sof`` beat that it holds or meets by the lines that the passed layers
+   that are not exempt have ended in seek, each at its ``lN_eol`` beat: a
+   passed layer's position, less one while the line that it began last has
+   no ``lN_eol`` yet.
 
-   * Once one of them has begun more lines than the layer, the lost field
-     goes on past the beat in that source, so the beat is the lost field's.
+   * Once one of them has ended more lines than the layer has begun, the lost
+     field goes on past the beat in that source, so the beat is the lost
+     field's.
      The layer drops it, its position is set to the line after the lost
      field's start, and it is passed. Where that beat lies two or more lines
      from the start, ``o_err`` pulses once more, as for a second lost field.
-   * Once one of them holds its own next ``lN_sof`` beat at a position no
-     further on than this beat, the lost field ended before the beat, so the
-     beat is the next field's. The layer holds it for the field start, and
+   * Once one of them holds its own next ``lN_sof`` beat with no more lines
+     ended than this beat's position, the lost field ended before the beat,
+     so the beat is the next field's. The layer holds it for the field start, and
      loses it as above where another layer has begun two or more lines more.
    * Until one of the two is seen, the layer holds the beat and does not
      lose it.
 
    The lost field's ``lN_sof`` and the next field's are therefore told apart
-   by the lost field's own length in the sources of the passed layers. A beat
-   at or before the start, or up to H − 1 lines after it, with H that of the
-   lost field, is the lost field's. A beat exactly H lines after the start is
-   the next field's, whatever H the packets give for the next field and also
-   where a reset has cleared the lost field's packet. A layer does not hold
+   by the lost field's own length in the sources of the passed layers: the
+   lines that they end before their next ``lN_sof``. Pixel beats without
+   ``lN_eol`` that a passed layer discards ahead of its next ``lN_sof``
+   (rule 6) begin a line there but end none, so they do not count. A beat at
+   or before the start, or up to H − 1 lines after it, with H that of the lost
+   field, is the lost field's. A beat exactly H lines after the start is the
+   next field's, whatever H the packets give for the next field, also where a
+   reset has cleared the lost field's packet, and also where a passed layer
+   discards such pixel beats ahead of its next field. A layer does not hold
    its ``lN_sof`` for the field start while another layer has begun two or
    more lines more. Every other ``lN_sof`` beat is held, so one field is lost
    and all four layers start together at the next one. The decision rests
@@ -437,9 +444,18 @@ those behind have begun two lines more, and those behind drop their
 ``lN_sof`` of that field as the lost field's, so ``o_err`` pulses twice and
 the four start together at the field after. A reset that follows a field
 start taken by only some layers loses that field alone, with one ``o_err``
-pulse, whatever H the packets give for the field after. The following are not
+pulse, whatever H the packets give for the field after, also where a layer
+that dropped that field's ``lN_sof`` sends pixel beats without flags ahead of
+the next field. Beats discarded after a reset, before the first field start,
+do not pulse ``o_err``, those beats included. The following are not
 realigned, and are listed as limits:
 
+* A passed layer whose source gives the lost field whole lines more than H,
+  each with ``lN_eol`` (a second format error in that field), ends more lines
+  than the lost field has. A layer that has not dropped the lost field's
+  ``lN_sof`` can then take the next field's ``lN_sof`` for the lost field's
+  and drop it, and the layers can be left one field apart until the next
+  reset.
 * A source whose stray ``lN_sof`` lies in a field that also has a line more or
   less than H gives a sum other than H, so both beats are taken for real field
   starts, and the layer is joined one field behind the others until the next

@@ -464,3 +464,69 @@ count into ``u_join.further_q[11]``, the registered position compare of the
 new placement, which takes the same cone as ``too_low``. The run was stopped
 after that round, so the routed timing of this join after a full repair, its
 sign-off and its own checks are not known.
+
+Fifth mend
+----------
+
+One fault remained in rule 7 after eb87f68, with one format error of the most
+ordinary kind after a lost field. The mend is commit d5f6422 in
+``layer_join``, with new phases of bench ``+test=realign_cuts``.
+
+Stray pixel beats on a passed layer put the next field a field apart
+    A position counts every line begun in seek: a discarded beat that follows
+    an ``lN_eol`` beat. A passed layer that discards pixel beats without flags
+    after the lost field's last line, ahead of its next ``lN_sof``, therefore
+    counts one line more than the lost field has. A layer that had not
+    dropped the lost field's ``lN_sof`` and held the next field's exactly H
+    lines after the lost field's start saw that passed layer further on, took
+    the beat for the lost field's and dropped it, and from then on every field
+    joined that layer's source field n + 1 with the others' field n. This
+    came both after a lost ``lN_sof`` and after a reset that followed a field
+    start taken by layer 0 alone, where no packet gives the lost field's H.
+    The zone now compares the lines that a passed layer has ended: its
+    position, less one while the line that it began last has no ``lN_eol``
+    yet. The stray beats begin a line but end none. The registered compare
+    ``further_q`` takes the same next positions as before and the same form as
+    the ``too_low`` compare, chosen by the passed layer's open line, which
+    comes from the beats that seek pops and not from the join's late decision.
+
+Not mended, and found from the rule rather than by a run: a passed layer whose
+source gives the lost field whole lines more than H, each with ``lN_eol``,
+ends more lines than the lost field has, and can still make another layer
+drop the next field's ``lN_sof``. That is a second format error in the lost
+field; the specification lists it as a limit.
+
+Runs of the fifth mend
+~~~~~~~~~~~~~~~~~~~~~~
+
+The phases were run by ``signoff run signoff/boxfish_dof.toml --only bench -j
+4``, once in a work tree of e75b99d with the bench of d5f6422 (whose model of
+the join compares lines ended), and once with d5f6422. Figures are those of
+the phase summaries of ``+test=realign_cuts``.
+
+==================================================================================  ====================================  ===============================
+phase of ``+test=realign_cuts``                                                     RTL of e75b99d                        RTL of d5f6422
+==================================================================================  ====================================  ===============================
+field 1 of layer 1 has no sof, 5 stray beats on layer 2 before field 2, W 20, H 8   4 joined of 5, 484 failures (a)       5 joined, 1 lost, 2 ``o_err``
+field 1 of layer 3 has no sof, 1 stray beats on layer 0 before field 2, W 16, H 5   4 joined of 5, 246 failures (a)       5 joined, 1 lost, 2 ``o_err``
+field 1 of layer 0 has no sof, 3 stray beats on layer 1 before field 2, W 34, H 6   4 joined of 5, 560 failures (a)       5 joined, 1 lost, 2 ``o_err``
+field 1 of layer 2 has no sof, 2 stray beats on layer 3 before field 2, W 24, H 7   4 joined of 5, 510 failures (a)       5 joined, 1 lost, 2 ``o_err``
+reset after the field start of layer 0, 5 stray beats on layer 1, W 32, H 5         4 joined of 5, 428 failures (a)       5 joined, 1 lost, 1 ``o_err``
+reset after the field start of layer 0, 2 stray beats on layer 3, W 16, H 8         4 joined of 5, 361 failures (a)       5 joined, 1 lost, 1 ``o_err``
+reset after the field start of layer 0, 4 stray beats on layer 2, W 34, H 6         4 joined of 5, 553 failures (a)       5 joined, 1 lost, 1 ``o_err``
+==================================================================================  ====================================  ===============================
+
+(a) One layer is joined a field apart from the others in every later field,
+with a third (second after the reset) ``o_err`` pulse where it drops the next
+field's ``lN_sof``.
+
+The reset phases' other layers present their field 1 ``lN_sof`` 4, 4 and 4;
+1, 12 and 6; 12, 1 and 7 cycles after ready rises. Source field 1 is missing
+from the output and every later field comes whole from its source field on
+all four layers. In the work tree of e75b99d only these seven phases fail;
+with d5f6422 all 30 phases of ``+test=realign_cuts`` and all 15 bench items
+pass. The stray beats after a reset, ahead of the first field start, pulse no
+``o_err``, as for every beat discarded in that span.
+
+Not run here: these phases against the gate-level netlist, other than through
+sign-off's ``gatesim`` check of a clean run.
