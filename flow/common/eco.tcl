@@ -472,7 +472,18 @@ proc drive_long_nets {{far_nets {}}} {
             set x [expr {$sum_x / [llength $loads]}]
             set y [expr {$sum_y / [llength $loads]}]
             set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-            if {$distance > 300000} {
+            # A group of buffer inputs alone gains nothing from one more buffer at its centre, which only lengthens
+            # the path: a far buffer that an earlier round placed is such a group of one in every later round, and
+            # in run boxfish_dof-r23 five rounds had strung five sg13g2_buf_8 in series on the path from
+            # u_join.g_layer[1].u_skid.head_valid to u_join.too_low[1].
+            set buffers_only 1
+            foreach iterm $loads {
+                if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                    set buffers_only 0
+                    break
+                }
+            }
+            if {$distance > 300000 && !$buffers_only} {
                 lappend centres [list $distance $x $y $loads]
             }
         }
@@ -554,6 +565,7 @@ timed extraction {
 set before [eco_figures before]
 set figures $before
 set database $::env(STAGE_INPUT)
+set round_results [dict create]
 
 # Repair, legalize and route again, while a round leaves violations and gains
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -701,6 +713,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     set previous $figures
     set figures [eco_figures round$round]
+    dict set round_results $round [dict create database $database figures $figures routing $violations antenna $violating]
     set gained [expr {[dict get $figures violations] < [dict get $previous violations]
         || [dict get $figures setup] > [dict get $previous setup] + 0.01
         || [dict get $figures hold] > [dict get $previous hold] + 0.01 || $clock_edits > 0}]
@@ -725,16 +738,46 @@ foreach entry $clock_cells {
 puts "eco: $clock_cells_resized clock cells resized to balance the level's clock distribution"
 puts "eco: $moved of [llength $clock_cells] clock cells changed, $clock_cells_removed of them removed with the late branches they delayed; $clock_delay_count delay cells ahead of early branches"
 
+# Keep the best routed round: the one with no routing violation and no net over the antenna ratio whose worse
+# of setup and hold slack is best, then with the fewest slew, load and fanout violations, the later on a tie
+# Rounds do not gain steadily: in run boxfish_dof-r23 they ended at -0.123, -0.047, -0.282, -0.046 and -0.249 ns
+# setup, and the stage kept the last one.
+set kept ""
+dict for {number result} $round_results {
+    if {[dict get $result routing] || [dict get $result antenna]} continue
+    set result_figures [dict get $result figures]
+    set worst [tcl::mathfunc::min [dict get $result_figures setup] [dict get $result_figures hold]]
+    set count [dict get $result_figures violations]
+    if {$kept eq "" || $worst > $kept_worst || ($worst == $kept_worst && $count <= $kept_count)} {
+        set kept $number
+        set kept_worst $worst
+        set kept_count $count
+    }
+}
+if {$kept ne "" && $kept != [lindex [dict keys $round_results] end]} {
+    set figures [dict get $round_results $kept figures]
+    puts "eco: round $kept is kept, the best routed round of [dict size $round_results]"
+} elseif {$kept ne ""} {
+    puts "eco: round $kept is kept, the last and best routed round"
+    set kept ""
+} elseif {[dict size $round_results]} {
+    puts "eco: no round routed without violations, the last round is kept"
+}
+
 # Summarize against the input
 puts [format "eco: before: %d violations, setup %.3f ns, hold %.3f ns; after: %d violations, setup %.3f ns, hold %.3f ns" \
     [dict get $before violations] [dict get $before setup] [dict get $before hold] \
     [dict get $figures violations] [dict get $figures setup] [dict get $figures hold]]
-puts "eco: [expr {[logic_cells] - $cells_before}] cells added in all"
+puts "eco: [expr {[logic_cells] - $cells_before}] cells added in all, up to the last round"
 dict for {name seconds} $step_seconds {
     puts "eco: $name took $seconds s in all"
 }
 
-write_db $::env(STAGE_OUTPUT)
+if {$kept ne ""} {
+    file copy -force [dict get $round_results $kept database] $::env(STAGE_OUTPUT)
+} else {
+    write_db $::env(STAGE_OUTPUT)
+}
 foreach scratch [glob -nocomplain $build/11_eco.round*.odb] {
     file delete $scratch
 }
