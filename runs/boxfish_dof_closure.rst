@@ -185,7 +185,7 @@ drives the nets still over their limits from a buffer beside their driver,
 legalizes only new and resized cells (a resized capture register may move a
 few sites and is fixed again), unroutes every net whose pins changed, routes
 again with the antenna repair, and is judged on its own extraction. It stops
-after five rounds, when a round meets every limit, or when a round gains
+after two rounds, when a round meets every limit, or when a round gains
 nothing, and writes the best round that routed with no violation and no net
 over the antenna ratio: the one whose worse of setup and hold slack is best.
 A far group whose loads are all buffer inputs gets no buffer of its own. The

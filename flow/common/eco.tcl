@@ -12,8 +12,9 @@ set hold_margin 0.05
 # g_layer[2].u_bank.g_slot[0].capture_q[47] at 0.3007 pF against its 0.3 pF limit, which sign-off then failed.
 set check_count 5000
 set antenna_repairs 6
-# In run boxfish_dof-r23 the best rounds were the second and the fourth, and each round took about 15 minutes
-set rounds 5
+# Each round routes again and repeats the antenna route, 16 to 20 minutes a route for the top on this machine
+# (run boxfish_dof-r24's antenna stage). The second round was the best of run boxfish_dof-r23's five.
+set rounds 2
 set clock_rounds 3
 source $::env(FLOW_COMMON)/eco_clocks.tcl
 # A level's own balance of its clock distribution by resizing, if it has one, run in a session of its own
