@@ -15,12 +15,13 @@ Outline and placement
 ---------------------
 
 =====================  ===================================================
-item                   value (run boxfish_dof-r18)
+item                   value (run boxfish_dof-r24)
 =====================  ===================================================
 outline                6274.56 x 2509.92 um (15.75 mm2), a 5:2 rectangle
 core                   (10.08, 11.34) to (6264.48, 2498.58) um
 orientation            R0, layer buses on the south edge
-placement grid         13,072 sites of 0.48 um by 664 rows of 3.78 um
+placement grid         0.48 x 3.78 um, 13,072 sites by 664 rows over the outline
+core rows              658 rows of 13,030 sites
 =====================  ===================================================
 
 Place the origin of the block on your placement grid (0.48 x 3.78 um). The
@@ -36,12 +37,12 @@ edge or reverses their order along the edge, and it has not been checked.
 
 Apart from its pins and the port wires joined to them, the block's shapes keep
 at least 10.08 um from the west and east edges and 10.71 um from the south and
-north edges (run boxfish_dof-r18). Your cells can therefore abut the outline,
+north edges (run boxfish_dof-r24). Your cells can therefore abut the outline,
 and no halo is needed for the block's own rules. Note that some port wires run
-along the edge inside these strips. The Metal2 wire of ``scan_out[1]`` runs
-425 um south from its pin, 0.96 um inside the west edge, and wires of the south
-pins run for up to 72 um along the south edge, 0.84 um inside it (centre
-lines). The abstract blocks every layer from Metal1 to TopMetal2 from the
+along the edge inside these strips. The Metal2 wire of ``scan_out[0]`` runs
+644 um south from its pin, 1.44 um inside the west edge, and wires of the south
+pins run for up to 82 um along the south edge, 0.84 to 7.56 um inside it
+(centre lines). The abstract blocks every layer from Metal1 to TopMetal2 from the
 origin to (6264.48, 2499.21) um, which leaves an empty strip 10.08 um wide
 along the east edge and 10.71 um wide along the north edge outside its
 obstruction (abstract written from run boxfish_dof-r18 by the flow's command).
@@ -56,7 +57,7 @@ Pins
 ----
 
 The 174 layer and output pins are on the south edge and the 28 clock, reset
-and test pins on the west edge. The routed layout of run boxfish_dof-r18 holds
+and test pins on the west edge. The routed layout of run boxfish_dof-r24 holds
 these 202 signal pins and the two supply pins, and no others. Every signal pin
 is a single rectangle that touches the outline.
 
@@ -69,7 +70,7 @@ west           Metal3   4.20 um   1.0 x 0.26 um  16 inputs, 12 outputs
 
 Both pitches are ten routing tracks. Each layer bus lies under the strip that
 carries it north into the block, and the output bus lies in the east region
-(pin centres of run boxfish_dof-r18).
+(pin centres of run boxfish_dof-r24).
 
 =======  ====  =====================  =============================================
 bus      pins  x (um)                 order, west to east
@@ -106,7 +107,7 @@ VSS    42      4.0 um    24.34 to 28.34         2484.34 to 2488.34
 VDD    41      4.0 um    54.34 to 58.34         2454.34 to 2458.34
 =====  ======  ========  =====================  =====================
 
-The straps of one net are 60 um apart (run boxfish_dof-r18). Below them the
+The straps of one net are 60 um apart (run boxfish_dof-r24). Below them the
 block has TopMetal1 straps 3 um wide at the same pitch, running north to
 south, so your grid can reach the block only in TopMetal2. Join every strap to
 your grid at both ends, at the west and the east edge. A strap of yours that
@@ -270,8 +271,8 @@ Their BIST port is tied off, so the SRAMs have no test access from the pins.
 ===========================  =========  ==================================  ===============
 ``scan_in``, ``scan_out``    flops      chain                               run
 ===========================  =========  ==================================  ===============
-0, 1, 2                      1,383      top, bands from south to north      boxfish_dof-r22
-3                            1,380      top, northmost band                 boxfish_dof-r22
+0, 1, 2                      1,383      top, bands from south to north      boxfish_dof-r24
+3                            1,380      top, northmost band                 boxfish_dof-r24
 4 and 5                      1,967      ``u_tile_0``, west and east half    dof_tile-r18
 6 and 7                      1,967      ``u_tile_1``, west and east half    dof_tile-r18
 8 and 9                      1,967      ``u_tile_2``, west and east half    dof_tile-r18
@@ -288,11 +289,10 @@ In ``func`` each ``scan_out`` follows the last register of its chain. Each
 chain of the top ends on a register with a reset that no unknown value can
 reach: no path leads to it from an SRAM output or from a register without a
 reset. The scan stitch chooses it near the chain's end, so ``scan_out[0]`` to
-``[3]`` are known from reset on. In the scan stage of run boxfish_dof-r22
-the chains end on ``g_layer[0].u_skid.head_q[15]``,
-``u_decoder.g_layer[0].g_staged[2].word_q[16]``, ``u_reset_sync.stage_2``
-and ``g_layer[0].u_stack.col_taps[0]``, and 2,521 of the top's 5,529 scan
-flops are such registers. That run did not reach the top's sign-off, so the
+``[3]`` are known from reset on. In run boxfish_dof-r24 the chains end on
+``u_decoder.g_layer[0].take_q[2]``, ``g_layer[0].u_bank.pixel[23]``,
+``g_layer[0].u_stack.taps_2_q[20]`` and ``g_layer[0].u_stack.col_taps[14]``,
+and 2,521 of the top's 5,529 scan flops are such registers. That run did not reach the top's sign-off, so the
 reset check of this stitch on a final netlist has not been run.
 
 Time the shift mode with the functional Liberty views. They are written with
@@ -357,14 +357,15 @@ Each input's setup and hold constraints in the Liberty views are timed as the
 block's sign-off times them, with the constraints' 5% derates inside the block.
 Hold is taken at an ideal input edge and setup at an input slew of 0.4 ns, and
 each input states 0.4 ns as its ``max_transition``. Hold every net into the
-block to that slew. An ``sg13g2_buf_2`` at the pin gives at most 0.27 ns on the
-layer inputs at the slow corner (median 0.10 ns), because the block's own wire
-from a pin to its first cell is up to about 620 um long. The wires behind
-``scan_in[6]`` and ``scan_in[7]`` are about 800 um long and take an
-``sg13g2_buf_2`` to 0.55 ns, so drive ``scan_in`` with an ``sg13g2_buf_4``
-(0.29 ns) or larger (run boxfish_dof-r18). The clock-to-output arcs and the
-clock tree path of ``clk_core`` are written without derates, because your flow
-derates a macro's arcs itself. The reset's arc follows its constraint in the
+block to that slew. An ``sg13g2_buf_2`` at the pin gives at most 0.28 ns on the
+layer inputs at the slow corner (median 0.09 ns), because the block's own wire
+from a pin to its first cell is up to about 650 um long. The wires behind
+``scan_in[6]`` and ``scan_in[7]`` are about 950 and 970 um long and take an
+``sg13g2_buf_2`` to 0.59 ns, and ``scan_in[5]`` (570 um) to 0.39 ns, so drive
+``scan_in`` with an ``sg13g2_buf_4`` (0.32 ns) or larger (run boxfish_dof-r24,
+slow corner, on the repair stage's extraction of its last round). The
+clock-to-output arcs and the clock tree path of ``clk_core`` are written
+without derates, because your flow derates a macro's arcs itself. The reset's arc follows its constraint in the
 SDC (section Port budgets).
 
 The timing model alone leaves out the derates and takes an ideal edge. In run

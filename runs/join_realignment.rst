@@ -530,3 +530,27 @@ pass. The stray beats after a reset, ahead of the first field start, pulse no
 
 Not run here: these phases against the gate-level netlist, other than through
 sign-off's ``gatesim`` check of a clean run.
+
+Timing of the fifth mend
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mend adds one choice per compare of ``further_q`` on registered values.
+Clean run r24 (commit 91988bd, the RTL of d5f6422) synthesized the top to
+25,809 cells and placed it at +0.089 ns. Its global route ended at -0.186 ns
+(``l2_data[25]`` to ``u_decoder.g_layer[2].take_q[3]``), the detailed route
+left no violations, and the antenna stage left 2 nets over the ratio after
+three rounds of 986 to 1228 s. The repair stage began on the extracted wires
+at -1.353 ns setup and -0.296 ns hold:
+
+=========  ==============  ============  ===========  ===================================================
+round      setup (ns)      hold (ns)     cells added  worst setup path
+=========  ==============  ============  ===========  ===================================================
+input      -1.353          -0.296                     
+1          -0.134          +0.028        590          ``g_layer[1].u_skid.head_valid`` to ``u_join.too_low[1]``
+2          -0.083          +0.037        64           ``u_decoder.cfg_addr[1]`` to the configuration input of ``u_tile_0``
+=========  ==============  ============  ===========  ===================================================
+
+Run r23 of 88e97af, with the same RTL, had reached -0.123 ns after one round
+and -0.282 ns after three, its round 5 path into ``u_join.too_low[1]``
+running through five far-load buffers in series. In r24 no round lengthened
+that path again, and the join's paths met timing after the second round.
