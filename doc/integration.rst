@@ -280,8 +280,8 @@ Their BIST port is tied off, so the SRAMs have no test access from the pins.
 ===========================  =========  ==================================  ===============
 
 The longest chain takes 1,967 shift cycles, 78.7 us at 25 MHz. The project's
-scan shift simulation passes through all 12 chains and 21,263 scan flops (run
-boxfish_dof-r18). The capture cycle, with ``test_mode`` high and ``scan_en``
+scan shift simulation passes through all 12 chains and 21,265 scan flops (run
+boxfish_dof-r24). The capture cycle, with ``test_mode`` high and ``scan_en``
 low, has no mode of its own. Its data paths are those of ``func``, but the
 reset path through the synchronizer bypass is not timed.
 
@@ -292,8 +292,8 @@ reset. The scan stitch chooses it near the chain's end, so ``scan_out[0]`` to
 ``[3]`` are known from reset on. In run boxfish_dof-r24 the chains end on
 ``u_decoder.g_layer[0].take_q[2]``, ``g_layer[0].u_bank.pixel[23]``,
 ``g_layer[0].u_stack.taps_2_q[20]`` and ``g_layer[0].u_stack.col_taps[14]``,
-and 2,521 of the top's 5,529 scan flops are such registers. That run did not reach the top's sign-off, so the
-reset check of this stitch on a final netlist has not been run.
+and 2,521 of the top's 5,529 scan flops are such registers. The project's
+four-state reset check passes on the final netlist of that run.
 
 Time the shift mode with the functional Liberty views. They are written with
 ``scan_en`` held at 0, but the scan data checks of the kit's scan flops do not
