@@ -79,3 +79,5 @@ dof_tile-r22,2026-12-30,dof_tile,sign-off,3,42850,651341,63.9,0.519,0.000,0.051,
 boxfish_dof-r22,2026-12-30,boxfish_dof,repair,3,,,,-0.204,-0.350,0.007,0,0,"same clean run as dof_tile-r22 (commit eb87f68); synthesis 25,686 cells; placement +0.146 ns; global route +0.033/+0.058 ns; detail route 0 violations; repair stage from -0.984/-0.076 ns on the extracted wires (10 failing endpoints, worst g_layer[1].u_stack.flags_1_q[8] to taps_2_q[126]); round 1 added 760 cells, detail route 575 s and five antenna repairs with full antenna routes of 445 to 596 s each (122, 7, 1, 1, 2 then 0 nets over the ratio) and ended at 19:22 at -0.204 ns setup (TNS -0.35 ns), +0.007 ns hold, with 76 slew, 21 capacitance and 12 fanout misses at the slow corner; worst path g_layer[3].u_skid.head_q[30] to u_join.further_q[11] (the new position compare of rule 7); the run was stopped there, no top sign-off"
 dof_tile-r23,2026-12-31,dof_tile,sign-off,3,42850,651341,63.9,0.519,0.000,0.051,0,0,"clean make -j2 signoff SIGNOFF_FLAGS=--record of commit 88e97af (join after the mend of rule 7 for pixel beats ahead of the next field, tile RTL and flow unchanged) in a fresh clone with an empty build folder; SIGNOFF PASS (28 passed); mutants 93.3%, control 75.0%, lines 99.0%, branches 97.3%; power 16.92 mW, IR 0.055%; the figures of dof_tile-r20; its build folder was lost with the machine"
 boxfish_dof-r23,2026-12-31,boxfish_dof,repair,3,38664,,58.4,-0.249,-0.550,,0,0,"same clean run as dof_tile-r23 (commit 88e97af); synthesis 25,809 cells; placement +0.089 ns; global route -0.186 ns (l2_data[25] to u_decoder.g_layer[2].take_q[3]); detail route 0 violations; antenna stage 111, 3, 1 and 0 nets over the ratio; repair stage from -1.353 ns setup (TNS -6.55 ns) and -0.296 ns hold; rounds 1 to 5 at -0.123, -0.047, -0.282, -0.046 and -0.249 ns setup (round 1 hold -0.015 ns, round 2 +0.050 ns); at round 5 the worst path ran from u_join.g_layer[1].u_skid.head_valid through five sg13g2_buf_8 far-load buffers in series to u_join.too_low[1]; the machine stopped after round 5 had been judged, no top sign-off; the stage then kept its last round, so commit 7305d4f keeps the best routed round and adds no far buffer ahead of buffer inputs alone"
+dof_tile-r24,2026-12-31,dof_tile,sign-off,3,42850,651341,63.9,0.519,0.000,0.051,0,0,"run r24: make -j2 signoff-dof_tile dof_tile-views SIGNOFF_FLAGS=--record started at 04:52 in a fresh clone of 88e97af with an empty build folder under /var/cache, the clone moved to 7305d4f and 1f7de75 during the run (repair-stage script only, which the tile does not run), then make -j2 signoff SIGNOFF_FLAGS=--record at 91988bd reused every stage by content key and signed the tile off again; SIGNOFF PASS (28 passed) both times; final setup +0.403 ns at the flow's report; the figures of dof_tile-r20"
+boxfish_dof-r24,2026-12-31,boxfish_dof,sign-off,3,,,,-0.083,-0.083,,0,,"same run as dof_tile-r24, top of commit 91988bd (join of d5f6422); synthesis 25,809 cells; placement +0.089 ns; global route -0.186 ns; detail route 0 violations; antenna stage 111, 3, 1 and 2 nets over the ratio (routes of 986 to 1228 s); repair stage from -1.353/-0.296 ns, round 1 -0.134/+0.028 ns (590 cells), round 2 -0.083/+0.037 ns (64 cells), round 2 kept; sign-off failed on slack (one endpoint, u_decoder.cfg_addr[1] to u_tile_0, -0.0832 ns func slow) and electrical (5 slew pins up to 2.647 ns against 2.507 ns, 2 capacitance pins up to 323.6 fF against 300 fF, 3 fanout drivers at 10 and 11 against 8); hold met at every corner and mode; the project's reset-x check and scan shift simulation pass on its netlists"

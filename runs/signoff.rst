@@ -547,6 +547,41 @@ check on the same stream, and which register ended their chain 2 was not
 looked up. The check is left as it is, and its failure
 stands as an open item of the main line.
 
+Main line, run r24
+------------------
+
+Run r24 built both levels from an empty build folder in a fresh clone. The
+tile's stages ran by ``make -j2 signoff-dof_tile dof_tile-views
+SIGNOFF_FLAGS=--record`` from commit 88e97af, and the clone was moved to
+commits 7305d4f and 1f7de75, which change only the repair stage's script, before
+the top's repair stage began. ``make -j2 signoff SIGNOFF_FLAGS=--record`` at
+commit 91988bd then found every earlier stage's content key unchanged, ran
+the top's repair stage, final stage and GDS, and judged both levels. The tile
+gave SIGNOFF PASS twice (dof_tile-r24, 28 passed). The top failed two checks:
+
+==============  ======================================================================
+check           result of boxfish_dof-r24
+==============  ======================================================================
+slack           FAIL, 35 of 36: func, slow corner, -0.0832 ns, one endpoint
+                (``u_decoder.cfg_addr[1]`` to the configuration input of ``u_tile_0``)
+electrical      FAIL, 15 of 19: 5 slew pins at the slow corner (worst
+                ``g_layer[2].u_stack.taps_2_q[54]/D``, 2.647 ns against 2.507 ns),
+                2 capacitance pins (``capture_q[45]`` of ``g_layer[2]``'s slot 0,
+                323.6 fF against 300 fF), 3 drivers over the fanout limit of 8
+                (``fanout21357`` 11, ``clkbuf_leaf_1_clock_tap_0_strip`` and
+                ``clock_sram_line_0_1_3`` 10)
+hold            met at every corner in both modes
+==============  ======================================================================
+
+The top's other checks had passed when this section was written, apart from
+those still running, which the run's own log gives. The project's
+four-state reset check passed on the final netlists (0 failures in 642
+cycles, ``o_data`` not judged), and so did the scan shift simulation through
+12 chains and 21,265 scan flops. Both were run by their scripts on the build
+folder of r24 beside the sign-off. Chain 2 of the top now ends on
+``g_layer[0].u_stack.taps_2_q[20]``, which the stitch found to be known
+after reset.
+
 Surviving mutants
 -----------------
 
