@@ -573,8 +573,10 @@ electrical      FAIL, 15 of 19: 5 slew pins at the slow corner (worst
 hold            met at every corner in both modes
 ==============  ======================================================================
 
-The top's other checks had passed when this section was written, apart from
-those still running, which the run's own log gives. The project's
+Every other check of the top passed: SIGNOFF FAIL, 28 passed, failed
+slack and electrical. Of the project's own checks in the same ``make
+signoff``, flat timing failed at func slow (setup -0.0059 ns, hold
++0.132 ns) and the rest passed. The project's
 four-state reset check passed on the final netlists (0 failures in 642
 cycles, ``o_data`` not judged), and so did the scan shift simulation through
 12 chains and 21,265 scan flops. Both were run by their scripts on the build
