@@ -96,13 +96,13 @@ $(BOXFISH_DOF_BUILD)/7_global_place.key: $(BOXFISH_DOF_FLOW)/global_place.tcl $(
 $(BOXFISH_DOF_BUILD)/7_global_place.odb: $(BOXFISH_DOF_BUILD)/7_global_place.key
 	$(call boxfish_dof_stage,$(BOXFISH_DOF_FLOW)/global_place.tcl)
 
-$(BOXFISH_DOF_BUILD)/8_detail_place.key: $(BOXFISH_DOF_FLOW)/detail_place.tcl $(BOXFISH_DOF_FLOW)/tile_antennas.tcl flow/common/scan_stitch.tcl flow/common/test_free.tcl $(BOXFISH_DOF_BUILD)/7_global_place.odb boxfish-dof-force
+$(BOXFISH_DOF_BUILD)/8_detail_place.key: $(BOXFISH_DOF_FLOW)/detail_place.tcl $(BOXFISH_DOF_FLOW)/block_antennas.tcl flow/common/scan_stitch.tcl flow/common/test_free.tcl $(BOXFISH_DOF_BUILD)/7_global_place.odb boxfish-dof-force
 	$(boxfish_dof_key)
 $(BOXFISH_DOF_BUILD)/8_detail_place.odb: $(BOXFISH_DOF_BUILD)/8_detail_place.key
 	$(call boxfish_dof_stage,$(BOXFISH_DOF_FLOW)/detail_place.tcl)
 
 # Clock tree, routing and the final database, on BACK_THREADS, with the stage scripts shared with the tile
-BOXFISH_DOF_BACK = $(BOXFISH_DOF_FLOW)/session.tcl $(BOXFISH_DOF_FLOW)/layers.tcl flow/common/test_free.tcl $(BOXFISH_DOF_TILE_VIEWS) $(BOXFISH_DOF_FUNC_SDC)
+BOXFISH_DOF_BACK = $(BOXFISH_DOF_FLOW)/session.tcl $(BOXFISH_DOF_FLOW)/block_antennas.tcl $(BOXFISH_DOF_FLOW)/layers.tcl flow/common/test_free.tcl $(BOXFISH_DOF_TILE_VIEWS) $(BOXFISH_DOF_FUNC_SDC)
 BOXFISH_DOF_STAGE_ENV = $(BOXFISH_DOF_ENV) PDK_ROOT=$(PDK_ROOT)
 $(BOXFISH_DOF_BUILD)/keys/cts: $(BOXFISH_DOF_BUILD)/8_detail_place.odb flow/common/cts.tcl flow/common/clock_figures.tcl \
     $(BOXFISH_DOF_FLOW)/clock_macros.tcl $(BOXFISH_DOF_FLOW)/clock_balance.tcl $(BOXFISH_DOF_TILE_INSERTION) $(BOXFISH_DOF_BACK) stage-key-force

@@ -395,4 +395,7 @@ proc after_tree {} {
 
     estimate_parasitics -placement
     repair_design_free
+
+    # Guard the clock pins of the tiles and line buffers, now on their own lines
+    guard_block_pins 1
 }

@@ -44,11 +44,15 @@ puts "placement: $moved enable registers moved beside their clock gates"
 detailed_placement
 estimate_parasitics -placement
 
+# Add the diodes at the hard blocks ahead of repair, so that their loads count in the fanout limit
+source $::env(FLOW_LEVEL)/block_antennas.tcl
+guard_block_pins 0
+
 # Repair the nets that legalization stretched, then legalize the repairs
 # Repair setup to a margin of 0.3 ns, because the reset tree reaches the far banks with 0.12 ns to spare and the clock tree and routing will take more.
 repair_design
 repair_timing -setup -setup_margin 0.3 -verbose
-source $::env(FLOW_LEVEL)/tile_antennas.tcl
+guard_block_pins 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -26,6 +26,7 @@ set_case_analysis 0 [get_ports test_mode]
 set test_mode_held 1
 
 source $::env(FLOW_LEVEL)/layers.tcl
+source $::env(FLOW_LEVEL)/block_antennas.tcl
 # Keep the weakest buffer out of repair, since chains of it cost the tile 3.5 ns at placement
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 set clock_sinks_per_buffer 8

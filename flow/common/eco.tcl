@@ -572,7 +572,9 @@ set round_results [dict create]
 # Repair, legalize and route again, while a round leaves violations and gains
 for {set round 1} {$round <= $rounds} {incr round} {
     set balance_due [expr {$round == 1 && [file exists $clock_balance_session]}]
-    if {[dict get $figures violations] == 0 && [dict get $figures setup] >= 0 && [dict get $figures hold] >= 0 && !$balance_due} break
+    set guard_due [expr {$round == 1 && [llength [info procs guard_block_pins]] && [guard_block_pins 1 1] > 0}]
+    if {[dict get $figures violations] == 0 && [dict get $figures setup] >= 0 && [dict get $figures hold] >= 0
+        && !$balance_due && !$guard_due} break
     set cells_start [logic_cells]
 
     # Repair on the extracted wires, with the nets it changes estimated from placement
@@ -648,6 +650,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     if {[llength [info procs keep_slices]]} {
         keep_slices
+    }
+
+    # Guard the hard blocks' pins that repair moved onto new nets
+    if {[llength [info procs guard_block_pins]]} {
+        guard_block_pins 1
     }
 
     # Legalize only the new and resized cells
