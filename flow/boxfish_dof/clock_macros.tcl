@@ -397,5 +397,7 @@ proc after_tree {} {
     repair_design_free
 
     # Guard the clock pins of the tiles and line buffers, now on their own lines
+    # The resizer stops with EST-0104 on cells that the database gained outside it, so the estimate is made again.
     guard_block_pins 1
+    estimate_parasitics -placement
 }

@@ -42,11 +42,12 @@ foreach gate [$block getInsts] {
 puts "placement: $moved enable registers moved beside their clock gates"
 
 detailed_placement
-estimate_parasitics -placement
 
 # Add the diodes at the hard blocks ahead of repair, so that their loads count in the fanout limit
 source $::env(FLOW_LEVEL)/block_antennas.tcl
 guard_block_pins 0
+detailed_placement
+estimate_parasitics -placement
 
 # Repair the nets that legalization stretched, then legalize the repairs
 # Repair setup to a margin of 0.3 ns, because the reset tree reaches the far banks with 0.12 ns to spare and the clock tree and routing will take more.
