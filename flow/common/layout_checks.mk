@@ -109,7 +109,7 @@ boxfish_dof-floorplan-check-selftest: $(TOP_BUILD)/8_detail_place.odb
 
 # Every layout check of both levels (make -k runs the rest after a failure)
 layout-checks: dof_tile-slices-check flat-timing clock-report ir-sum tm2-spacing dof_tile-check boxfish_dof-floorplan-check \
-	boxfish_dof-floorplan-check-selftest
+	boxfish_dof-floorplan-check-selftest dof_tile-antenna-strict boxfish_dof-antenna-strict
 
 # Self-tests of the layout checks on small cases, in which every bad input must fail
 layout-checks-selftest:

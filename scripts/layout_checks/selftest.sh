@@ -24,7 +24,7 @@ expect() {
     local verdict
     verdict=$(grep -E "^$check[^:]*: (PASS|FAIL)" "$log" | tail -1)
     cases=$((cases + 1))
-    if [[ $want == PASS && $status == 0 && $verdict == *": PASS" ]] \
+    if [[ $want == PASS && $status == 0 && ( $verdict == *": PASS" || $verdict == *": PASS "* ) ]] \
         || [[ $want == FAIL && $status != 0 && $verdict == *": FAIL "*"$reason"* ]]; then
         echo "selftest: $label ok (${verdict:-no verdict})"
     else
@@ -113,6 +113,33 @@ expect PASS tm2_clear tm2_spacing $python_klayout "$scripts/tm2_spacing.py" "$gd
 expect "FAIL=under 5.0 um" tm2_close tm2_spacing $python_klayout "$scripts/tm2_spacing.py" "$gds/tm2_close.gds" --out "$gds/close.rpt"
 expect "FAIL=under 5.0 um" tm2_narrow tm2_spacing $python_klayout "$scripts/tm2_spacing.py" "$gds/tm2_narrow.gds" --out "$gds/narrow.rpt"
 expect "FAIL=missing input" tm2_missing tm2_spacing $python_klayout "$scripts/tm2_spacing.py" "$gds/absent.gds" --out "$gds/missing.rpt"
+
+# Make the antenna cases
+antenna=$folder/antenna
+if ! $python_klayout "$here/antenna_strict_case.py" "$antenna" > "$folder/logs/antenna_case.log" 2>&1; then
+    echo "layout_checks_selftest: FAIL the antenna cases could not be made, see $folder/logs/antenna_case.log"
+    exit 1
+fi
+
+# Copy the kit's deck with its diode flag changed
+sed 's/area(d) > 0.16 ? 1 : 0/area(d) > 0.2 ? 1 : 0/' "$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc" \
+    > "$antenna/changed.drc"
+
+# Test the strict antenna check
+strict() {
+    local label=$1 name=$2
+    shift 2
+    $python_klayout "$here/antenna_strict.py" "$antenna/$name.gds" --cell case_top --threads "$threads" \
+        --out "$antenna/$label.rpt" --work "$antenna/$label" "$@"
+}
+expect PASS antenna_short antenna_strict strict short antenna_short
+expect PASS antenna_standing antenna_strict strict standing antenna_standing
+expect PASS antenna_diode antenna_strict strict diode antenna_diode
+expect "FAIL=1 gate over 220" antenna_long antenna_strict strict long antenna_long
+expect "FAIL=1 gate over 220" antenna_diode_metal2 antenna_strict strict diode_metal2 antenna_diode_metal2
+expect "FAIL=missing input" antenna_missing antenna_strict strict missing absent
+expect "FAIL=deck changed" antenna_deck_changed antenna_strict strict deck_changed antenna_long --deck "$antenna/changed.drc"
+expect "FAIL=timed out" antenna_timeout antenna_strict strict timeout antenna_long --timeout 1
 
 if [[ $wrong != 0 ]]; then
     echo "layout_checks_selftest: FAIL $wrong of $cases cases gave the wrong verdict"
