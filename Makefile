@@ -15,8 +15,8 @@ include flow/common/clock_baseline.mk
 CI_OUT = build/ci
 TOP_BUILD = $(or $(BOXFISH_DOF_BUILD),build/boxfish_dof)
 
-# Every landing: the model's self-checks, lock, design, bench, coverage and mutants at both levels, the tile through global placement, early sign-off, the tile's floorplan check, self-tests of the own checks, reset check on the RTL
-ci: ci-model ci-bench-tile ci-bench-top ci-early-tile ci-early-top dof_tile-check dof_tile-check-selftest layout-checks-selftest reset-x reset-x-selftest
+# Every landing: the model's self-checks, lock, design, bench, coverage and mutants at both levels, the bench at gather reaches 4 to 6, the tile through global placement, early sign-off, the tile's floorplan check, self-tests of the own checks, reset check on the RTL
+ci: ci-model ci-bench-tile ci-bench-top bench-reach ci-early-tile ci-early-top dof_tile-check dof_tile-check-selftest layout-checks-selftest reset-x reset-x-selftest
 	@echo "ci: every check passed"
 
 # Self-checks of the reference model and the golden cases it wrote

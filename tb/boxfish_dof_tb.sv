@@ -854,12 +854,12 @@ package dof_scoreboard;
 
 endpackage
 
-module boxfish_dof_tb;
+// Gather reach of the build, given for the benches at other reaches
+module boxfish_dof_tb #(
+  parameter int REACH = 3
+);
 
   import dof_scoreboard::*;
-
-  // gather reach of the default build
-  localparam int REACH = 3;
 
   typedef struct {
     bit        cfg;
@@ -1706,12 +1706,14 @@ module boxfish_dof_tb;
     bit [35:0] beats [4][$];
     bit [35:0] pixels [$];
     bit [35:0] reach_line [$];
+    string cases = "tests/cases";
     string folder;
     bit    complete;
+    void'($value$plusargs("cases=%s", cases));
     start_run(2000000);
     foreach (names[n]) begin
       phase_begin({"case ", names[n]});
-      folder = {"tests/cases/", names[n], "/"};
+      folder = {cases, "/", names[n], "/"};
       complete = read_case_file({folder, "reach.hex"}, 4'h0, 1'b1);
       reach_line = file_lines;
       if (complete && (reach_line.size() != 1 || reach_line[0] != 36'(REACH))) begin
