@@ -641,3 +641,25 @@ tile ``u_reciprocal.remainder_carry_g3[4]``       The flip changes the quotient 
 inverted                                          and 32,767 (the reciprocal alone, simulated for every sum).
                                                   None of them is among the 557 sums that R = 3 can produce.
 ================================================  ============================================================
+
+Faults above the design's reach
+-------------------------------
+
+Sign-off's bench and mutants run the design at its gather reach of 3, where
+code that exists only for larger reaches is not elaborated. One such fault
+passed every check of the project: the line of ``tile_window`` that carries
+``real_s`` from slot to slot (inside ``g_next``, which exists for R ≥ 4)
+deleted. ``make bench-reach`` (in ``make ci``) now builds the whole design at
+R = 4, 5 and 6 and runs all twelve bench runs at each, on golden vectors that
+the reference model writes for that reach. At commit cc1253f the unmutated
+RTL passed every run at each reach (490 s with four jobs, beside a layout
+run). A copy of that tree with the line deleted, outside the checkout, failed
+all twelve runs at R = 6 (``make bench-reach BENCH_REACHES=6``), since
+``real_s`` in slots 2 and up is never set and no pixel leaves the tile::
+
+    [30537] FAIL case sharp_flat: 256 golden pixels never left
+    [43582] FAIL random seed 1: no progress for 30000 cycles, 3824 pixels still expected
+
+The deleted line was not run at R = 4 or 5, where it also exists. Sign-off's
+``mutants`` check draws its mutants at R = 3 only, so it still cannot draw
+faults of this kind.
