@@ -82,7 +82,8 @@ sys.excepthook = crash
 
 # Write the strict deck
 decks = pathlib.Path(os.environ.get("PDK_ROOT", "")) / "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks"
-work = pathlib.Path(options.work)
+# KLayout takes a relative report path from the layout's folder, so every path is made absolute
+work = pathlib.Path(options.work).resolve()
 work.mkdir(parents=True, exist_ok=True)
 deck = work / "antenna_strict.drc"
 source = pathlib.Path(options.deck or decks / "antenna.drc")
@@ -104,7 +105,7 @@ for ratio_name in RATIOS.values():
 deck.write_text("".join(text))
 
 # Run the deck
-gds = pathlib.Path(options.gds)
+gds = pathlib.Path(options.gds).resolve()
 if not gds.is_file():
     finish(f"FAIL missing input {gds}")
 database = work / "antenna_strict.lyrdb"
