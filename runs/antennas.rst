@@ -79,13 +79,15 @@ The GDS of the repair stage's first round (``11_eco.round1.odb``, copied
 while the stage ran, streamed and checked the same way) gave the same result:
 PASS, the same six gates at 200.09 to 200.97 on Metal4, and nothing over 220
 (the deck ran 53 minutes). That round added 136 diodes where its repair had
-moved a guarded pin onto a new net, and the second round 52.
+moved a guarded pin onto a new net, and the second round 52. The stage kept
+its second round, at +0.082 ns of setup and +0.054 ns of hold by the flow's
+own measure, with 8 slew, 1 capacitance and 4 fanout pins over their limits.
 
 What was not run
 ----------------
 
-Run r25 had not reached its final stage, GDS and sign-off when this record
-was written, so the strict check has not read a final GDS of the top with
+Run r25 had only begun its final stage when this record was written, so the
+strict check has not read a final GDS of the top with
 these diodes, and the top's sign-off of r25 has no result. The two GDS read
 above are intermediate databases of the same run, streamed by hand, not the
 flow's ``boxfish_dof.gds``. The check was not run again on the GDS of run

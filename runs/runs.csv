@@ -82,4 +82,4 @@ boxfish_dof-r23,2026-12-31,boxfish_dof,repair,3,38664,,58.4,-0.249,-0.550,,0,0,"
 dof_tile-r24,2026-12-31,dof_tile,sign-off,3,42850,651341,63.9,0.519,0.000,0.051,0,0,"run r24: make -j2 signoff-dof_tile dof_tile-views SIGNOFF_FLAGS=--record started at 04:52 in a fresh clone of 88e97af with an empty build folder under /var/cache, the clone moved to 7305d4f and 1f7de75 during the run (repair-stage script only, which the tile does not run), then make -j2 signoff SIGNOFF_FLAGS=--record at 91988bd reused every stage by content key and signed the tile off again; SIGNOFF PASS (28 passed) both times; final setup +0.403 ns at the flow's report; the figures of dof_tile-r20"
 boxfish_dof-r24,2026-12-31,boxfish_dof,sign-off,3,,,,-0.083,-0.083,,0,,"same run as dof_tile-r24, top of commit 91988bd (join of d5f6422); synthesis 25,809 cells; placement +0.089 ns; global route -0.186 ns; detail route 0 violations; antenna stage 111, 3, 1 and 2 nets over the ratio (routes of 986 to 1228 s); repair stage from -1.353/-0.296 ns, round 1 -0.134/+0.028 ns (590 cells), round 2 -0.083/+0.037 ns (64 cells), round 2 kept; sign-off failed on slack (one endpoint, u_decoder.cfg_addr[1] to u_tile_0, -0.0832 ns func slow) and electrical (5 slew pins up to 2.647 ns against 2.507 ns, 2 capacitance pins up to 323.6 fF against 300 fF, 3 fanout drivers at 10 and 11 against 8); hold met at every corner and mode; the project's reset-x check and scan shift simulation pass on its netlists"
 dof_tile-r25,2027-01-01,dof_tile,sign-off,3,42850,651341,63.9,0.519,0.000,0.051,0,0,"run r25: make -j2 signoff SIGNOFF_FLAGS=--record in a fresh clone with an empty build folder under /var/cache, the tile's stages started at commit 507f35e and went on at edb1611 and f493e72, whose tile files are the same (the start at edb1611 stopped in the top's placement stage with EST-0104, and the restart at f493e72 reused every finished stage by content key); SIGNOFF PASS (28 passed); the figures of dof_tile-r24; strict antenna check on its GDS PASS, 0 violations in 31 categories (15 min)"
-boxfish_dof-r25,2027-01-01,boxfish_dof,repair,3,43277,723423,58.5,,,,0,,"same run as dof_tile-r25, top of commit f493e72 with a diode beside every hard block pin: synthesis 25,809 cells; 6,506 and 3 diodes at placement, 52 at the clock pins after the tree (cells and utilization are those after the tree); placement +0.089 ns; global route -0.186 ns; detail route 0 violations; antenna stage 95, 4, 1 and 0 nets over the ratio (routes of 701 to 1151 s); repair stage from -1.265/-0.318 ns, round 1 -1.349/-0.036 ns (704 cells, 136 diodes, worst path u_decoder.cfg_addr[1] to u_tile_0 cfg_wdata[3]), round 2 added 173 cells and 52 diodes; strict antenna check PASS on the GDS of the antenna stage and of repair round 1 (6 gates at up to 200.97 on Metal4, none at a hard block); final stage, GDS and sign-off had not run when recorded"
+boxfish_dof-r25,2027-01-01,boxfish_dof,repair,3,43277,723423,58.5,0.082,0.000,0.054,0,,"same run as dof_tile-r25, top of commit f493e72 with a diode beside every hard block pin: synthesis 25,809 cells; 6,506 and 3 diodes at placement, 52 at the clock pins after the tree (cells and utilization are those after the tree); placement +0.089 ns; global route -0.186 ns; detail route 0 violations; antenna stage 95, 4, 1 and 0 nets over the ratio (routes of 701 to 1151 s); repair stage from -1.265/-0.318 ns, round 1 -1.349/-0.036 ns (704 cells, 136 diodes, worst path u_decoder.cfg_addr[1] to u_tile_0 cfg_wdata[3]), round 2 +0.082/+0.054 ns with 8 slew, 1 capacitance and 4 fanout pins over their limits at the flow's measure (173 cells, 52 diodes), round 2 kept; strict antenna check PASS on the GDS of the antenna stage and of repair round 1 (6 gates at up to 200.97 on Metal4, none at a hard block); the final stage had started and the GDS and sign-off had no result when recorded"
