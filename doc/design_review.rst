@@ -154,15 +154,26 @@ Findings
      - Each layer counts the lines that it begins in seek since the last
        field end or reset. A layer that holds its ``lN_sof`` while another
        has begun two or more lines more loses that field, and the layers that
-       hold drop their ``lN_sof``. Another layer drops the ``lN_sof`` that it
-       holds or meets later as the lost field's once one of those layers has
-       ended more lines than it has begun, and holds it for the next field
-       once one of them holds its own next ``lN_sof`` with no more lines
-       ended. One field is lost, with ``o_err``, and all four start together
-       at the next one, whatever the speeds and pauses of the sources, the
-       height of the next field and the pixel beats without flags that a
-       layer sends ahead of it, because only the lines begun and ended count
-       and not when (the join's rule 7).
+       hold drop their ``lN_sof`` and are passed. The lost field ends H lines
+       after its start, with H that of the pending set at the loss, which is
+       known once a packet has given W and H or a field has started since
+       reset. While H is known, a passed layer counts no line past that end,
+       and another layer drops an ``lN_sof`` that it holds or meets up to
+       H − 1 lines after the lost field's start as the lost field's and holds
+       one from H lines on for the next field. Where H is not known, it drops
+       the beat once every passed layer has ended more lines than it has
+       begun, and holds it once one of them holds its own next ``lN_sof``
+       with no more lines ended. One field is lost, with ``o_err``, and all
+       four start together at the next one, whatever the speeds and pauses of
+       the sources, the height of the next field and the pixel beats without
+       flags that a passed layer sends ahead of it, because only the lines
+       begun and ended count and not when (the join's rule 7). Field 1 is
+       lost and every field from field 2 on is in step also where layer a
+       sends field 1 without ``lN_sof`` and layer b sends a short stray line
+       or one or two whole lines too many before field 2, and where a reset
+       comes in the cycle after layer 0 alone has taken its field 1
+       ``lN_sof`` and one of layers 1 to 3 sends a short stray line before
+       field 2.
      - bench ``+test=reset``, phases "reset loses one field start" and
        "reset with skewed field starts", bench ``+test=realign``, phase
        "lost field start", bench ``+test=realign_lost``, phases "lost field
@@ -184,8 +195,13 @@ Findings
        sof, layer b has no eol on lines 1 and 3" and "field 1 of layer a has
        no sof, layer b ends it after two lines" (each at two heights), "field
        1 of layer a has no sof, n stray beats on layer b before field 2" (four
-       cases, n 1 to 5) and "reset after the field start of layer 0, n stray
-       beats on layer b before field 2" (three cases, n 2 to 5)
+       cases, n 1 to 5), "field 1 of layer a has no sof, n stray beats ending
+       with eol on layer b before field 2" (four cases, n 1, 2, 3 and 5),
+       "field 1 of layer a has no sof, layer b sends k lines more" (four
+       cases, k 1 and 2), "reset after the field start of layer 0, n stray
+       beats on layer b before field 2" (three cases, n 2 to 5) and "reset
+       after the field start of layer 0, n stray beats ending with eol on
+       layer b before field 2" (three cases, n 1, 3 and 5)
    * - R2
      - One lost ``lN_eol`` makes that layer one line late for the rest of the
        field. At the field end the others wait for it until its next

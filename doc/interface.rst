@@ -223,11 +223,22 @@ reset during a transfer                         the beat is lost, each input see
                                                 from the reset. Where they differ by two or more
                                                 when an ``lN_sof`` is held, that field is lost
                                                 (rule 7) and all four start together at the next
-                                                one, whatever the speeds of the sources, also
-                                                when the next field is taller than the lost one
-                                                or a layer sends pixel beats without flags
-                                                ahead of it.
-                                                Layers two to H − 1 lines apart at the reset,
-                                                with H that of the lost field, cost one more
-                                                ``o_err`` pulse
+                                                one, whatever the speeds of the sources, the
+                                                height of the next field and the pixel beats
+                                                without flags that a layer sends ahead of it.
+                                                Where the lost field's H is known, a layer that
+                                                dropped its ``lN_sof`` counts no line past the
+                                                lost field's end, so a short stray line or whole
+                                                lines too many that it sends ahead of the next
+                                                field leave this outcome as it is. H is not
+                                                known where the reset cleared the lost field's
+                                                packet before any field start. There a short
+                                                stray line or one line too many keeps this
+                                                outcome only while another layer that dropped
+                                                the lost field's ``lN_sof`` sends none, and two
+                                                or more lines too many lose the next field as
+                                                well (*boxfish-dof specification*, section Join
+                                                and realignment, the list of limits). Layers two
+                                                to H − 1 lines apart at the reset, with H that
+                                                of the lost field, cost one more ``o_err`` pulse
 ==============================================  ===================================================

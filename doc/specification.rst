@@ -322,7 +322,9 @@ name        meaning
 position    the lines that the layer has begun in seek since the last field end
             or reset: each discarded pixel beat that follows an ``lN_eol``
             beat, and each ``lN_sof`` beat that rule 7 drops. After reset the
-            first discarded beat counts. An exempt layer does not count.
+            first discarded beat counts. An exempt layer does not count, nor
+            does a passed layer past the lost field's end where its H is
+            known (rule 7).
 exempt      the layer drops a source field by rule 4 and takes no part in rule
             7 until it meets an ``lN_sof`` beat that it does not drop that way
 split       the layer started the field from an ``lN_sof`` beat that it held
@@ -334,8 +336,9 @@ passed      the layer has dropped the lost field's ``lN_sof`` beat (rule 7). A
             that does not lose that field
 ==========  ====================================================================
 
-The join keeps one more position, the lost field's start, from a field lost by
-rule 7 until the next field starts.
+The join keeps two more positions, the lost field's start and its end (the
+start plus H), and whether that H is known, from a field lost by rule 7 until
+the next field starts.
 
 The rules, in the order in which they apply:
 
@@ -393,43 +396,55 @@ The rules, in the order in which they apply:
    exempt has begun two or more lines more (position) has lost that field:
    every such layer drops its ``lN_sof`` beat, which begins line 0 of the lost
    field, and seeks (``o_err`` pulses once). The lost field starts at the
-   latest position of those beats. The layers that dropped them are passed,
-   and every other layer is not. A layer that is not passed places the next
-   ``lN_sof`` beat that it holds or meets by the lines that the passed layers
-   that are not exempt have ended in seek, each at its ``lN_eol`` beat: a
-   passed layer's position, less one while the line that it began last has
-   no ``lN_eol`` yet.
+   latest position of those beats and ends H lines after its start, with H
+   that of the pending set at the loss (the field's own H, since its packet
+   comes ahead of its ``lN_sof``). H is known where a packet has given W and
+   H, or a field has started, since reset. A reset that has cleared the lost
+   field's packet therefore leaves it unknown. The layers that dropped the beats are
+   passed, and every other layer is not. While H is known, a passed layer
+   counts no line past the lost field's end, so the lines that its source
+   sends after the lost field do not make the others lose the next field. A
+   layer that is not passed places the next ``lN_sof`` beat that it holds or
+   meets:
 
-   * Once one of them has ended more lines than the layer has begun, the lost
-     field goes on past the beat in that source, so the beat is the lost
-     field's.
-     The layer drops it, its position is set to the line after the lost
-     field's start, and it is passed. Where that beat lies two or more lines
-     from the start, ``o_err`` pulses once more, as for a second lost field.
-   * Once one of them holds its own next ``lN_sof`` beat with no more lines
-     ended than this beat's position, the lost field ended before the beat,
-     so the beat is the next field's. The layer holds it for the field start, and
-     loses it as above where another layer has begun two or more lines more.
-   * Until one of the two is seen, the layer holds the beat and does not
-     lose it.
+   * Where H is known, by the beat's position. A beat at or before the lost
+     field's start, or up to H − 1 lines after it, is the lost field's: the
+     layer drops it, its position is set to the line after the lost field's
+     start, and it is passed. Where that beat lies two or more lines from the
+     start, ``o_err`` pulses once more, as for a second lost field. A beat H
+     or more lines after the start is the next field's: the layer holds it
+     for the field start, and loses it as above where another layer has begun
+     two or more lines more.
+   * Where H is not known, by the lines that the passed layers that are not
+     exempt have ended in seek, each at its ``lN_eol`` beat: a passed layer's
+     position, less one while the line that it began last has no ``lN_eol``
+     yet. Once every one of them has ended more lines than the layer has
+     begun, the lost field goes on past the beat, so the beat is the lost
+     field's and is dropped as above. Once one of them holds its own next
+     ``lN_sof`` beat with no more lines ended than this beat's position, the
+     lost field ended before the beat, so the beat is the next field's and is
+     held as above. Until one of the two is seen, the layer holds the beat
+     and does not lose it.
 
    The lost field's ``lN_sof`` and the next field's are therefore told apart
-   by the lost field's own length in the sources of the passed layers: the
-   lines that they end before their next ``lN_sof``. Pixel beats without
-   ``lN_eol`` that a passed layer discards ahead of its next ``lN_sof``
-   (rule 6) begin a line there but end none, so they do not count. A beat at
-   or before the start, or up to H − 1 lines after it, with H that of the lost
-   field, is the lost field's. A beat exactly H lines after the start is the
+   by the lost field's own length: H where it is known, otherwise the lines
+   that the passed layers end before their next ``lN_sof``, the fewest of
+   them deciding. A beat at or before the start, or up to H − 1 lines after
+   it, is the lost field's. A beat exactly H lines after the start is the
    next field's, whatever H the packets give for the next field, also where a
-   reset has cleared the lost field's packet, and also where a passed layer
-   discards such pixel beats ahead of its next field. A layer does not hold
-   its ``lN_sof`` for the field start while another layer has begun two or
-   more lines more. Every other ``lN_sof`` beat is held, so one field is lost
-   and all four layers start together at the next one. The decision rests
-   only on the lines that each layer has begun, never on when it began them,
-   so it holds for any speeds and pauses of the sources. This keeps a reset,
-   a lost ``lN_sof``, or a field with up to H − 1 lines too many, from
-   leaving the layers one field apart.
+   reset has cleared the lost field's packet, and also where a passed layer's
+   source sends more after the lost field ahead of its next ``lN_sof``: pixel
+   beats without ``lN_eol``, a short stray line ending with ``lN_eol``, or
+   whole lines too many. Where H is not known, a stray line or a line too many
+   is passed over only while another passed layer's source sends none, and
+   two or more cost the next field as well (see the limits below). A layer
+   does not hold its ``lN_sof`` for the field start while another layer has
+   begun two or more lines more. Every other ``lN_sof`` beat is held, so one
+   field is lost and all four layers start together at the next one. The decision rests only on the lines that
+   each layer has begun and ended, never on when, so it holds for any speeds
+   and pauses of the sources. This keeps a reset, a lost ``lN_sof``, or a
+   field with up to H − 1 lines too many, from leaving the layers one field
+   apart.
 
 A layer that slips a beat is therefore back in step at the next line, one that
 loses an ``lN_eol`` at the line after it, and one that sends a stray ``lN_sof``
@@ -445,17 +460,20 @@ those behind have begun two lines more, and those behind drop their
 the four start together at the field after. A reset that follows a field
 start taken by only some layers loses that field alone, with one ``o_err``
 pulse, whatever H the packets give for the field after, also where a layer
-that dropped that field's ``lN_sof`` sends pixel beats without flags ahead of
-the next field. Beats discarded after a reset, before the first field start,
-do not pulse ``o_err``, those beats included. The following are not
-realigned, and are listed as limits:
+that dropped that field's ``lN_sof`` sends pixel beats without flags, or a
+short stray line ending with ``lN_eol``, ahead of the next field, as long as
+another layer that dropped it does not. Beats discarded after a reset, before
+the first field start, do not pulse ``o_err``, those beats included. The
+following are not realigned, and are listed as limits:
 
-* A passed layer whose source gives the lost field whole lines more than H,
-  each with ``lN_eol`` (a second format error in that field), ends more lines
-  than the lost field has. A layer that has not dropped the lost field's
-  ``lN_sof`` can then take the next field's ``lN_sof`` for the lost field's
-  and drop it, and the layers can be left one field apart until the next
-  reset.
+* After a reset that has cleared the lost field's packet, before any field
+  has started, H is not known. Where every passed layer's source then ends
+  lines past the lost field (one passed layer alone whose source sends a
+  short stray line or a whole line too many, say), a layer that has not
+  dropped the lost field's ``lN_sof`` takes the next field's ``lN_sof`` for
+  the lost field's and drops it; and where a passed layer's source sends two
+  or more lines past it, the layers that hold the next field's ``lN_sof``
+  lose that field as well.
 * A source whose stray ``lN_sof`` lies in a field that also has a line more or
   less than H gives a sum other than H, so both beats are taken for real field
   starts, and the layer is joined one field behind the others until the next

@@ -90,6 +90,7 @@ module boxfish_dof (
     logic         join_error;
     logic [10:0]  pending_last_x;
     logic [9:0]   pending_last_y;
+    logic         pending_sized;
 
     logic         pixel_odd;
     logic         mem_armed;
@@ -239,7 +240,8 @@ module boxfish_dof (
         .cfg_addr       (cfg_addr),
         .cfg_wdata      (cfg_wdata),
         .pending_last_x (pending_last_x),
-        .pending_last_y (pending_last_y)
+        .pending_last_y (pending_last_y),
+        .pending_sized  (pending_sized)
     );
 
     // join the layers and run the field
@@ -258,6 +260,8 @@ module boxfish_dof (
         .height_last   (height_last),
         .start_allowed (start_allowed),
         .hold_off      (hold_off),
+        .pending_last_y (pending_last_y),
+        .pending_sized  (pending_sized),
         .fire          (fire),
         .field_start   (field_start),
         .pop           (pixel_pop),

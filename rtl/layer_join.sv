@@ -17,6 +17,8 @@ module layer_join (
     input  logic [9:0]  height_last,
     input  logic       start_allowed,
     input  logic       hold_off,
+    input  logic [9:0]  pending_last_y,
+    input  logic       pending_sized,
 
     output logic       fire,
     output logic       field_start,
@@ -43,7 +45,9 @@ module layer_join (
     logic [3:0] too_low;
     logic [3:0] zone;
     logic [3:0] zone_open_q;
+    logic [3:0] within_q;
     logic [3:0] further_q [4];
+    logic [3:0] counted;
     logic [3:0] next_sure;
     logic [3:0] passed_vec;
     logic [3:0] exempt_vec;
@@ -59,6 +63,11 @@ module layer_join (
     logic [11:0] lost_d;
     logic       lost_valid_d;
     logic [11:0] lost_next;
+    logic [12:0] lost_end_next;
+    logic [12:0] lost_end_d;
+    logic [12:0] lost_end_q;
+    logic       lost_known_q;
+    logic       started_q;
     logic [3:0] layer_error;
     logic       field_lost;
     logic       final_pixel;
@@ -174,8 +183,11 @@ module layer_join (
                     latest[index] &= ~lose[other] | position[index] >= position[other];
         end
         lost_next = 12'd0;
-        for (int index = 0; index < 4; index++)
+        lost_end_next = 13'd0;
+        for (int index = 0; index < 4; index++) begin
             lost_next |= latest[index] ? position[index] : 12'd0;
+            lost_end_next |= latest[index] ? {1'b0, position[index]} + {3'd0, pending_last_y} + 13'd1 : 13'd0;
+        end
     end
 
     for (genvar layer = 0; layer < 4; layer++) begin : g_layer
@@ -238,9 +250,9 @@ module layer_join (
         assign split_seek = seek_sof & split_armed_q & split_zero_q & split_fits_q;
 
         // A layer that has not yet dropped the lost field's sof beat takes an
-        // sof beat that it holds or meets for the lost field's once a passed
-        // layer has ended more lines (zone, below): the lost field goes on past
-        // the beat there. It drops the beat and begins the lost field's line 0.
+        // sof beat that it holds or meets for the lost field's where zone
+        // (below) places it inside the lost field. It drops the beat and
+        // begins the lost field's line 0.
         assign ahead = {1'b0, position_q} - {1'b0, lost_q};
         assign zone_seek = seek_sof & ~split_seek & zone[layer];
         assign seek_holds = seek_sof & ~split_seek & ~zone[layer];
@@ -275,14 +287,19 @@ module layer_join (
 
         // Lines begun in seek since the last field end or reset: a discarded
         // beat that follows an lN_eol beat, or a dropped sof beat. An exempt
-        // layer does not count. The field end clears it (above).
+        // layer does not count. A passed layer counts no line past the lost
+        // field's last one where the lost field's H is known, so that the lines
+        // its source sends after the lost field do not make the others lose
+        // the next field. The field end clears it (above).
+        logic capped;
+        assign capped = passed_q & lost_known_q & {1'b0, position_q} >= lost_end_q;
         always_comb begin
             position_d[layer] = position_q;
             if (lose[layer])
                 position_d[layer] = position_q + 12'd1;
             else if (zone_drop[layer])
                 position_d[layer] = lost_q + 12'd1;
-            else if (discard[layer] & ~head_sof[layer] & eol_last_q & ~exempt_q & position_q != 12'hfff)
+            else if (discard[layer] & ~head_sof[layer] & eol_last_q & ~exempt_q & ~capped & position_q != 12'hfff)
                 position_d[layer] = position_q + 12'd1;
         end
 
@@ -371,6 +388,7 @@ module layer_join (
 
     assign lost_d = field_lost ? lost_next : lost_q;
     assign lost_valid_d = field_lost | lost_valid_q;
+    assign lost_end_d = field_lost ? lost_end_next : lost_end_q;
 
     // Rule 7 compares the positions of the layers. The comparisons are taken
     // from the next values of what they compare and registered, so that they
@@ -381,11 +399,14 @@ module layer_join (
         if (!rst_n) begin
             too_low <= 4'd0;
             zone_open_q <= 4'd0;
+            within_q <= 4'd0;
             for (int layer = 0; layer < 4; layer++)
                 further_q[layer] <= 4'd0;
         end else begin
             for (int layer = 0; layer < 4; layer++) begin
                 too_low[layer] <= 1'b0;
+                // the layer's position lies no more than H - 1 lines after the lost field's start
+                within_q[layer] <= {1'b0, position_d[layer]} < lost_end_d;
                 for (int other = 0; other < 4; other++) begin
                     if (other != layer && !exempt_d[other]
                         && {1'b0, position_d[other]} >= {1'b0, position_d[layer]} + 13'd2)
@@ -402,20 +423,25 @@ module layer_join (
     end
 
     // While a field is lost, a layer that has not dropped its sof beat places
-    // the beat it holds or meets by the lines that the passed layers have
-    // ended, each at its lN_eol beat, so that pixel beats without lN_eol ahead
-    // of a passed layer's next sof beat do not count. A passed layer that has
-    // ended more lines than the layer has begun shows that the lost field goes
-    // on past the beat, so the beat is the lost field's (zone). A passed layer
-    // that holds its next sof beat with no more lines ended shows that the
-    // lost field ended before it, so the beat is the next field's. Until one of the two is seen the
-    // layer holds the beat and does not lose it, so that the outcome does not
-    // depend on the speeds of the sources.
+    // the beat that it holds or meets. Where the lost field's H is known, by
+    // the beat's position alone: up to H - 1 lines after the lost field's
+    // start it is the lost field's (zone), from H lines on the next field's.
+    // Where it is not known, by the lines that the passed layers have ended,
+    // each at its lN_eol beat, so that pixel beats without lN_eol ahead of a
+    // passed layer's next sof beat do not count: once every passed layer that
+    // is not exempt has ended more lines than the layer has begun, the lost
+    // field goes on past the beat, so the beat is the lost field's (zone);
+    // once one of them holds its next sof beat with no more lines ended, the
+    // lost field ended before it, so the beat is the next field's. Until one
+    // of the two is seen the layer holds the beat and does not lose it, so
+    // that the outcome does not depend on the speeds of the sources.
+    assign counted = passed_vec & ~exempt_vec;
     always_comb
         for (int layer = 0; layer < 4; layer++) begin
-            zone[layer] = zone_open_q[layer] & |(further_q[layer] & passed_vec & ~exempt_vec);
+            zone[layer] = zone_open_q[layer]
+                        & (lost_known_q ? within_q[layer] : |counted & &(further_q[layer] | ~counted));
             next_sure[layer] = ~zone_open_q[layer]
-                             | ~zone[layer] & |(~further_q[layer] & passed_vec & ~exempt_vec & ready);
+                             | (lost_known_q ? ~within_q[layer] : ~zone[layer] & |(~further_q[layer] & counted & ready));
         end
 
     // The lost field: where its sof beats were dropped, until the next field
@@ -435,6 +461,25 @@ module layer_join (
             far_seen_q <= 1'b0;
         end else if (|far_drop) begin
             far_seen_q <= 1'b1;
+        end
+    end
+
+    // The lost field's end, its start plus H, and whether H is known: H is that
+    // of the pending set at the loss, known where a packet has given W and H
+    // or a field has started since reset. A reset that clears the lost field's
+    // packet leaves it unknown.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lost_end_q <= 13'd0;
+            lost_known_q <= 1'b0;
+            started_q <= 1'b0;
+        end else begin
+            if (field_lost) begin
+                lost_end_q <= lost_end_next;
+                lost_known_q <= pending_sized | started_q;
+            end
+            if (field_start)
+                started_q <= 1'b1;
         end
     end
 

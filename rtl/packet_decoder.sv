@@ -20,7 +20,8 @@ module packet_decoder (
     output logic [95:0]  cfg_wdata,
 
     output logic [10:0]  pending_last_x,
-    output logic [9:0]   pending_last_y
+    output logic [9:0]   pending_last_y,
+    output logic         pending_sized
 );
 
     logic        cfg_we_q;
@@ -209,18 +210,24 @@ module packet_decoder (
                 .gated_clk   (geometry_clk)
             );
 
+            // sized_q: a packet has given W and H since reset
+            logic        sized_q;
+
             always_ff @(posedge geometry_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     last_x_q <= 11'd1919;
                     last_y_q <= 10'd539;
+                    sized_q <= 1'b0;
                 end else begin
                     last_x_q <= width_q[10:0] - 11'd1;
                     last_y_q <= lines[9:0] - 10'd1;
+                    sized_q <= 1'b1;
                 end
             end
 
             assign pending_last_x = last_x_q;
             assign pending_last_y = last_y_q;
+            assign pending_sized = sized_q;
         end
 
         if (layer != 0) begin : g_no_geometry

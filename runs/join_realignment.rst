@@ -1,7 +1,7 @@
 Join realignment
 ================
 
-This record holds four mends. The first, of commit 9d86090, gave rule 7 an
+This record holds six mends. The first, of commit 9d86090, gave rule 7 an
 allowance and a skip flag and counted the drop after a lost ``lN_eol`` from
 pixel W − 1. The second, of commit cc37878, replaced the allowance and the
 skip flag by the lines that each layer has begun and changed the test of rule
@@ -10,7 +10,11 @@ rule 4 from taking a real field start on pixel p > 0 for a stray and widens
 rule 7's zone to H − 1 lines (section *Third mend*). The fourth, of commit
 eb87f68, places a lost field's ``lN_sof`` by the passed layers' own lines
 instead of the packets' H, and clears passed at a later loss (section *Fourth
-mend*). The specification states the rules as they are now.
+mend*). The fifth, of commit d5f6422, counts the lines that the passed layers
+have ended rather than begun (section *Fifth mend*). The sixth gives the lost
+field an end, its start plus the H of the pending set at the loss, and places
+the next ``lN_sof`` by it wherever that H is known (section *Sixth mend*).
+The specification states the rules as they are now.
 
 First mend
 ----------
@@ -554,3 +558,82 @@ Run r23 of 88e97af, with the same RTL, had reached -0.123 ns after one round
 and -0.282 ns after three, its round 5 path into ``u_join.too_low[1]``
 running through five far-load buffers in series. In r24 no round lengthened
 that path again, and the join's paths met timing after the second round.
+
+Sixth mend
+----------
+
+Lines past the lost field that end with ``lN_eol`` moved the next field
+    The count of the fifth mend takes every line that a passed layer ends
+    before its next ``lN_sof``, and lines past the lost field end with
+    ``lN_eol`` like the lost field's own: a short stray line of 1 to 5 beats
+    whose last carries ``lN_eol``, or whole lines too many. A layer that had
+    not dropped the lost field's ``lN_sof`` and met the next field's exactly H
+    lines after the lost field's start saw that passed layer with more lines
+    ended, dropped the beat as the lost field's, and from then on every field
+    joined that layer's source field n + 1 with the others' field n. Two
+    whole lines too many also made the other layers lose the next field, since
+    the passed layer had begun two lines more than they had when they held
+    it. The same came after a reset that followed a field start taken by
+    layer 0 alone, where one of the other layers sent the short stray line.
+
+The mend, in ``layer_join`` with a new output of ``packet_decoder``, gives the
+lost field an end: its start plus H, with H of the pending set at the loss.
+The lost field's packet comes ahead of its ``lN_sof``, so that H is the lost
+field's own. It is known where a packet has given W and H, or a field has
+started, since reset. Where it is known, a layer that is not passed drops a
+beat up to H − 1 lines after the lost field's start and holds one from H
+lines on, by a registered compare of its next position with the end, and a
+passed layer counts no line past the end, so that its lines past the lost
+field neither move the next field's ``lN_sof`` nor make the others lose the
+next field. Where a reset has cleared the lost field's packet before any field
+start, H is not known and the lines ended still decide, but the beat is the
+lost field's only once every passed layer that is not exempt has ended more
+lines than the layer has begun. In the reset case of the bench two passed
+layers send nothing past the lost field, so their next ``lN_sof`` decides. The
+end is formed from the registered positions of the losing layers and the
+decoder's registered H, in parallel with the lost field's start, so the
+compare stays off the join's late path. The specification lists what this
+leaves: after such a reset, lines past the lost field on every passed layer,
+or two or more on one, are still not realigned (found from the rule, no bench
+phase).
+
+Runs of the sixth mend
+~~~~~~~~~~~~~~~~~~~~~~
+
+The phases were run with the bench's Verilator build, made as ``make
+bench-reach`` makes it at R 3 (``+test=realign_cuts +verilator+seed+1``),
+once in a work tree of e552fdb with the new bench, whose model of the join
+follows the new rule, and once with the mend. The run on e552fdb was made with
+the run's cycle limit raised from 400,000 to 800,000 in the scratch copy of
+the bench, because each failing phase waits for a field that never comes.
+Figures are those of the phase summaries.
+
+=============================================================================================  ===========================================  =============================
+phase of ``+test=realign_cuts``                                                                RTL of e552fdb                               RTL of the mend
+=============================================================================================  ===========================================  =============================
+field 1 of layer 0 no sof, 3 stray beats ending with eol on layer 3, W 16, H 8                 4 joined, 4 sent, 3 ``o_err``, 372 failures  5 joined, 1 lost, 2 ``o_err``
+field 1 of layer 2 no sof, 1 stray beats ending with eol on layer 1, W 34, H 5                 4 joined, 4 sent, 3 ``o_err``, 516 failures  5 joined, 1 lost, 2 ``o_err``
+field 1 of layer 1 no sof, 5 stray beats ending with eol on layer 0, W 24, H 6                 4 joined, 4 sent, 3 ``o_err``, 434 failures  5 joined, 1 lost, 2 ``o_err``
+field 1 of layer 3 no sof, 2 stray beats ending with eol on layer 2, W 20, H 7                 4 joined, 4 sent, 3 ``o_err``, 426 failures  5 joined, 1 lost, 2 ``o_err``
+field 1 of layer 2 no sof, layer 3 sends 2 lines more, W 34, H 8                               4 joined, 3 sent, 5 ``o_err``, 550 failures  5 joined, 1 lost, 2 ``o_err``
+field 1 of layer 0 no sof, layer 1 sends 1 lines more, W 16, H 5                               4 joined, 4 sent, 3 ``o_err``, 231 failures  5 joined, 1 lost, 2 ``o_err``
+field 1 of layer 1 no sof, layer 2 sends 2 lines more, W 24, H 7                               4 joined, 3 sent, 5 ``o_err``, 342 failures  5 joined, 1 lost, 2 ``o_err``
+field 1 of layer 3 no sof, layer 0 sends 1 lines more, W 20, H 6                               4 joined, 4 sent, 3 ``o_err``, 366 failures  5 joined, 1 lost, 2 ``o_err``
+reset after layer 0 started, 3 stray beats ending with eol on layer 1, W 16, H 5, late 2/2/2   4 joined, 4 sent, 2 ``o_err``, 224 failures  5 joined, 1 lost, 1 ``o_err``
+reset after layer 0 started, 1 stray beats ending with eol on layer 3, W 34, H 8, late 1/12/6  4 joined, 4 sent, 2 ``o_err``, 738 failures  5 joined, 1 lost, 1 ``o_err``
+reset after layer 0 started, 5 stray beats ending with eol on layer 2, W 24, H 6, late 12/1/7  4 joined, 4 sent, 2 ``o_err``, 389 failures  5 joined, 1 lost, 1 ``o_err``
+=============================================================================================  ===========================================  =============================
+
+Each phase on e552fdb ends with one layer joined a field apart from the
+others, and its last source field never leaves. The phases with two whole
+lines too many lose a further field there (three fields sent of five, five
+``o_err`` pulses). With the mend, source field 1 is missing from the output
+and every later field comes whole from its source field on all four layers,
+with ``o_err`` for the discarded beats and the loss (the loss alone after the
+reset, whose discarded beats ahead of the first field start pulse none). All
+41 phases of ``+test=realign_cuts`` pass with the mend (98,367 cycles, 0
+failures). On e552fdb the 30 earlier phases pass and these 11 fail (4,588
+failures).
+
+Not run here: these phases against the gate-level netlist, other than through
+sign-off's ``gatesim`` check of a clean run.

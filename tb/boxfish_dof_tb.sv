@@ -103,7 +103,11 @@ package dof_scoreboard;
     int           split_lines [4];
     bit           split_fits [4];
     int           lost_at;
+    int           lost_end;
     bit           lost_valid;
+    bit           lost_known;
+    bit           started;
+    bit           pend_sized;
     bit           far_seen;
     bit           stray_counted;
     bit           in_field;
@@ -174,9 +178,13 @@ package dof_scoreboard;
       end
       pend_width = 1920;
       pend_lines = 540;
+      pend_sized = 0;
+      started = 0;
       stray_counted = 0;
       lost_at = 0;
+      lost_end = 0;
       lost_valid = 0;
+      lost_known = 0;
       far_seen = 0;
       in_field = 0;
       line_open = 0;
@@ -267,6 +275,7 @@ package dof_scoreboard;
       for (int w = 0; w < 5; w++) pend_coef[l][w] = stage_word[l][w];
       pend_width = new_width;
       pend_lines = new_lines;
+      if (l == 0 && index == 6) pend_sized = 1;
     endfunction
 
     // end a partly staged packet when a pixel beat leaves
@@ -313,8 +322,9 @@ package dof_scoreboard;
             split[l] = 0;
           end else begin
 
-            // a discarded beat that follows a line end begins a line
-            if (eol_last[l] && !exempt[l]) position[l]++;
+            // a discarded beat that follows a line end begins a line, but none past the lost field's end on a
+            // passed layer where H is known
+            if (eol_last[l] && !exempt[l] && !(passed[l] && lost_known && position[l] >= lost_end)) position[l]++;
             void'(take(l));
             discarded(l);
           end
@@ -356,17 +366,27 @@ package dof_scoreboard;
       return position[m] - (eol_last[m] ? 0 : 1);
     endfunction
 
-    // for a layer that has not dropped it yet, an sof beat is the lost field's once a passed layer has ended more
-    // lines than the layer has begun
+    // For a layer that has not dropped it yet, an sof beat up to H - 1 lines after the lost field's start is the
+    // lost field's where H is known. Where it is not, the beat is the lost field's once every passed layer that is
+    // not exempt has ended more lines than the layer has begun.
     function bit in_lost_zone(int l);
+      bit any;
       if (!lost_valid || passed[l]) return 0;
-      for (int m = 0; m < 4; m++) if (passed[m] && !exempt[m] && lines_ended(m) > position[l]) return 1;
-      return 0;
+      if (lost_known) return position[l] < lost_end;
+      any = 0;
+      for (int m = 0; m < 4; m++) begin
+        if (!passed[m] || exempt[m]) continue;
+        if (lines_ended(m) <= position[l]) return 0;
+        any = 1;
+      end
+      return any;
     endfunction
 
-    // the sof beat that a layer holds is the next field's once a passed layer holds its own with no more lines ended
+    // The sof beat that a layer holds is the next field's from H lines after the lost field's start where H is
+    // known, and otherwise once a passed layer holds its own with no more lines ended.
     function bit next_sure(int l);
       if (!lost_valid || passed[l]) return 1;
+      if (lost_known) return position[l] >= lost_end;
       if (in_lost_zone(l)) return 0;
       for (int m = 0; m < 4; m++)
         if (passed[m] && !exempt[m] && state[m] == READY && lines_ended(m) <= position[l]) return 1;
@@ -410,6 +430,8 @@ package dof_scoreboard;
         error("lost field", 0);
         fields_lost++;
         lost_at = at;
+        lost_end = at + pend_lines;
+        lost_known = pend_sized || started;
         lost_valid = 1;
         far_seen = 0;
         for (int l = 0; l < 4; l++) passed[l] = 0;
@@ -433,6 +455,7 @@ package dof_scoreboard;
 
     function void start_field();
       int size;
+      started = 1;
       width = pend_width;
       lines = pend_lines;
       for (int l = 0; l < 4; l++)
@@ -2756,17 +2779,23 @@ module boxfish_dof_tb #(
   endtask
 
   // Six fields of H lines at a line period of W + 15. Layer a sends field 1 with no sof. After its packet of field
-  // 2, the source of layer b sends some pixel beats with no flags in consecutive cycles, and its field 2 follows
-  // them at once, that many cycles late. Layer b is passed and discards them after the lost field's last line,
-  // which begins one more line there but ends none. Field 1 is lost, and every field from field 2 on is in step.
-  task automatic lost_start_stray_next(coef_t coef [4], int width, int lines, int a, int b, int strays, int seed);
+  // 2, the source of layer b sends some pixel beats with no sof in consecutive cycles, and its field 2 follows
+  // them at once, that many cycles late. Layer b is passed and discards them after the lost field's last line.
+  // Without eol they begin one more line there but end none; where eol is set the last of them carries lN_eol, a
+  // short stray line that ends one line past the lost field. Field 1 is lost, and every field from field 2 on is
+  // in step.
+  task automatic lost_start_stray_next(coef_t coef [4], int width, int lines, int a, int b, int strays, int seed,
+                                       bit eol = 1'b0);
     longint start;
     int     period;
     int     late [4];
     int     seeds [$];
+    string  ending;
     period = width + 15;
-    phase_begin($sformatf("field 1 of layer %0d has no sof, %0d stray beats on layer %0d before field 2, W %0d, H %0d",
-                          a, strays, b, width, lines));
+    ending = "";
+    if (eol) ending = " ending with eol";
+    phase_begin($sformatf("field 1 of layer %0d has no sof, %0d stray beats%s on layer %0d before field 2, W %0d, H %0d",
+                          a, strays, ending, b, width, lines));
     outcome_begin(2);
     start = cycle + 20;
     for (int field = 0; field < 6; field++) begin
@@ -2775,7 +2804,8 @@ module boxfish_dof_tb #(
       queue_packets(coef, width, lines);
       if (field == 1) faults.push_back('{layer: a, line: 0, kind: NO_SOF, amount: 0});
       if (field == 2) begin
-        for (int x = 0; x < strays; x++) queue_beat(b, 0, 0, 0, content(b, x, 0), x == 0 ? start : 0);
+        for (int x = 0; x < strays; x++)
+          queue_beat(b, 0, 0, eol && x == strays - 1, content(b, x, 0), x == 0 ? start : 0);
         late[b] = strays;
       end
       queue_field(width, lines, start, period, '{0, 0, 0, 0}, 0, late);
@@ -2786,13 +2816,40 @@ module boxfish_dof_tb #(
     outcome_end(1, seeds, 2, 2);
   endtask
 
+  // Six fields of H lines at a line period of W + 15. Layer a sends field 1 with no sof, and the source of layer b
+  // sends k whole lines more at the end of field 1, each with lN_eol, in the blanking before field 2. Layer b is
+  // passed and ends k lines past the lost field. Field 1 is lost, and every field from field 2 on is in step.
+  task automatic lost_start_lines_next(coef_t coef [4], int width, int lines, int a, int b, int k, int seed);
+    longint start;
+    int     period;
+    int     seeds [$];
+    period = width + 15;
+    phase_begin($sformatf("field 1 of layer %0d has no sof, layer %0d sends %0d lines more, W %0d, H %0d",
+                          a, b, k, width, lines));
+    outcome_begin(2);
+    start = cycle + 20;
+    for (int field = 0; field < 6; field++) begin
+      content_seed = seed + field;
+      queue_packets(coef, width, lines);
+      if (field == 1) begin
+        faults.push_back('{layer: a, line: 0, kind: NO_SOF, amount: 0});
+        faults.push_back('{layer: b, line: 0, kind: EXTRA_LINES, amount: k});
+      end
+      queue_field(width, lines, start, period);
+      start += longint'(lines + 4) * period;
+      if (field != 1) seeds.push_back(seed + field);
+    end
+    phase_end(1);
+    outcome_end(1, seeds, 2, 2);
+  endtask
+
   // Reset in the cycle after layer 0's field 1 start was taken while the others held valid low on theirs, six
   // fields of H lines at a line period of W + 5. Layer 0 goes on with pixel 1, and the others present their field
   // start offset cycles after ready rises. After its packet of field 2, the source of layer b sends some pixel beats
-  // with no flags in consecutive cycles and its field 2 at once after them. Field 1 is lost, and every field from
-  // field 2 on is in step.
+  // with no sof in consecutive cycles, the last with lN_eol where eol is set, and its field 2 at once after them.
+  // Field 1 is lost, and every field from field 2 on is in step.
   task automatic reset_stray_next(coef_t coef [4], int width, int lines, int offset [3], int b, int strays,
-                                  int seed);
+                                  int seed, bit eol = 1'b0);
     longint start;
     longint rise;
     int     period;
@@ -2800,9 +2857,12 @@ module boxfish_dof_tb #(
     int     position [4];
     int     remaining;
     int     seeds [$];
+    string  ending;
     period = width + 5;
-    phase_begin($sformatf("reset after the field start of layer 0, %0d stray beats on layer %0d before field 2, W %0d, H %0d, others %0d, %0d and %0d late",
-                          strays, b, width, lines, offset[0], offset[1], offset[2]));
+    ending = "";
+    if (eol) ending = " ending with eol";
+    phase_begin($sformatf("reset after the field start of layer 0, %0d stray beats%s on layer %0d before field 2, W %0d, H %0d, others %0d, %0d and %0d late",
+                          strays, ending, b, width, lines, offset[0], offset[1], offset[2]));
     outcome_begin(2);
     start = cycle + 20;
     for (int field = 0; field < 6; field++) begin
@@ -2811,7 +2871,8 @@ module boxfish_dof_tb #(
       queue_packets(coef, width, lines);
       for (int l = 0; l < 4; l++) position[l] = send_q[l].size();
       if (field == 2) begin
-        for (int x = 0; x < strays; x++) queue_beat(b, 0, 0, 0, content(b, x, 0), x == 0 ? start : 0);
+        for (int x = 0; x < strays; x++)
+          queue_beat(b, 0, 0, eol && x == strays - 1, content(b, x, 0), x == 0 ? start : 0);
         late[b] = strays;
       end
       queue_field(width, lines, start, period, '{0, 0, 0, 0}, 0, late);
@@ -2970,6 +3031,9 @@ module boxfish_dof_tb #(
     loss_case_t  second [$];
     stray_next_t stray_lost [$];
     stray_next_t stray_reset [$];
+    stray_next_t stray_lost_eol [$];
+    stray_next_t lines_lost [$];
+    stray_next_t stray_reset_eol [$];
     int          offset [3];
     line0 = '{'{24, 1, 12, 0, 600}, '{16, 3, 1, 0, 610}, '{34, 0, 33, 0, 620}, '{16, 2, 5, 0, 630}};
     twice = '{'{24, 2, 7, 0, 640}, '{34, 1, 20, 0, 650}};
@@ -2984,6 +3048,12 @@ module boxfish_dof_tb #(
                    '{34, 6, 0, 1, 3, '{0, 0, 0}, 840}, '{24, 7, 2, 3, 2, '{0, 0, 0}, 850}};
     stray_reset = '{'{32, 5, 0, 1, 5, '{4, 4, 4}, 860}, '{16, 8, 0, 3, 2, '{1, 12, 6}, 870},
                     '{34, 6, 0, 2, 4, '{12, 1, 7}, 880}};
+    stray_lost_eol = '{'{16, 8, 0, 3, 3, '{0, 0, 0}, 890}, '{34, 5, 2, 1, 1, '{0, 0, 0}, 900},
+                       '{24, 6, 1, 0, 5, '{0, 0, 0}, 910}, '{20, 7, 3, 2, 2, '{0, 0, 0}, 920}};
+    lines_lost = '{'{34, 8, 2, 3, 2, '{0, 0, 0}, 930}, '{16, 5, 0, 1, 1, '{0, 0, 0}, 940},
+                   '{24, 7, 1, 2, 2, '{0, 0, 0}, 950}, '{20, 6, 3, 0, 1, '{0, 0, 0}, 960}};
+    stray_reset_eol = '{'{16, 5, 0, 1, 3, '{2, 2, 2}, 970}, '{34, 8, 0, 3, 1, '{1, 12, 6}, 980},
+                        '{24, 6, 0, 2, 5, '{12, 1, 7}, 990}};
     start_run(400000);
     style = STYLE_RANDOM;
     realign_coef(coef);
@@ -3025,6 +3095,21 @@ module boxfish_dof_tb #(
       restart();
       reset_stray_next(coef, stray_reset[n].width, stray_reset[n].lines, stray_reset[n].offset, stray_reset[n].b,
                        stray_reset[n].strays, stray_reset[n].seed);
+    end
+    foreach (stray_lost_eol[n]) begin
+      restart();
+      lost_start_stray_next(coef, stray_lost_eol[n].width, stray_lost_eol[n].lines, stray_lost_eol[n].a,
+                            stray_lost_eol[n].b, stray_lost_eol[n].strays, stray_lost_eol[n].seed, 1'b1);
+    end
+    foreach (lines_lost[n]) begin
+      restart();
+      lost_start_lines_next(coef, lines_lost[n].width, lines_lost[n].lines, lines_lost[n].a, lines_lost[n].b,
+                            lines_lost[n].strays, lines_lost[n].seed);
+    end
+    foreach (stray_reset_eol[n]) begin
+      restart();
+      reset_stray_next(coef, stray_reset_eol[n].width, stray_reset_eol[n].lines, stray_reset_eol[n].offset,
+                       stray_reset_eol[n].b, stray_reset_eol[n].strays, stray_reset_eol[n].seed, 1'b1);
     end
   endtask
 
