@@ -197,7 +197,7 @@ Findings
        1 of layer a has no sof, n stray beats on layer b before field 2" (four
        cases, n 1 to 5), "field 1 of layer a has no sof, n stray beats ending
        with eol on layer b before field 2" (four cases, n 1, 2, 3 and 5),
-       "field 1 of layer a has no sof, layer b sends k lines more" (four
+       "field 1 of layer a has no sof, layer b sends k lines more" (five
        cases, k 1 and 2), "reset after the field start of layer 0, n stray
        beats on layer b before field 2" (three cases, n 2 to 5) and "reset
        after the field start of layer 0, n stray beats ending with eol on

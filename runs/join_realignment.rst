@@ -11,10 +11,10 @@ rule 7's zone to H − 1 lines (section *Third mend*). The fourth, of commit
 eb87f68, places a lost field's ``lN_sof`` by the passed layers' own lines
 instead of the packets' H, and clears passed at a later loss (section *Fourth
 mend*). The fifth, of commit d5f6422, counts the lines that the passed layers
-have ended rather than begun (section *Fifth mend*). The sixth gives the lost
-field an end, its start plus the H of the pending set at the loss, and places
-the next ``lN_sof`` by it wherever that H is known (section *Sixth mend*).
-The specification states the rules as they are now.
+have ended rather than begun (section *Fifth mend*). The sixth, of commit
+fa16761, gives the lost field an end, its start plus the H of the pending set
+at the loss, and places the next ``lN_sof`` by it wherever that H is known
+(section *Sixth mend*). The specification states the rules as they are now.
 
 First mend
 ----------
@@ -576,26 +576,26 @@ Lines past the lost field that end with ``lN_eol`` moved the next field
     it. The same came after a reset that followed a field start taken by
     layer 0 alone, where one of the other layers sent the short stray line.
 
-The mend, in ``layer_join`` with a new output of ``packet_decoder``, gives the
-lost field an end: its start plus H, with H of the pending set at the loss.
-The lost field's packet comes ahead of its ``lN_sof``, so that H is the lost
-field's own. It is known where a packet has given W and H, or a field has
-started, since reset. Where it is known, a layer that is not passed drops a
-beat up to H − 1 lines after the lost field's start and holds one from H
-lines on, by a registered compare of its next position with the end, and a
-passed layer counts no line past the end, so that its lines past the lost
-field neither move the next field's ``lN_sof`` nor make the others lose the
-next field. Where a reset has cleared the lost field's packet before any field
-start, H is not known and the lines ended still decide, but the beat is the
-lost field's only once every passed layer that is not exempt has ended more
-lines than the layer has begun. In the reset case of the bench two passed
-layers send nothing past the lost field, so their next ``lN_sof`` decides. The
-end is formed from the registered positions of the losing layers and the
-decoder's registered H, in parallel with the lost field's start, so the
-compare stays off the join's late path. The specification lists what this
-leaves: after such a reset, lines past the lost field on every passed layer,
-or two or more on one, are still not realigned (found from the rule, no bench
-phase).
+The mend, commit fa16761 in ``layer_join`` with a new output of
+``packet_decoder``, gives the lost field an end: its start plus H, with H of
+the pending set at the loss. The lost field's packet comes ahead of its
+``lN_sof``, so that H is the lost field's own. It is known where a packet has
+given W and H, or a field has started, since reset. Where it is known, a layer
+that is not passed drops a beat up to H − 1 lines after the lost field's start
+and holds one from H lines on, by a registered compare of its next position
+with the end, and a passed layer counts no line past the end, so that its
+lines past the lost field neither move the next field's ``lN_sof`` nor make
+the others lose the next field. Where a reset has cleared the lost field's
+packet before any field start, H is not known and the lines ended still
+decide, but the beat is the lost field's only once every passed layer that is
+not exempt has ended more lines than the layer has begun. In the reset case of
+the bench two passed layers send nothing past the lost field, so their next
+``lN_sof`` decides. The end is formed from the registered positions of the
+losing layers and the decoder's registered H, in parallel with the lost
+field's start, so the compare stays off the join's late path. The
+specification lists what this leaves: after such a reset, lines past the lost
+field on every passed layer, or two or more on one, are still not realigned
+(found from the rule, no bench phase).
 
 Runs of the sixth mend
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -609,7 +609,7 @@ the bench, because each failing phase waits for a field that never comes.
 Figures are those of the phase summaries.
 
 =============================================================================================  ===========================================  =============================
-phase of ``+test=realign_cuts``                                                                RTL of e552fdb                               RTL of the mend
+phase of ``+test=realign_cuts``                                                                RTL of e552fdb                               RTL of fa16761
 =============================================================================================  ===========================================  =============================
 field 1 of layer 0 no sof, 3 stray beats ending with eol on layer 3, W 16, H 8                 4 joined, 4 sent, 3 ``o_err``, 372 failures  5 joined, 1 lost, 2 ``o_err``
 field 1 of layer 2 no sof, 1 stray beats ending with eol on layer 1, W 34, H 5                 4 joined, 4 sent, 3 ``o_err``, 516 failures  5 joined, 1 lost, 2 ``o_err``
@@ -630,9 +630,21 @@ lines too many lose a further field there (three fields sent of five, five
 ``o_err`` pulses). With the mend, source field 1 is missing from the output
 and every later field comes whole from its source field on all four layers,
 with ``o_err`` for the discarded beats and the loss (the loss alone after the
-reset, whose discarded beats ahead of the first field start pulse none). All
-41 phases of ``+test=realign_cuts`` pass with the mend (98,367 cycles, 0
-failures). On e552fdb the 30 earlier phases pass and these 11 fail (4,588
+reset, whose discarded beats ahead of the first field start pulse none). On
+e552fdb the 30 earlier phases pass and these 11 fail (4,588 failures).
+
+A sign-off run of the bench, coverage and mutants on the mend (``signoff run
+signoff/boxfish_dof.toml --only lock,design,bench,coverage,mutants -j 4``)
+passed all 15 bench items, coverage and mutants, but left two new survivors
+in the control draw: ``lost_known_q`` inverted in the cap of layer 1
+(survivor 91) and the saturation of the position at 4,095 lines stuck off
+(survivor 92). Layer 1 sent no two lines too many in any phase, so its cap
+was never needed. A twelfth phase, "field 1 of layer 3 has no sof, layer 1
+sends 2 lines more, W 24, H 6", passes with the mend and fails with survivor
+91 put in by hand in a scratch copy (4 of 5 fields sent, 437 failures). It
+was not run on e552fdb. Survivor 92 needs a layer to discard 4,096 lines in
+seek, which no bench run reaches within its time, and it stays a survivor. All
+42 phases of ``+test=realign_cuts`` pass with the mend (100,863 cycles, 0
 failures).
 
 Not run here: these phases against the gate-level netlist, other than through
