@@ -393,20 +393,29 @@ typical corner, and 0.12 to 0.29 ns and 0.03 to 0.10 ns at the fast corner.
 Sign-off status
 ---------------
 
-Both levels pass sign-off in runs dof_tile-r18 and boxfish_dof-r18. The pins
-and straps above are placed by the flow's scripts from the outline, so they
-move only if the outline does.
+The main line is not signed off. Its last finished layout is run r25 of
+commit f493e72, with the join before the mend of commit fa16761, and no
+layout of the main line's join has finished yet. In run r25 the tile passes
+sign-off and the top fails it on electrical: eight pins over their slew limit
+at the slow corner (two SRAM data inputs at 1.21 ns against 0.595 ns) and one
+output over its capacitance limit (312.2 fF against 300 fF). The top's slack
+check also failed, only because the pending list of that commit still named
+the setup miss of an earlier run, and its setup is met. The pins and straps
+above are placed by the flow's scripts from the outline, so they move only if
+the outline does.
 
 ===============  ================  ========  ==========  ==========  ======  =========
 level            run               verdict   setup       hold        IR      DRC, LVS
 ===============  ================  ========  ==========  ==========  ======  =========
-``dof_tile``     dof_tile-r18      PASS      +0.519 ns   +0.051 ns   0.055%  0, clean
-``boxfish_dof``  boxfish_dof-r18   PASS      +0.110 ns   +0.051 ns   0.081%  0, clean
+``dof_tile``     dof_tile-r25      PASS      +0.519 ns   +0.051 ns   0.055%  0, clean
+``boxfish_dof``  boxfish_dof-r25   FAIL      +0.082 ns   +0.054 ns   0.081%  0, clean
 ===============  ================  ========  ==========  ==========  ======  =========
 
-Both runs come from one clean ``make signoff`` of commit 8642735. Setup is
-the worst slack in ``func`` at the slow corner and hold the worst at the fast
-corner. The top meets setup, hold, slew, capacitance, fanout and the port
-register skew (0.180 ns against 0.5 ns at the slow corner) at every corner in
-both modes, passes antenna, DRC and LVS, and passes the project's flat timing
-across both levels (+0.113 ns setup, +0.051 ns hold).
+Setup is the worst slack in ``func`` at the slow corner and hold the worst
+over every corner and mode. The top of r25 meets setup, hold, fanout and the
+port register skew (0.152 ns against 0.5 ns at the slow corner) at every
+corner in both modes, and passes antenna, DRC and LVS. Of the project's own
+checks in the same ``make signoff``, it passes flat timing across both levels
+(+0.082 ns setup, +0.051 ns hold), the strict antenna check of both levels'
+GDS, the IR sum, the floorplan checks, the scan shift simulations and the
+four-state reset check on the final netlists.

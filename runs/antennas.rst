@@ -83,13 +83,29 @@ moved a guarded pin onto a new net, and the second round 52. The stage kept
 its second round, at +0.082 ns of setup and +0.054 ns of hold by the flow's
 own measure, with 8 slew, 1 capacitance and 4 fanout pins over their limits.
 
+Final GDS of r25
+----------------
+
+The top of r25 was finished at commit e552fdb, whose top flow files are
+those of f493e72: ``make -j2 signoff SIGNOFF_FLAGS=--record`` in a fresh
+clone with the build folder of r25 reused every finished stage by content key,
+ran the final stage again and wrote ``boxfish_dof.gds``. The strict check read
+a copy of that GDS (``scripts/layout_checks/antenna_strict.py`` by hand, the
+deck ran 2,305 s on four threads) and passed with no ratio over 220. The same
+six gates stand just over 200 on Metal4, each listed in four categories (24
+items), none inside or beside a line buffer or tile::
+
+    antenna_strict: PASS no ratio over 220, 6 standing up to 220: ratio 200.97, from Ant.b_Metal4 in 4 categories, gate at (1345.580, 104.615) to (1345.710, 105.035) um in boxfish_dof
+
+The net of the fault quoted under Cause (``A_ADDR[6]`` of
+``g_layer[1].u_bank.g_slot[3]``) has a diode beside the pin and is not among
+them. Sign-off's own ``antenna`` check passed on the routed database of r25
+(1 of 1 items).
+
 What was not run
 ----------------
 
-Run r25 had only begun its final stage when this record was written, so the
-strict check has not read a final GDS of the top with
-these diodes, and the top's sign-off of r25 has no result. The two GDS read
-above are intermediate databases of the same run, streamed by hand, not the
-flow's ``boxfish_dof.gds``. The check was not run again on the GDS of run
-r24, whose build is gone, so the one net quoted under Cause comes from that
-measurement alone.
+The check was not run again on the GDS of run r24, whose build is gone, so the
+one net quoted under Cause comes from that measurement alone. The GDS of run
+r26, of the join of commit fa16761, had not been written when this was
+recorded.

@@ -649,3 +649,22 @@ failures).
 
 Not run here: these phases against the gate-level netlist, other than through
 sign-off's ``gatesim`` check of a clean run.
+
+Layout of the sixth mend
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r26 (``make -j2 signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
+fa16761, with a build folder that held a copy of run r25's tile stages, which
+were all reused by content key) synthesized the top to 26,386 cells (r25:
+25,809), placed it at -0.057 ns by the placement stage's report, and ended
+its global route at -0.190 ns on the path from ``u_decoder.cfg_addr[1]`` to
+the configuration input of ``u_tile_0``, the path of r24's last miss. The
+repair stage began on the extracted wires at -0.760 ns setup and -0.091 ns
+hold (r25: -1.265 and -0.318 ns), the worst path from
+``u_sequencer.field_open`` to ``u_decoder.g_layer[3].take_q[3]``, and none
+of the paths in the stage's setup report at that point ran into the new
+compare ``within_q``. Its first
+round ended at +0.007 ns setup and +0.024 ns hold, with 25 slew, 28
+capacitance and 16 fanout pins over their limits by the flow's own measure.
+The run was in its second repair round when this was recorded, so its final
+layout, sign-off and own checks have no result here.

@@ -36,18 +36,18 @@ boxfish_dof-r5a,2026-12-25,boxfish_dof,sign-off,3,36356,733453,58.5,0.070,0.000,
 dof_tile-r5,2026-12-25,dof_tile,sign-off,3,42837,679155,66.6,0.147,0.000,0.028,0,0,clean make -j2 signoff of commit 8e91e5a from a fresh clone with an empty build folder; same figures as dof_tile-r3 and r4; SIGNOFF PASS with --record and again with --release (29 passed)
 boxfish_dof-r5,2026-12-25,boxfish_dof,sign-off,3,36351,733146,58.5,0.049,0.000,0.004,0,0,"clean make -j2 signoff of commit 8e91e5a on dof_tile-r5 in 157 minutes with the own checks; the clock tree stage gave a different database than in r3 from the same inputs; repair stage in 5 rounds moved 33 clock branches; SIGNOFF FAIL on the port register skew only (0.596 ns, layer 3 skid control registers on a leaf hidden from the clock step by a dummy load); every electrical item, antenna, DRC and LVS pass; own flat timing fails at -0.056 ns on cfg_addr to the tile's cfg_wdata_q"
 boxfish_dof-r6a,2026-12-25,boxfish_dof,sign-off,3,,,,0.052,0.000,0.002,0,,"development run in its own build folder: the repair stage of commit 3d5777d (clock step looking through dummy loads) on the antenna database of r5, then the final stage and sign-off of clocks, slack, electrical and antenna only; port register skew 0.302 ns (clocks pass); setup and hold and antenna pass; electrical fails on 2 slew pins (2.834 ns against 2.507 ns) and 1 capacitance pin (300.4 fF against 300 fF) that the fifth and last repair round left; DRC, LVS and the other checks not run"
-dof_tile-r6,2026-12-25,dof_tile,sign-off,3,42837,679155,66.6,0.147,0.000,0.028,0,0,"clean make -j2 signoff of commit fd4efb9 from a fresh clone with an empty build folder; same layout figures as dof_tile-r5; SIGNOFF PASS (28 passed); its timing views now written on each corner's scaled parasitics"
-boxfish_dof-r6,2026-12-25,boxfish_dof,global route,3,,,,,,,19,,"clean make -j2 signoff of commit fd4efb9 on dof_tile-r6's new views; stopped at the global route with 19 edges over (GRT-0116): bank 0's upper pin channel 1 to 2 tracks over at x = 201.6 and 799.2 um and a decoder clock net across the corner of the slot 3 macro; the same clock tree database routed without overflow with Metal3 holding back 0.10 (commit b328285); not judged"
-dof_tile-r7,2026-12-25,dof_tile,sign-off,3,42837,679155,66.6,0.147,0.000,0.028,0,0,"clean make -j2 signoff of commit 33739a9 from a fresh clone with an empty build folder; same layout figures as dof_tile-r5 and r6; SIGNOFF PASS (28 passed)"
+dof_tile-r6,2026-12-25,dof_tile,sign-off,3,42837,679155,66.6,0.147,0.000,0.028,0,0,clean make -j2 signoff of commit fd4efb9 from a fresh clone with an empty build folder; same layout figures as dof_tile-r5; SIGNOFF PASS (28 passed); its timing views now written on each corner's scaled parasitics
+boxfish_dof-r6,2026-12-25,boxfish_dof,global route,3,,,,,,,19,,clean make -j2 signoff of commit fd4efb9 on dof_tile-r6's new views; stopped at the global route with 19 edges over (GRT-0116): bank 0's upper pin channel 1 to 2 tracks over at x = 201.6 and 799.2 um and a decoder clock net across the corner of the slot 3 macro; the same clock tree database routed without overflow with Metal3 holding back 0.10 (commit b328285); not judged
+dof_tile-r7,2026-12-25,dof_tile,sign-off,3,42837,679155,66.6,0.147,0.000,0.028,0,0,clean make -j2 signoff of commit 33739a9 from a fresh clone with an empty build folder; same layout figures as dof_tile-r5 and r6; SIGNOFF PASS (28 passed)
 boxfish_dof-r7,2026-12-25,boxfish_dof,global route,3,,,,,,,0,,"clean make -j2 signoff of commit 33739a9; first global route without overflow; the second repair round stopped with GRT-0228 (the incremental router counted an edge's usage below zero); the stage now routes such a round afresh (commit ed130e9), which on this run's clock tree database ended at setup -0.371 ns and hold +0.016 ns at global route; not judged"
-dof_tile-r8,2026-12-25,dof_tile,sign-off,3,42837,679155,66.6,0.147,0.000,0.028,0,0,"clean make -j2 signoff of commit ed130e9 from a fresh clone with an empty build folder; same layout figures as dof_tile-r5 to r7; SIGNOFF PASS (28 passed); timing views on each corner's scaled parasitics"
+dof_tile-r8,2026-12-25,dof_tile,sign-off,3,42837,679155,66.6,0.147,0.000,0.028,0,0,clean make -j2 signoff of commit ed130e9 from a fresh clone with an empty build folder; same layout figures as dof_tile-r5 to r7; SIGNOFF PASS (28 passed); timing views on each corner's scaled parasitics
 boxfish_dof-r8,2026-12-25,boxfish_dof,sign-off,3,36822,745996,58.6,0.021,0.000,0.026,0,0,"clean make -j2 signoff of commit ed130e9 on dof_tile-r8's views; clock tree and global route databases byte for byte those of r6 and r7; second repair round at global route routed afresh after GRT-0228; repair stage in 6 rounds moved 129, 4 and 3 clock branches; SIGNOFF FAIL on the port register skew only (0.707 ns at slow, 66 of 340 port registers early, the layer 0 skid head registers); setup, hold, every electrical item, antenna, DRC and LVS pass"
 dof_tile-r9,2026-12-25,dof_tile,sign-off,3,42837,679155,66.6,0.147,0.000,0.028,0,0,"clean make -j2 signoff of commit eb0ffce from a fresh clone with an empty build folder; same layout figures as dof_tile-r5 to r8; SIGNOFF PASS (28 passed); Liberty views with the input checks timed with the derates, setup at a stated input slew of 0.4 ns"
 boxfish_dof-r9,2026-12-26,boxfish_dof,sign-off,3,37495,749897,58.6,0.058,0.000,0.015,0,0,"clean make -j2 signoff of commit eb0ffce on dof_tile-r9's views (tile inputs held to 0.4 ns); global route 0 overflow; repair stage in 7 rounds moved 59, 25 and 23 late clock branches and delayed 31, 19 and 11 early ones (122 delay cells); SIGNOFF PASS (30 passed); port register skew 0.473 ns at slow (limit 0.5); every own check passes, flat timing +0.147 ns"
 dof_tile-r10,2026-12-26,dof_tile,sign-off,3,42837,679155,66.6,0.147,0.000,0.028,0,0,"clean make -j2 signoff of commit 6dae640 in a fresh clone; every database and view of the tile the same byte for byte in runs r11, r12 and r13; SIGNOFF PASS (29 passed)"
 boxfish_dof-r10,2026-12-26,boxfish_dof,repair,3,35795,724094,58.5,-1.483,-3.070,-0.125,0,,"clean make -j2 signoff of commit 6dae640 in a fresh clone; databases the same as r11 up to detailed placement; clock tree database differs from r11 in the orientation of six tree buffers (optimize_mirroring); global route ended at +0.106 ns setup and -0.345 ns hold; repair stage began at the figures given and stopped with a segmentation fault in the incremental global route of its second round; the own checks' make started the stage again, which was stopped; not signed off"
 boxfish_dof-r11,2026-12-26,boxfish_dof,global route,3,,,,,,,,,"clean make -j2 of commit 6dae640 to global route in a second clone at another path, under env -i with an empty HOME; same databases as r10 up to detailed placement, clock tree database differs from r10 (six tree buffers flipped); stopped in global route"
-dof_tile-r12,2026-12-26,dof_tile,sign-off,3,42837,679155,66.6,0.147,0.000,0.028,0,0,"clean make -j2 signoff of commit 2c100b6 in a fresh clone; every database and view the same byte for byte as dof_tile-r10 and r13; SIGNOFF PASS (29 passed)"
+dof_tile-r12,2026-12-26,dof_tile,sign-off,3,42837,679155,66.6,0.147,0.000,0.028,0,0,clean make -j2 signoff of commit 2c100b6 in a fresh clone; every database and view the same byte for byte as dof_tile-r10 and r13; SIGNOFF PASS (29 passed)
 boxfish_dof-r12,2026-12-26,boxfish_dof,sign-off,3,37003,745746,58.6,0.024,0.000,0.036,0,0,"clean make -j2 signoff of commit 2c100b6 in a fresh clone, 5 h 7 min beside other runs; top clock tree stage without optimize_mirroring; test_mode repaired and slew and capacitance repaired to 10% inside the limits; repair stage in 5 rounds; SIGNOFF PASS (31 passed with the record check); port register skew 0.427 ns at slow; every own check passes, flat timing +0.024 ns setup, +0.028 ns fast hold; make handoff and its self-test pass on a copy of the build at commit 2119293"
 boxfish_dof-r13,2026-12-26,boxfish_dof,repair,3,,,,,,,0,,"clean make -j2 signoff of commit 2c100b6 in a fresh clone at another path under env -i with an empty HOME and no PDK_ROOT, started 2.4 h after r12; every database of both levels the same byte for byte as r12 up to the top's final database after the repair stage; sign-off still running when recorded"
 dof_tile-r14,2026-12-26,dof_tile,sign-off,3,42837,679155,66.6,0.147,0.000,0.028,0,0,"release 1.1: clean make -j2 signoff SIGNOFF_FLAGS=--record of commit e3bc87c in a fresh clone with an empty build folder; every database the same byte for byte as dof_tile-r12; SIGNOFF PASS (28 passed, record written); signoff run --release SIGNOFF PASS (29 passed)"
@@ -82,4 +82,6 @@ boxfish_dof-r23,2026-12-31,boxfish_dof,repair,3,38664,,58.4,-0.249,-0.550,,0,0,"
 dof_tile-r24,2026-12-31,dof_tile,sign-off,3,42850,651341,63.9,0.519,0.000,0.051,0,0,"run r24: make -j2 signoff-dof_tile dof_tile-views SIGNOFF_FLAGS=--record started at 04:52 in a fresh clone of 88e97af with an empty build folder under /var/cache, the clone moved to 7305d4f and 1f7de75 during the run (repair-stage script only, which the tile does not run), then make -j2 signoff SIGNOFF_FLAGS=--record at 91988bd reused every stage by content key and signed the tile off again; SIGNOFF PASS (28 passed) both times; final setup +0.403 ns at the flow's report; the figures of dof_tile-r20"
 boxfish_dof-r24,2026-12-31,boxfish_dof,sign-off,3,,,,-0.083,-0.083,,0,,"same run as dof_tile-r24, top of commit 91988bd (join of d5f6422); synthesis 25,809 cells; placement +0.089 ns; global route -0.186 ns; detail route 0 violations; antenna stage 111, 3, 1 and 2 nets over the ratio (routes of 986 to 1228 s); repair stage from -1.353/-0.296 ns, round 1 -0.134/+0.028 ns (590 cells), round 2 -0.083/+0.037 ns (64 cells), round 2 kept; sign-off failed on slack (one endpoint, u_decoder.cfg_addr[1] to u_tile_0, -0.0832 ns func slow) and electrical (5 slew pins up to 2.647 ns against 2.507 ns, 2 capacitance pins up to 323.6 fF against 300 fF, 3 fanout drivers at 10 and 11 against 8); hold met at every corner and mode; the project's reset-x check and scan shift simulation pass on its netlists"
 dof_tile-r25,2027-01-01,dof_tile,sign-off,3,42850,651341,63.9,0.519,0.000,0.051,0,0,"run r25: make -j2 signoff SIGNOFF_FLAGS=--record in a fresh clone with an empty build folder under /var/cache, the tile's stages started at commit 507f35e and went on at edb1611 and f493e72, whose tile files are the same (the start at edb1611 stopped in the top's placement stage with EST-0104, and the restart at f493e72 reused every finished stage by content key); SIGNOFF PASS (28 passed); the figures of dof_tile-r24; strict antenna check on its GDS PASS, 0 violations in 31 categories (15 min)"
-boxfish_dof-r25,2027-01-01,boxfish_dof,repair,3,43277,723423,58.5,0.082,0.000,0.054,0,,"same run as dof_tile-r25, top of commit f493e72 with a diode beside every hard block pin: synthesis 25,809 cells; 6,506 and 3 diodes at placement, 52 at the clock pins after the tree (cells and utilization are those after the tree); placement +0.089 ns; global route -0.186 ns; detail route 0 violations; antenna stage 95, 4, 1 and 0 nets over the ratio (routes of 701 to 1151 s); repair stage from -1.265/-0.318 ns, round 1 -1.349/-0.036 ns (704 cells, 136 diodes, worst path u_decoder.cfg_addr[1] to u_tile_0 cfg_wdata[3]), round 2 +0.082/+0.054 ns with 8 slew, 1 capacitance and 4 fanout pins over their limits at the flow's measure (173 cells, 52 diodes), round 2 kept; strict antenna check PASS on the GDS of the antenna stage and of repair round 1 (6 gates at up to 200.97 on Metal4, none at a hard block); the final stage had started and the GDS and sign-off had no result when recorded"
+boxfish_dof-r25,2027-01-01,boxfish_dof,sign-off,3,45447,758078,58.7,0.082,0.000,0.054,0,0,"same run as dof_tile-r25, top of commit f493e72 with a diode beside every hard block pin: synthesis 25,809 cells; 6,506 and 3 diodes at placement, 52 at the clock pins after the tree; placement +0.089 ns; global route -0.186 ns; detail route 0 violations; antenna stage 95, 4, 1 and 0 nets over the ratio (routes of 701 to 1151 s); repair stage from -1.265/-0.318 ns, round 1 -1.349/-0.036 ns (704 cells, 136 diodes), round 2 +0.082/+0.054 ns (173 cells, 52 diodes), round 2 kept; the first make stopped in the final stage, and make -j2 signoff SIGNOFF_FLAGS=--record in a fresh clone of e552fdb (same top flow files) with the same build folder reran the final stage and went on; SIGNOFF FAIL (28 passed): electrical open on 8 slew pins at the slow corner (g_layer[1].u_bank.g_slot[3].u_sram.u_macro/A_DIN[10] 1.212 ns against 0.5952 ns) and 1 capacitance pin (g_layer[2].u_bank.g_slot[0].capture_q[43]/Q 312.2 fF against 300 fF), slack failed only on the stale pending row of r24's setup miss; setup +0.082 ns func slow, hold +0.054 ns; power 153.1 mW, IR 0.081%, port register skew 0.152 ns; 45,447 placed cells, 24,064 logic cells; own checks: flat timing PASS (+0.082/+0.051 ns), strict antenna PASS on both levels' GDS (top: 6 gates standing at up to 200.97 on Metal4), IR sum, floorplan checks, clock report, TopMetal2 spacing, scan shift of both levels' netlists and reset check on the RTL and on the final netlists PASS"
+dof_tile-r26,2027-01-01,dof_tile,sign-off,3,42850,651341,63.9,0.519,0.000,0.051,0,0,"run r26: make -j2 signoff SIGNOFF_FLAGS=--record in a fresh clone of fa16761 with a build folder under /var/cache that held a copy of r25's tile stages, all reused by content key (tile files unchanged); SIGNOFF PASS (28 passed); the figures of dof_tile-r25"
+boxfish_dof-r26,2027-01-01,boxfish_dof,repair,3,,,,0.007,0.000,0.024,0,0,"same run as dof_tile-r26, top of commit fa16761 (sixth mend of rule 7): synthesis 26,386 cells; placement -0.057 ns at the flow's report; global route rounds from -0.942 ns, ended -0.190 ns (u_decoder.cfg_addr[1] to u_tile_0 cfg_wdata[0]); antenna stage round 1 left 13 nets over the ratio; repair stage from -0.760/-0.091 ns (worst u_sequencer.field_open to u_decoder.g_layer[3].take_q[3]), round 1 +0.007/+0.024 ns with 25 slew, 28 capacitance and 16 fanout pins over at the flow's measure; the run was still in its repair stage when recorded"
