@@ -97,6 +97,11 @@ items), none inside or beside a line buffer or tile::
 
     antenna_strict: PASS no ratio over 220, 6 standing up to 220: ratio 200.97, from Ant.b_Metal4 in 4 categories, gate at (1345.580, 104.615) to (1345.710, 105.035) um in boxfish_dof
 
+The project's own check ``boxfish_dof-antenna-strict`` then read the flow's
+``boxfish_dof.gds`` in the same ``make signoff`` (the deck ran 2,614 s) with
+the same result, and ``dof_tile-antenna-strict`` passed the tile's GDS with no
+violation in 31 categories (866 s).
+
 The net of the fault quoted under Cause (``A_ADDR[6]`` of
 ``g_layer[1].u_bank.g_slot[3]``) has a diode beside the pin and is not among
 them. Sign-off's own ``antenna`` check passed on the routed database of r25
@@ -107,5 +112,5 @@ What was not run
 
 The check was not run again on the GDS of run r24, whose build is gone, so the
 one net quoted under Cause comes from that measurement alone. The GDS of run
-r26, of the join of commit fa16761, had not been written when this was
-recorded.
+r26, of the join of commit fa16761, had not been read by the check when this
+was recorded.
