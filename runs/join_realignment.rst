@@ -663,8 +663,14 @@ repair stage began on the extracted wires at -0.760 ns setup and -0.091 ns
 hold (r25: -1.265 and -0.318 ns), the worst path from
 ``u_sequencer.field_open`` to ``u_decoder.g_layer[3].take_q[3]``, and none
 of the paths in the stage's setup report at that point ran into the new
-compare ``within_q``. Its first
-round ended at +0.007 ns setup and +0.024 ns hold, with 25 slew, 28
-capacitance and 16 fanout pins over their limits by the flow's own measure.
-The run was in its second repair round when this was recorded, so its final
-layout, sign-off and own checks have no result here.
+compare ``within_q``. Its first round ended at +0.007 ns setup and +0.024 ns
+hold with 25 slew, 28 capacitance and 16 fanout pins over their limits by the
+flow's own measure, and its second at -0.034 ns setup and +0.034 ns hold with
+9 such pins. The stage ranks its rounds by their worse slack first and kept the
+first. The final stage wrote the GDS, and the top's sign-off then met setup
+(slack, 36 of 36 items) and found electrical open on 24 pins over the slew
+limit at the slow corner (worst ``_21678_/A_N`` at 4.334 ns against 2.507 ns)
+and 22 outputs over the capacitance limit (worst
+``g_layer[3].u_bank.g_slot[0].capture_q[20]/Q`` at 658.7 fF against 300 fF).
+The rest of that sign-off and the project's own checks of r26 had no result
+when this was recorded.
