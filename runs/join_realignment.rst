@@ -672,5 +672,7 @@ first. The final stage wrote the GDS, and the top's sign-off then met setup
 limit at the slow corner (worst ``_21678_/A_N`` at 4.334 ns against 2.507 ns)
 and 22 outputs over the capacitance limit (worst
 ``g_layer[3].u_bank.g_slot[0].capture_q[20]/Q`` at 658.7 fF against 300 fF).
-The rest of that sign-off and the project's own checks of r26 had no result
-when this was recorded.
+The strict antenna check, run by hand on a copy of r26's top GDS, passed with
+no ratio at or over 200 (run record *Antennas at the hard blocks*). The rest of
+that sign-off and the project's own checks of r26 had no result when this was
+recorded.
