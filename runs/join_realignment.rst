@@ -673,6 +673,7 @@ limit at the slow corner (worst ``_21678_/A_N`` at 4.334 ns against 2.507 ns)
 and 22 outputs over the capacitance limit (worst
 ``g_layer[3].u_bank.g_slot[0].capture_q[20]/Q`` at 658.7 fF against 300 fF).
 The strict antenna check, run by hand on a copy of r26's top GDS, passed with
-no ratio at or over 200 (run record *Antennas at the hard blocks*). The rest of
-that sign-off and the project's own checks of r26 had no result when this was
-recorded.
+no ratio at or over 200 (run record *Antennas at the hard blocks*). The top's
+sign-off ended SIGNOFF OPEN with 29 checks passed and electrical open, at
++0.007 ns setup and +0.024 ns hold, and the tile's SIGNOFF PASS with 28. The
+project's own checks of r26 were still running when this was recorded.
