@@ -399,8 +399,8 @@ mend of commit fa16761. Run r26 of fa16761 has since finished its sign-off,
 with the tile passing and the top open on electrical alone (24 slew pins and
 22 capacitance pins at the slow corner, setup +0.007 ns, hold +0.024 ns). Its
 flat timing across both levels fails at func slow (setup -0.069 ns on one
-input path), and its other own checks were still running when this was
-written. In run r25 the tile passes
+input path), and its other own checks passed, the top's strict antenna check
+by hand on a copy of the GDS. In run r25 the tile passes
 sign-off and the top fails it on electrical: eight pins over their slew limit
 at the slow corner (two SRAM data inputs at 1.21 ns against 0.595 ns) and one
 output over its capacitance limit (312.2 fF against 300 fF). The top's slack
