@@ -133,10 +133,16 @@ $(BOXFISH_DOF_BUILD)/keys/eco: $(BOXFISH_DOF_BUILD)/11_antenna.odb flow/common/e
 $(BOXFISH_DOF_BUILD)/11_eco.odb: $(BOXFISH_DOF_BUILD)/keys/eco
 	$(call run_stage,flow/common/eco.tcl,$(BOXFISH_DOF_BUILD)/11_antenna.odb,$@,$(BOXFISH_DOF_STAGE_ENV),$(BACK_THREADS))
 
-$(BOXFISH_DOF_BUILD)/keys/final: $(BOXFISH_DOF_BUILD)/11_eco.odb flow/common/final.tcl $(BOXFISH_DOF_BACK) stage-key-force
+# Drivers for the slew and load misses that the repair stage leaves, and larger buffers on slow setup paths
+$(BOXFISH_DOF_BUILD)/keys/electrical: $(BOXFISH_DOF_BUILD)/11_eco.odb flow/common/electrical_eco.tcl $(BOXFISH_DOF_BACK) stage-key-force
+	$(call stage_key,$(BACK_THREADS))
+$(BOXFISH_DOF_BUILD)/11_electrical.odb: $(BOXFISH_DOF_BUILD)/keys/electrical
+	$(call run_stage,flow/common/electrical_eco.tcl,$(BOXFISH_DOF_BUILD)/11_eco.odb,$@,$(BOXFISH_DOF_STAGE_ENV),$(BACK_THREADS))
+
+$(BOXFISH_DOF_BUILD)/keys/final: $(BOXFISH_DOF_BUILD)/11_electrical.odb flow/common/final.tcl $(BOXFISH_DOF_BACK) stage-key-force
 	$(call stage_key,$(BACK_THREADS))
 $(BOXFISH_DOF_BUILD)/12_final.odb: $(BOXFISH_DOF_BUILD)/keys/final
-	$(call run_stage,flow/common/final.tcl,$(BOXFISH_DOF_BUILD)/11_eco.odb,$@,$(BOXFISH_DOF_STAGE_ENV),$(BACK_THREADS))
+	$(call run_stage,flow/common/final.tcl,$(BOXFISH_DOF_BUILD)/11_electrical.odb,$@,$(BOXFISH_DOF_STAGE_ENV),$(BACK_THREADS))
 $(BOXFISH_DOF_BUILD)/boxfish_dof.v $(BOXFISH_DOF_BUILD)/boxfish_dof.spef $(BOXFISH_DOF_BUILD)/boxfish_dof.def: $(BOXFISH_DOF_BUILD)/12_final.odb
 
 # GDS with the kit's cells and line buffers and the tile's own layout
