@@ -32,6 +32,17 @@ set upsize_masters {sg13g2_buf_2 sg13g2_buf_4}
 # Loads within this distance of a group's first load share its buffer, in database units
 set group_reach 150000
 
+# Hold at the loads of a new buffer
+# A new buffer speeds the edge that its loads see. In the first run of this stage (r27), the buffer beside
+# g_layer[1].u_bank.wdata_q[7] brought A_DIN[7] of g_layer[1].u_bank.g_slot[3] to -0.009 ns of hold at the slow
+# corner, where the SRAM's data inputs need about 1.04 ns of hold after its clock. A buffer whose loads have less
+# hold slack than hold_guard before the change is fed through a sg13g2_dlygate4sd1_1 beside it, where every load
+# has setup_room of setup slack for the cell's delay (about 0.1 ns at the fast corner and 0.4 ns at the slow
+# one). Each pass also repairs the hold misses of the previous pass's extracted wires first, to hold_margin.
+set hold_guard 0.2
+set setup_room 1.0
+set hold_margin 0.05
+
 # Time one step and print it
 proc timed {name body} {
     set start [clock milliseconds]
@@ -309,23 +320,107 @@ proc logic_cells {} {
 }
 
 # Put a sg13g2_buf_8 at a place, fed from a net, and move the loads given onto its output, which it returns
+# Where the loads are short of hold and have room in setup, a sg13g2_dlygate4sd1_1 beside the buffer feeds it.
 set buffer_count 0
+set delay_count 0
 proc add_driver {net loads x y} {
     global block
     while {[$block findInst electrical_[incr ::buffer_count]] ne "NULL"
         || [$block findNet electrical_${::buffer_count}_out] ne "NULL"} {}
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] electrical_$::buffer_count]
-    set output [odb::dbNet_create $block electrical_${::buffer_count}_out]
+    set name electrical_$::buffer_count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    set delayed [loads_delayed $loads]
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $output
     }
+    set x [expr {$x - $x % 480}]
+    set y [expr {$y - $y % 3780}]
+    if {$delayed} {
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd1_1] ${name}_delay]
+        set middle [odb::dbNet_create $block ${name}_in]
+        [$delay findITerm A] connect $net
+        [$delay findITerm X] connect $middle
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        set net $middle
+        incr ::delay_count
+    }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
-    $buffer setLocation [expr {$x - $x % 480}] [expr {$y - $y % 3780}]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     return $output
 }
+
+# Tell whether loads need a delay cell ahead of a new buffer, from the slacks read before any change
+# A load without a slack (a diode, or a pin that no path reaches) asks for nothing and allows anything.
+proc loads_delayed {loads} {
+    set short 0
+    foreach iterm $loads {
+        if {![dict exists $::load_slacks $iterm]} continue
+        lassign [dict get $::load_slacks $iterm] setup hold
+        if {$hold ne "" && $hold < $::hold_guard} {
+            set short 1
+        }
+        if {$setup ne "" && $setup < $::setup_room} {
+            return 0
+        }
+    }
+    return $short
+}
+
+# Read the setup and hold slack of every load of the nets to repair, in ns, on the extracted wires
+proc read_load_slacks {repairs} {
+    global block
+    set slacks [dict create]
+    dict for {net_name repair} $repairs {
+        foreach iterm [net_loads [$block findNet $net_name]] {
+            set pin [get_pins -quiet [$iterm getName]]
+            if {$pin eq ""} continue
+            set values {}
+            foreach property {slack_max slack_min} {
+                set value [get_property $pin $property]
+                lappend values [expr {[string is double -strict $value] && abs($value) < 1e6 ? $value : ""}]
+            }
+            dict set slacks $iterm $values
+        }
+    }
+    return $slacks
+}
+
+# Give the data pins of the hold misses, to the margin, with the net that each is on
+proc hold_endpoints {} {
+    set endpoints [dict create]
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max $::hold_margin] {
+        set pin [get_property $path_end endpoint]
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        dict set endpoints [get_full_name $pin] [get_full_name $net]
+    }
+    return $endpoints
+}
+
+# Put a delay cell ahead of each listed endpoint that the resizer left on its net, where setup has room
+proc delay_hold_endpoints {endpoints} {
+    set added 0
+    dict for {name net_name} $endpoints {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [get_full_name $net] ne $net_name} continue
+        set setup [get_property $pin slack_max]
+        if {$setup eq "" || $setup < $::setup_room} continue
+        while {[$::block findInst electrical_hold_[incr ::hold_count]] ne "NULL"} {}
+        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net $net -load_pins $pin \
+            -buffer_name electrical_hold_$::hold_count -net_name electrical_hold_${::hold_count}_net
+        incr added
+    }
+    return $added
+}
+set hold_count 0
 
 # Give the centre of a list of pins
 proc centre {iterms} {
@@ -471,8 +566,9 @@ proc repairs_of {figures} {
 # Judge the input on its extracted wires
 set pass 0
 set cells_before [logic_cells]
+set spef $build/11_electrical.pass0.spef
 timed extraction {
-    read_extracted $::env(STAGE_INPUT) $build/11_electrical.pass0.spef
+    read_extracted $::env(STAGE_INPUT) $spef
 }
 set figures [electrical_figures pass0]
 set results [dict create 0 [dict create database $::env(STAGE_INPUT) figures $figures routing 0 \
@@ -481,7 +577,7 @@ set results [dict create 0 [dict create database $::env(STAGE_INPUT) figures $fi
 for {set pass 1} {$pass <= $passes} {incr pass} {
     set repairs [repairs_of $figures]
     set upsizes [slow_buffers]
-    if {![dict size $repairs] && ![dict size $upsizes]} {
+    if {![dict size $repairs] && ![dict size $upsizes] && [dict get $figures hold] >= $hold_margin} {
         puts "electrical: pass $pass finds nothing to repair"
         break
     }
@@ -496,6 +592,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     }
     global_route -start_incremental
     set pins_before [net_pins]
+
     set unguarded [expr {[llength [info procs guard_block_pins]] ? [guard_block_pins 1 1] : 0}]
     set placed_before {}
     foreach inst [$block getInsts] {
@@ -503,6 +600,19 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
             lappend placed_before $inst
         }
     }
+
+    # Repair the hold misses of the previous pass's extracted wires first
+    # The parasitics are read again, because taking the fill out leaves the estimates stale and stops the resizer.
+    load_parasitics $spef
+    if {[dict get $figures hold] < $hold_margin} {
+        set hold_pins [hold_endpoints]
+        timed repair_hold {
+            repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+        }
+        puts "electrical: pass $pass: [dict size $hold_pins] endpoints under $hold_margin ns of hold,\
+            [delay_hold_endpoints $hold_pins] delay cells ahead of those the resizer left"
+    }
+    set load_slacks [read_load_slacks $repairs]
 
     # Drive each net anew
     set buffers 0
@@ -527,7 +637,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
         puts "electrical: pass $pass: $name to sg13g2_buf_8 ($text)"
         lappend resized $inst
     }
-    puts "electrical: pass $pass adds $buffers buffers on [dict size $repairs] nets and resizes [llength $resized] buffers"
+    puts "electrical: pass $pass adds $buffers buffers on [dict size $repairs] nets, $delay_count delay cells ahead of them so far, and resizes [llength $resized] buffers"
 
     # Guard the hard blocks' pins moved onto new nets, where the new drivers leave more pins without a diode than
     # there were
@@ -587,13 +697,15 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     # Judge the pass on its own extracted wires
     set database $build/11_electrical.pass$pass.odb
     write_db $database
+    set spef $build/11_electrical.pass$pass.spef
     timed extraction {
-        read_extracted $database $build/11_electrical.pass$pass.spef
+        read_extracted $database $spef
     }
     set previous $figures
     set figures [electrical_figures pass$pass]
     dict set results $pass [dict create database $database figures $figures routing $violations antenna $violating]
-    if {[dict get $figures violations] >= [dict get $previous violations] && ![llength $resized]} {
+    if {[dict get $figures violations] >= [dict get $previous violations] && ![llength $resized]
+        && [dict get $figures hold] >= [dict get $previous hold]} {
         puts "electrical: pass $pass leaves no fewer misses, no further pass"
         break
     }
