@@ -574,7 +574,13 @@ set figures [electrical_figures pass0]
 set results [dict create 0 [dict create database $::env(STAGE_INPUT) figures $figures routing 0 \
     antenna [antenna_nets $report.pass0.antenna.rpt]]]
 
+# A pass after the first runs only where the last one left a slew or load miss, or setup or hold unmet: the near
+# misses and slow buffers that every pass finds again are worth a route of their own only in the first
 for {set pass 1} {$pass <= $passes} {incr pass} {
+    if {$pass > 1 && [dict get $figures violations] == 0 && [dict get $figures setup] >= 0 && [dict get $figures hold] >= 0} {
+        puts "electrical: pass [expr {$pass - 1}] leaves no slew or load miss and meets setup and hold, no further pass"
+        break
+    }
     set repairs [repairs_of $figures]
     set upsizes [slow_buffers]
     if {![dict size $repairs] && ![dict size $upsizes] && [dict get $figures hold] >= $hold_margin} {
