@@ -759,3 +759,77 @@ top's registers at 6.14 to 7.20 ns at the slow corner, a spread of 1.06 ns
 (0.89 ns in r9), with a mean of 6.56 ns and 2.87 ns at the fast corner. The
 whole ``make -j2 signoff`` took 5 hours 7 minutes beside r10, r13, two stage
 sessions and a CI run.
+
+Electrical repair stage
+-----------------------
+
+The top of run r26 (commit fa16761) met setup at sign-off (+0.007 ns) but
+left 24 pins over the slew limit and 22 outputs over the capacitance limit at
+the slow corner. Most are the capture registers of the line buffers, whose
+write data run round the macro pairs to the SRAM inputs (up to 658.7 fF on
+``g_layer[3].u_bank.g_slot[0].capture_q[20]``, with a slew of 4.15 ns at the
+next scan flop's ``SCD``). The repair stage buffers far loads by their
+distance from the driver, not by the route, and its first round, kept for its
+slack, had made these nets; its second round's nets were seen by no round.
+The project's flat timing also failed on r26 at func slow by 0.069 ns, from
+``l0_data[9]`` to ``u_decoder.g_layer[0].take_q[4]``, where the stage's
+measure and sign-off read +0.007 ns: the flat timing counts the port budget
+from another register than the tile views give, and the path's last
+``sg13g2_buf_2`` (``place16599``) drove 0.136 pF at a 0.44 ns slew.
+
+The flow now has a stage ``11_electrical`` between the repair stage and the
+final stage (``flow/common/electrical_eco.tcl``). It extracts the repaired
+database as sign-off does (capacitance 1.12 times at the slow corner, 0.88 at
+the fast), lists every slew and load miss and every pin within 10% of its limit
+in both scan modes at both corners, and drives each such net anew with
+``sg13g2_buf_8`` cells: beside a weak driver that misses, at every load group
+but the nearest where the driver misses, and at each group that holds a missed
+load otherwise. A weak buffer that drives a slew over 0.25 ns on a functional
+setup path with under 0.1 ns of slack is sized up to ``sg13g2_buf_8``. A new
+buffer whose loads have under 0.2 ns of hold slack and over 1 ns of setup
+slack is fed through an ``sg13g2_dlygate4sd1_1``. Each pass first repairs the
+hold misses of the last pass's extracted wires to 0.05 ns, legalizes only the
+new cells, routes incrementally with antenna repair, and is judged on its own
+extraction. A pass after the first runs only where the last one left a miss or
+unmet timing, up to three, and the stage keeps the best routed pass, its input
+included (timing met first, then the fewest misses).
+
+Its first run, on r26's repaired database in run r27 (commit 163040d without
+the later rule for a second pass), showed the hold hazard: the buffer beside
+``g_layer[1].u_bank.wdata_q[7]`` brought ``A_DIN[7]`` of
+``g_layer[1].u_bank.g_slot[3]`` to -0.009 ns of hold at the slow corner, where
+the SRAM's data inputs need about 1.04 ns of hold after its clock, so the
+stage would have kept its input. The hold repair and the delay cells were
+added, and run r27 started again (commit 9fa4be8):
+
+=============================  ==========  ==========  ==========
+figure (stage, r27)            input       pass 1      pass 2
+=============================  ==========  ==========  ==========
+slew pins, slow / fast         24 / 1      0 / 0       0 / 0
+capacitance pins, slow / fast  22 / 6      1 / 0       0 / 0
+pins within 10% of a limit     135         26          4
+setup, worse scan mode, slow   +0.007 ns   +0.095 ns   +0.096 ns
+hold, worse corner             +0.024 ns   +0.047 ns   +0.044 ns
+=============================  ==========  ==========  ==========
+
+Pass 1 added 148 ``sg13g2_buf_8`` on 97 nets, 4 delay cells ahead of them
+and 13 at hold endpoints that the resizer left, sized up three buffers
+(``place16599`` among them), and put 19 diodes beside hard-block pins left
+without one within 30 um (one of them already so in the input, the others
+moved onto new nets by the delay cells); one detailed route (629 s) and two
+antenna routes (579 and 634 s).
+The one miss left is ``u_decoder.g_layer[2].g_staged[2].word_q[5]`` at
+0.323 pF against 0.3 pF, a net that no pin of the input listed.
+
+Pass 2 repaired the hold of 7 endpoints under 0.05 ns (one delay cell where
+the resizer left one), added 33 ``sg13g2_buf_8`` on 20 nets with 2 more delay
+cells ahead of them, and left no slew or load miss, so the stage ended there
+and kept it; one detailed route (577 s) and two antenna routes (526 and
+592 s). The whole stage took 6,351 s on eight threads, beside the tile's
+sign-off. The input's figures are those that sign-off gave r26 (24 slew and
+22 capacitance pins at the slow corner, 1 slew and 6 capacitance pins at the
+fast). The stage does not load the typical corner, whose SRAM input limit
+(0.476 ns) is the tightest; the 10% margin is meant to cover it, and only
+sign-off shows whether it does. The session's fanout count (9 outputs over 8)
+includes the antenna diodes, which sign-off's does not count, and the stage
+does not repair fanout.
