@@ -61,9 +61,12 @@ signoff:
 	$(MAKE) -k --no-print-directory sim-checks layout-checks || status=1; exit $$status
 # SIGNOFF_FLAGS=--record writes each level's figures into runs/signoff.csv, passed or not
 SIGNOFF_FLAGS ?=
+# Cores that each sign-off run takes; they set how many checks run at once, not the layout, which the flow's
+# THREADS and BACK_THREADS fix
+SIGNOFF_JOBS ?= $(THREADS)
 signoff-dof_tile: $(TILE_BUILD)/12_final.odb $(TILE_BUILD)/dof_tile.gds
-	signoff run signoff/dof_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/dof_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 signoff-boxfish_dof: signoff-dof_tile $(TOP_BUILD)/12_final.odb $(TOP_BUILD)/boxfish_dof.gds $(TILE_VIEWS)
-	signoff run signoff/boxfish_dof.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/boxfish_dof.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 .PHONY: signoff signoff-dof_tile signoff-boxfish_dof

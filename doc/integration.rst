@@ -393,14 +393,16 @@ typical corner, and 0.12 to 0.29 ns and 0.03 to 0.10 ns at the fast corner.
 Sign-off status
 ---------------
 
-The main line is not signed off. The last layout whose whole ``make
-signoff`` has a result is run r25 of commit f493e72, with the join before the
-mend of commit fa16761. Run r26 of fa16761 has since finished its sign-off,
-with the tile passing and the top open on electrical alone (24 slew pins and
-22 capacitance pins at the slow corner, setup +0.007 ns, hold +0.024 ns). Its
-flat timing across both levels fails at func slow (setup -0.069 ns on one
-input path), and its other own checks passed, the top's strict antenna check
-by hand on a copy of the GDS. In run r25 the tile passes
+The main line is not signed off. Run r26 of commit fa16761, the first layout
+of the join's sixth mend, finished its sign-off with the tile passing and the
+top open on electrical alone (24 slew pins and 22 capacitance pins at the
+slow corner, setup +0.007 ns, hold +0.024 ns). Its flat timing across both
+levels fails at func slow (setup -0.069 ns on one input path), and its other
+own checks passed, the top's strict antenna check by hand on a copy of the
+GDS. Run r27 of commit 9fa4be8 adds the flow's electrical repair stage to
+r26's routed top; its tile passed sign-off again, and the top's final stage
+and sign-off were running when this was written. In run r25 of commit f493e72,
+with the join before that mend, the tile passes
 sign-off and the top fails it on electrical: eight pins over their slew limit
 at the slow corner (two SRAM data inputs at 1.21 ns against 0.595 ns) and one
 output over its capacitance limit (312.2 fF against 300 fF). The top's slack
