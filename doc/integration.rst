@@ -393,36 +393,28 @@ typical corner, and 0.12 to 0.29 ns and 0.03 to 0.10 ns at the fast corner.
 Sign-off status
 ---------------
 
-The main line is not signed off. Run r26 of commit fa16761, the first layout
-of the join's sixth mend, finished its sign-off with the tile passing and the
-top open on electrical alone (24 slew pins and 22 capacitance pins at the
-slow corner, setup +0.007 ns, hold +0.024 ns). Its flat timing across both
-levels fails at func slow (setup -0.069 ns on one input path), and its other
-own checks passed, the top's strict antenna check by hand on a copy of the
-GDS. Run r27 of commit 9fa4be8 adds the flow's electrical repair stage to
-r26's routed top; its tile passed sign-off again, and the top's final stage
-and sign-off were running when this was written. In run r25 of commit f493e72,
-with the join before that mend, the tile passes
-sign-off and the top fails it on electrical: eight pins over their slew limit
-at the slow corner (two SRAM data inputs at 1.21 ns against 0.595 ns) and one
-output over its capacitance limit (312.2 fF against 300 fF). The top's slack
-check also failed, only because the pending list of that commit still named
-the setup miss of an earlier run, and its setup is met. The pins and straps
-above are placed by the flow's scripts from the outline, so they move only if
-the outline does.
+Run r27 of commit 9fa4be8 signs off both levels: the layout of the join's
+sixth mend (commit fa16761) with the flow's electrical repair stage after
+the top's repair stage. Its tile gave SIGNOFF PASS (28 passed) and its top
+SIGNOFF PASS (30 passed). Of the project's own checks, flat timing across
+both levels and the top's strict antenna check passed when run by hand on
+r27's sign-off files and a copy of its GDS; the own checks of r27's ``make
+signoff`` had not all finished when this was written. The earlier layouts
+r25 and r26 missed sign-off on slew and capacitance at the top alone. The
+pins and straps above are placed by the flow's scripts from the outline, so
+they move only if the outline does.
 
 ===============  ================  ========  ==========  ==========  ======  =========
 level            run               verdict   setup       hold        IR      DRC, LVS
 ===============  ================  ========  ==========  ==========  ======  =========
-``dof_tile``     dof_tile-r25      PASS      +0.519 ns   +0.051 ns   0.055%  0, clean
-``boxfish_dof``  boxfish_dof-r25   FAIL      +0.082 ns   +0.054 ns   0.081%  0, clean
+``dof_tile``     dof_tile-r27      PASS      +0.519 ns   +0.051 ns   0.055%  0, clean
+``boxfish_dof``  boxfish_dof-r27   PASS      +0.096 ns   +0.044 ns   0.081%  0, clean
 ===============  ================  ========  ==========  ==========  ======  =========
 
 Setup is the worst slack in ``func`` at the slow corner and hold the worst
-over every corner and mode. The top of r25 meets setup, hold, fanout and the
-port register skew (0.152 ns against 0.5 ns at the slow corner) at every
-corner in both modes, and passes antenna, DRC and LVS. Of the project's own
-checks in the same ``make signoff``, it passes flat timing across both levels
-(+0.082 ns setup, +0.051 ns hold), the strict antenna check of both levels'
-GDS, the IR sum, the floorplan checks, the scan shift simulations and the
-four-state reset check on the final netlists.
+over every corner and mode. The top of r27 meets setup, hold, slew,
+capacitance, fanout and the port register skew (0.226 ns against 0.5 ns at the
+slow corner) at every corner in both modes, and passes antenna, DRC and LVS.
+Flat timing across both levels, run by hand on its sign-off files, gives
++0.096 ns setup and +0.093 ns hold at func slow and +0.044 ns hold at func
+fast.

@@ -124,4 +124,21 @@ sign-off ran (the deck ran 2,672 s on four threads), found no ratio at or over
     antenna_strict: 0 violations in 31 categories
     antenna_strict: PASS no ratio over 220
 
-The check of r26's own ``make signoff`` had not run when this was recorded.
+The check of r26's own ``make signoff`` was stopped unfinished when the
+session that ran it ended, so the run by hand above is r26's only result.
+
+Run r27
+-------
+
+Run r27 adds the electrical repair stage to r26's routed top. Its passes
+add 181 ``sg13g2_buf_8``, 6 delay cells ahead of them and 14 at hold
+endpoints, and 19 diodes at hard-block pins that the hold repair and the new
+drivers moved onto new nets; every pass repairs antennas until ``check_antennas`` finds no net
+over the ratio (run record *Top closure*, section Electrical repair stage).
+The strict check, run by hand on a copy of the top GDS of r27 while the top's
+sign-off ran (the deck ran 2,917 s on four threads), found no ratio at or
+over 200 in any of the 31 categories::
+
+    antenna_strict: 0 violations in 31 categories
+    antenna_strict: PASS no ratio over 220
+
