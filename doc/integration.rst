@@ -398,8 +398,10 @@ sixth mend (commit fa16761) with the flow's electrical repair stage after
 the top's repair stage. Its tile gave SIGNOFF PASS (28 passed) and its top
 SIGNOFF PASS (30 passed). Of the project's own checks, flat timing across
 both levels and the top's strict antenna check passed when run by hand on
-r27's sign-off files and a copy of its GDS; the own checks of r27's ``make
-signoff`` had not all finished when this was written. The earlier layouts
+r27's sign-off files and a copy of its GDS; of the own checks of r27's
+``make signoff``, flat timing, the reset check on the final netlists, the IR
+sum and the floorplan checks passed, and the rest had no result when this was
+written. The earlier layouts
 r25 and r26 missed sign-off on slew and capacitance at the top alone. The
 pins and straps above are placed by the flow's scripts from the outline, so
 they move only if the outline does.

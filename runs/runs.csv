@@ -86,4 +86,4 @@ boxfish_dof-r25,2027-01-01,boxfish_dof,sign-off,3,45447,758078,58.7,0.082,0.000,
 dof_tile-r26,2027-01-01,dof_tile,sign-off,3,42850,651341,63.9,0.519,0.000,0.051,0,0,"run r26: make -j2 signoff SIGNOFF_FLAGS=--record in a fresh clone of fa16761 with a build folder under /var/cache that held a copy of r25's tile stages, all reused by content key (tile files unchanged); SIGNOFF PASS (28 passed); the figures of dof_tile-r25"
 boxfish_dof-r26,2027-01-01,boxfish_dof,sign-off,3,45924,758338,58.7,0.007,0.000,0.024,0,0,"same run as dof_tile-r26, top of commit fa16761 (sixth mend of rule 7): synthesis 26,386 cells; placement -0.057 ns at the flow's report; global route rounds from -0.942 ns, ended -0.190 ns (u_decoder.cfg_addr[1] to u_tile_0 cfg_wdata[0]); antenna stage round 1 left 13 nets over the ratio; repair stage from -0.760/-0.091 ns (worst u_sequencer.field_open to u_decoder.g_layer[3].take_q[3]), round 1 +0.007/+0.024 ns with 25 slew, 28 capacitance and 16 fanout pins over at the flow's measure, round 2 -0.034/+0.034 ns with 9, round 1 kept; GDS written; the clone moved to 3ff64e2 (documents, pending list, bench) as the top's sign-off began; top sign-off met setup (slack 36 of 36) and found electrical open on 24 slew pins at the slow corner (_21678_/A_N 4.334 ns against 2.507 ns) and 22 capacitance pins (g_layer[3].u_bank.g_slot[0].capture_q[20]/Q 658.7 fF against 300 fF); SIGNOFF OPEN (29 passed, electrical open, nothing failed); setup +0.007 ns, hold +0.024 ns, power 152.6 mW, IR 0.081%, port register skew 0.234 ns, DRC 0, LVS clean, mutants 96.7% and 85.0%; strict antenna check on a copy of the top GDS by hand PASS, 0 violations (2,672 s); own checks of this make signoff: flat timing FAIL at func slow (setup -0.069 ns, l0_data[9] to u_decoder.g_layer[0].take_q[4]; hold +0.052 ns; other corners and shift pass), IR sum, floorplan checks, clock report, TopMetal2 spacing, scan shift of both levels, reset check on RTL and netlists and tile strict antenna PASS; the make's top strict antenna check was stopped unfinished when the session ended (the by-hand run above stands for it)"
 dof_tile-r27,2027-01-01,dof_tile,sign-off,3,42850,651341,63.9,0.519,0.000,0.051,0,0,"run r27: make -j2 signoff SIGNOFF_FLAGS=--record in a fresh clone of 9fa4be8 (moved to 4a38142, records and pending list only, before the top's sign-off) on a copy of r26's build folder; every tile stage reused by content key; SIGNOFF PASS (28 passed); the figures of dof_tile-r25"
-boxfish_dof-r27,2027-01-01,boxfish_dof,sign-off,3,46191,763507,58.7,0.096,0.000,0.044,0,0,"same run as dof_tile-r27, layout of r26 (join of fa16761) with the new electrical repair stage: every stage to the repair stage reused by content key from r26; electrical stage (6,351 s): input 24/1 slew and 22/6 capacitance pins at slow/fast, setup +0.007 ns, hold +0.024 ns; pass 1 148 buf_8 on 97 nets, 4 delay cells ahead of them, 13 at hold endpoints, 3 buffers sized up, 19 diodes: 1 capacitance pin, +0.095/+0.047 ns; pass 2 33 buf_8 on 20 nets, 2 delay cells, 1 at a hold endpoint: 0 misses, +0.096/+0.044 ns, kept; SIGNOFF PASS (30 passed): setup +0.096 ns func slow, hold +0.044 ns func fast, electrical 19 of 19, power 152.7 mW, IR 0.081%, port register skew 0.226 ns, DRC 0, LVS clean, mutants 96.7% and 85.0%; by hand: flat timing PASS (func slow +0.096/+0.093 ns, func fast hold +0.044 ns, shift passes), strict antenna on a copy of the top GDS PASS with 0 violations (2,917 s); in the make's own checks by the time of recording: reset check on the netlists, IR sum PASS, the rest running"
+boxfish_dof-r27,2027-01-01,boxfish_dof,sign-off,3,46191,763507,58.7,0.096,0.000,0.044,0,0,"same run as dof_tile-r27, layout of r26 (join of fa16761) with the new electrical repair stage: every stage to the repair stage reused by content key from r26; electrical stage (6,351 s): input 24/1 slew and 22/6 capacitance pins at slow/fast, setup +0.007 ns, hold +0.024 ns; pass 1 148 buf_8 on 97 nets, 4 delay cells ahead of them, 13 at hold endpoints, 3 buffers sized up, 19 diodes: 1 capacitance pin, +0.095/+0.047 ns; pass 2 33 buf_8 on 20 nets, 2 delay cells, 1 at a hold endpoint: 0 misses, +0.096/+0.044 ns, kept; SIGNOFF PASS (30 passed): setup +0.096 ns func slow, hold +0.044 ns func fast, electrical 19 of 19, power 152.7 mW, IR 0.081%, port register skew 0.226 ns, DRC 0, LVS clean, mutants 96.7% and 85.0%; by hand: flat timing PASS (func slow +0.096/+0.093 ns, func fast hold +0.044 ns, shift passes), strict antenna on a copy of the top GDS PASS with 0 violations (2,917 s); in the make's own checks by the time of recording: reset check on the netlists, IR sum, floorplan checks of both levels with their self-tests, slices, tile scan shift and flat timing PASS (flat timing as by hand); top scan shift, tile strict antenna, clock report, TopMetal2 spacing and top strict antenna were running or not started when the session ended"
